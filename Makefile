@@ -1,0 +1,44 @@
+THREADS ?= 8
+LANE_JSON ?= designs/sid_lane.json
+
+TECH = build/tech/asap7.tcl
+STAGE = tclsh flow/lib/stage.tcl
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+json_list = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2))
+
+LANE = build/sid_lane
+LANE_FILES = $(call json_list,$(LANE_JSON),files)
+LANE_INCLUDES = $(call json_list,$(LANE_JSON),inc)
+LANE_DEFINES = $(call json_list,$(LANE_JSON),defines)
+LANE_SDC = $(wildcard constraints/sid_lane/*.sdc)
+FLOW_LIB = $(wildcard flow/lib/*.tcl)
+
+.PHONY: setup lane-synth lane-floorplan lane-place lane-image
+
+setup:
+	$(STAGE) build/tech/setup.hash build/tech/setup.log "$(TECH)" "flow/setup/asap7.tcl" \
+	  env FLOW_HOME=$(FLOW_HOME) tclsh flow/setup/asap7.tcl build/tech
+
+lane-synth: setup
+	@test -f $(LANE_JSON) || { echo "missing $(LANE_JSON)"; exit 1; }
+	$(STAGE) $(LANE)/1_synth.hash $(LANE)/logs/1_synth.log "$(LANE)/1_synth.v" \
+	  "flow/synth/synth.tcl flow/sid_lane/setup.tcl build/tech/setup.hash $(LANE_JSON) $(LANE_FILES)" \
+	  env TMPDIR=/tmp DESIGN=sid_lane OUT=$(LANE) TECH=$(TECH) \
+	  FILES="$(LANE_FILES)" INCLUDES="$(LANE_INCLUDES)" DEFINES="$(LANE_DEFINES)" \
+	  yosys -q -l $(LANE)/logs/1_synth.yosys.log -c flow/synth/synth.tcl
+
+lane-floorplan: lane-synth
+	$(STAGE) $(LANE)/2_floorplan.hash $(LANE)/logs/2_floorplan.log "$(LANE)/2_floorplan.odb" \
+	  "$(FLOW_LIB) flow/sid_lane/setup.tcl flow/sid_lane/floorplan.tcl $(LANE_SDC) $(LANE)/1_synth.hash" \
+	  env LEVEL=sid_lane $(OPENROAD) flow/lib/floorplan.tcl
+
+lane-place: lane-floorplan
+	$(STAGE) $(LANE)/3_place.hash $(LANE)/logs/3_place.log "$(LANE)/3_place.odb $(LANE)/3_place.def" \
+	  "$(FLOW_LIB) flow/sid_lane/setup.tcl $(LANE_SDC) $(LANE)/2_floorplan.hash" \
+	  env LEVEL=sid_lane $(OPENROAD) flow/lib/place.tcl
+
+lane-image: lane-place
+	env LEVEL=sid_lane STAGE=3_place IMAGE=runs/sid_lane_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) -gui flow/lib/image.tcl
+
+-include mk/*.mk

@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. Each fault below is shown by its failing case. The fix is now part of the
+plan or the interface document, and the last column names the test or run that covers it.
+Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A lane's only result is granted in cycle t, its ``res_ack`` reaches the lane's output register two edges later, so the result is still valid at t+1 and is granted twice, and the extra acknowledge pops a later result
+     - serious
+     - a granted lane is not granted again for two edges, one ``res_ack`` pulse per result
+     - bench ``test=single_flow`` with ``out_ready`` high and toggling, every handle exactly once
+   * - DR-2
+     - Eight lanes give 2.0 steps a cycle against a demand of 2.0 at the two-step average, so every imbalance loses cycles for good
+     - serious
+     - the rate is measured as capacity with each lane offered one header in eight; the random-flow rate is reported; 6 lanes give a target of 1.5; at most 24 steps a header
+     - bench ``test=workload`` (steps per 1,000 cycles at least 1,980), ``test=random``, the 24-step header in ``test=directed``
+   * - DR-3
+     - A 256-bit policy word arrives as four commands and the SRAM has no write mask, so a headend header between the parts packs the new block with old uSIDs
+     - serious
+     - a 256-bit row buffer in each lane, one SRAM write on the last part
+     - bench ``test=update``: every result equals the old or the new table
+   * - DR-4
+     - About 1,512 lane ports on one 76 um edge need 95% of the M5 tracks
+     - serious
+     - flow-through lane, input and output ports on opposite short edges, pins on M3 and M5 at one in two tracks, one bit order in both rows
+     - lane pin placement; the CI floorplan check of pin sides and layers; the top's global route
+   * - DR-5
+     - A core reset during a command resets the acknowledge toggle, and the APB side takes it as completion; other one-sided resets replay or invent commands
+     - serious
+     - four-phase handshake, each reset synchronized into the other domain, PSLVERR for accesses during a core reset and for interrupted commands
+     - bench ``test=crossing`` (a reset in each cycle of a command), ``test=resets``
+   * - DR-6
+     - ``in_ready`` from a synchronously reset flop stays high for a cycle after ``rst_n`` falls, and the header taken then is lost
+     - serious
+     - ``in_ready`` and ``out_valid`` fall with ``rst_n``; at most 72 headers are discarded
+     - bench ``test=resets``: no handshake while ``rst_n`` is low, every header returned or counted as discarded
+   * - DR-7
+     - Grant, AND-OR merge across the die and the lane's clock insertion do not fit in one cycle
+     - serious
+     - registered grant, a merge chain and row buffer for each row, lane clock pins clocked early by the lane's insertion delay
+     - placed timing of the merge paths; flat timing across both levels
+   * - DR-8
+     - With bumps 50 um apart the top alone drops about 2.7%, which leaves nothing for the lanes
+     - serious
+     - 0.5% inside a lane, 2.5% from the bumps, pad-size sources on M9 at a stated pitch
+     - signoff ir at both levels
+   * - DR-9
+     - Counters in the APB domain cannot count events that occur every core cycle
+     - minor
+     - counters in the ``clk`` domain, read through the table path
+     - bench ``test=tables``: counters equal the scoreboard's counts
+   * - DR-10
+     - The platform's don't-use list bars ``SDF*`` and ``ICG*``, so scan insertion breaks the exit criterion
+     - minor
+     - the don't-use list is built from the libraries, with ``SDFH`` and ``ICG`` allowed and ``DFFHQx4`` removed
+     - the netlist check that no don't-use cell appears
+   * - DR-11
+     - The register groups give 9,000 to 12,000 cells a lane, so the lane may be too short for the root table over the node table
+     - minor
+     - sizes and macro arrangement redone from the first synthesis
+     - the first synthesis count in runs
+   * - RC-1
+     - The reset synchronizer's output falls at any time into synchronously reset logic, so a bridge flop can load a mixture of a table command and reset values and write an unrelated word
+     - serious
+     - two more flip-flops after each synchronizer, so both edges of the reset are timed; only ``in_ready`` and ``out_valid`` use the direct level
+     - structure of ``reset_sync``; timing of the reset paths in every mode
+   * - RC-2
+     - Parts 0 to 2 of a policy word, then a core reset or a part of another word, then part 3: the SRAM gets part 3 with stale or zero parts and no error
+     - serious
+     - the row buffer is tagged with table, address and parts received, cleared by either reset; a last part that finds another tag or a missing part fails with PSLVERR and writes nothing
+     - bench ``test=tables``
+   * - RC-3
+     - Segments left above 3 makes the loop load an SRH entry that is not on the bus, and a wrapping pointer can hold a lane for thousands of cycles
+     - serious
+     - the next entry is Segment List[SL-1]; with SL above 3 the header ends with drop code NO_ENTRY
+     - bench ``test=directed``
+   * - RC-4
+     - The plan gives the step count four bits, and a header can take 24 steps
+     - minor
+     - the step count field is five bits (result bits 688:684)
+     - bench ``test=directed``, the 24-step header

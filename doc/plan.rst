@@ -1,0 +1,257 @@
+Leszno-SID plan
+===============
+
+Leszno-SID is the SRv6 micro-SID engine of one 800 Gb/s port group of the edge router. It is
+built in ASAP7 at 1.0 GHz as two levels: the lane partition ``sid_lane``, hardened once and
+placed eight times, and the top ``sid_engine``. This page is the specification of the
+implementation: rate, pipeline, memories, clocks and resets, floorplan and the budgets that
+follow from them. The behaviour at the ports and registers is specified in the interface
+document (Leszno-SID interface).
+
+Rate and size
+-------------
+
+The clock is the header rate of a port group at its line-rate floor. An 80-byte packet
+takes 800 bits on the wire with gap and preamble, so 800 Gb/s carries 1.0 G headers a
+second, one a cycle at 1.0 GHz.
+
+A lane resolves one loop step every four cycles, so ``LANES`` lanes resolve ``LANES/4``
+steps a cycle. With 8 lanes that is 2.0 steps a cycle, equal to the demand when headers
+average two steps. There is no margin at that average, so the rate is measured as
+capacity, with a workload that offers each lane one header in eight cycles. The rate with
+uniformly random flows is lower and is reported beside it.
+
+``LANES`` is 8 or 6. The planned size is 22,000 cells a lane and 14,000 for the top's own
+logic, about 190,000 with 32 SRAMs. The first synthesis of the full design sets ``LANES``
+to the value whose total comes nearest 190,000, and the planned size is corrected from that
+count (runs record the count). Nothing is padded or removed to reach a count.
+
+Pipeline
+--------
+
+Latency counts from the edge that accepts a header (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - unit
+   * - 0
+     - input skid register
+     - ``hdr_ingress``
+   * - 1
+     - lane input queue
+     - ``lane_queue``
+   * - 2 to 5
+     - loop cycles 1 to 4
+     - ``usid_loop``, ``container_advance``
+   * - 6
+     - function read
+     - ``func_rewrite``
+   * - 7
+     - lane output buffer
+     - ``func_rewrite``, ``lane_output``
+   * - 8
+     - merge grant
+     - ``result_merge``
+   * - 9
+     - row buffer
+     - ``result_merge``
+   * - 10
+     - output skid register
+     - ``result_merge``
+
+The result is delivered at edge 11. A headend header is packed in the cycle after edge 1
+and starts its loop one cycle later (12 cycles). Each further loop step adds four cycles.
+
+The loop step is four cycles and never more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - shift or advance the carrier (or load the next header), root address from the active uSID's upper byte
+   * - 2
+     - root table read, registered
+   * - 3
+     - node address from the root entry and the uSID's lower byte, node table read
+   * - 4
+     - leaf select, block compare, next-shift decision, registered
+
+A new header starts its cycle 1 right after the previous header's cycle 4. The function
+read and the rewrite of one header overlap the next header's loop steps.
+
+Lane boundary
+-------------
+
+Every lane port is on ``clk``, every output comes from a flip-flop, and every input is
+captured at the lane's edge. No ready signal crosses the boundary combinationally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ports
+     - protocol
+   * - ``hdr_valid``, ``hdr_data``
+     - one-cycle strobe, written into the lane's four-entry queue; the top sends only while it holds a credit for the lane and starts with four
+   * - ``hdr_credit``
+     - one pulse for each queue entry that the loop frees
+   * - ``cfg_valid`` and the command fields
+     - one-cycle strobe; at most one command to a lane until it has answered; the top sends only legal commands and checks the row buffer tag itself
+   * - ``cfg_done``, ``cfg_rdata``
+     - one pulse for each command, with the read part; ``cfg_rdata`` is zero in every other cycle, so the top ORs the lanes together
+   * - ``res_valid``, ``res_data``
+     - head of the lane's two-entry output buffer
+   * - ``res_ack``
+     - one pulse for each result taken; the lane registers it and pops at the next edge, so the merge does not grant a lane again for two edges after a grant
+   * - ``rst_n``
+     - synchronous, driven from a top flip-flop and registered again at the lane's edge
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - test; chains are stitched by the flow
+
+Memories
+--------
+
+Each lane has four single-port SRAMs behind wrappers. The views are typical only, so timing
+through them carries a 10% derate and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - words x bits
+     - macro
+     - size (um)
+     - wrapper
+     - used by
+   * - trie root
+     - 256 x 64
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - ``sram_256x64``
+     - loop cycle 1
+   * - trie node
+     - 256 x 128
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - ``sram_256x128``
+     - loop cycle 3
+   * - function
+     - 256 x 64
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - ``sram_256x64``
+     - function read
+   * - policy
+     - 64 x 256
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - ``sram_64x256``
+     - headend packing
+
+Lookups take each port first, and table accesses use the free cycles, so they never stall
+headers. The macros have no write mask, so words of more than one part are collected in a
+256-bit row buffer and written once. The kit ships no simulation model of
+``fakeram7_64x256``, and the project's own model is in ``rtl/models``.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.0 ns
+     - headers, lanes, results, table bridge, counters
+   * - ``apb_pclk``
+     - 5.0 ns, asynchronous
+     - APB slave and command staging
+
+Only the table command crosses between the clocks, as a four-phase request and acknowledge
+with its fields held stable (a qualified crossing), and each domain's synchronized reset
+crosses to the other through a synchronizer of its own.
+
+Each reset is asserted asynchronously into a two-stage synchronizer of its own domain and
+released synchronously. The synchronizer's output then passes two more flip-flops before
+any synchronous use, so both edges of the reset that the logic sees are timed. The direct
+asynchronous level is used only to force ``in_ready`` and ``out_valid`` low. The lanes get
+their reset from a top flip-flop and register it once more, so the top holds ``in_ready``
+low until the lanes are out of reset. The interface document gives each reset's effect and
+minimum length.
+
+Every flip-flop except the reset synchronizers' first two stages is a scan flip-flop. The
+flow swaps flip-flops for ``SDFH`` cells after floorplan and stitches the chains by
+placement, eight in each lane and sixteen at the top, never mixing the clocks. Wide register
+groups are clock gated through the ``clock_gate`` wrapper around an ``ICG`` cell whose test
+enable is ``scan_en``.
+
+Floorplan
+---------
+
+Data flows west to east at the top and through each lane from one short edge to the other.
+The lanes stand in two rows of four, the north row in R0 and the south row in MX. A lane's
+input edge faces a horizontal spine between the rows, and its output edge faces a result
+strip along the die's north or south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west strip
+     - input skid register beside the header pins, dispatch, bridge, APB slave under its pins in the north-west corner
+   * - spine
+     - header broadcast and table bus
+   * - north and south result strips
+     - the row's merge chain and its row buffer at the east end
+   * - east strip
+     - choice between the rows and the output skid register beside the result pins
+   * - channels between lanes
+     - at most 12 um: repeaters, taps, fill, power and the clock trunk in the middle one
+
+Lane pins sit on M3 and M5 at one pin in two tracks, about 800 on the input edge and 710 on
+the output edge. Header bits keep one order in both rows so that one vertical wire serves a
+north and a south lane. In the lane the root and node tables stand on one long edge with
+the loop beside them, and the function and policy tables on the other, pins facing the
+logic (R0 or MY only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - power
+   * - ``sid_lane``
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - ``sid_engine``
+     - M1 to M7
+     - M7 straps onto the lanes' M6, M8 and M9 mesh fed at bumps
+
+The outline of each level is derived from the first synthesis and recorded in runs, and
+the sizes here follow it.
+
+Budgets
+-------
+
+Header and result ports leave 350 ps and 550 ps inside the block. The header bits land in
+flip-flops at the west edge, and ``in_ready`` and ``out_valid`` come straight from
+flip-flops, so those paths are the port wiring and a flip-flop.
+
+The lane's port budget is 600 ps outside and 400 ps inside the lane, for every header,
+table and result port. The top's side of each crossing is a flip-flop, the spine or strip
+wiring and its repeaters.
+
+Static IR drop is at most 3% per rail, shared as 0.5% inside a lane and 2.5% from the bumps
+to the lane pins, with each SRAM counted at 3 mW.
+
+The lane's clock tree is built at its own level, and its insertion delay at each corner is
+read from its Liberty view. The top's tree clocks each lane's ``clk`` pin earlier by that
+amount, so lane and top flip-flops see the clock together.

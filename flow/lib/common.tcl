@@ -1,0 +1,100 @@
+set level $::env(LEVEL)
+set build build/$level
+source build/tech/asap7.tcl
+source flow/$level/setup.tcl
+set_thread_count $flow(threads)
+file mkdir $build/reports
+
+proc read_cells {} {
+    global tech
+    read_lef $tech(tech_lef)
+    foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
+        read_lef $lef
+    }
+}
+
+# slow corner for setup, slow and fast for hold
+proc read_timing {} {
+    global tech flow
+    # the kit's fast SLVT library times some outputs from themselves
+    suppress_message STA 1212
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach vt $flow(vts) {
+            foreach lib $tech(lib,$corner,$vt) {
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach lib $tech(macro_libs) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc set_flow_options {} {
+    global tech flow
+    source $tech(rc)
+    set_dont_use [get_lib_cells -quiet [concat $tech(dont_use) $tech(hold_buffers)]]
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $flow(clock_layers) -]
+    }
+}
+
+proc load_stage {stage} {
+    global build flow
+    read_timing
+    read_db $build/$stage.odb
+    read_sdc $flow(sdc)
+    set_flow_options
+}
+
+proc write_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc report_stage {stage} {
+    global build
+    set report $build/reports/$stage.rpt
+    set cell_area 0.0
+    set cells 0
+    set vt_count [dict create LVT 0 RVT 0 SLVT 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+        switch -glob [$master getName] {
+            *_ASAP7_75t_SL { dict incr vt_count SLVT }
+            *_ASAP7_75t_R { dict incr vt_count RVT }
+            default { dict incr vt_count LVT }
+        }
+    }
+    set handle [open $report w]
+    puts $handle "stage $stage"
+    puts $handle [format "cells %d, cell area %.1f um2" $cells $cell_area]
+    dict for {vt count} $vt_count {
+        puts $handle [format "%s cells %d (%.1f%%)" $vt $count [expr {100.0 * $count / max($cells, 1)}]]
+    }
+    set slow [get_scenes SS]
+    set wns [expr {min(0.0, [sta::worst_slack_scene $slow max]) * 1e12}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]
+    puts $handle [format "setup wns %.1f ps, tns %.1f ps at SS" $wns $tns]
+    close $handle
+    report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    set handle [open $report]
+    puts [join [lrange [split [read $handle] \n] 0 7] \n]
+    close $handle
+}

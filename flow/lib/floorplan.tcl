@@ -1,0 +1,34 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+read_cells
+read_timing
+read_verilog $build/1_synth.v
+link_design $flow(design)
+read_sdc $flow(sdc)
+set_flow_options
+
+source flow/$level/floorplan.tcl
+set_flow_options
+
+# scan flops, chains stitched after placement
+set block [ord::get_db_block]
+set tie_master [[ord::get_db] findMaster [lindex $tech(tie_low) 0]]
+set tie_net [odb::dbNet_create $block scan_tie_low]
+[[odb::dbInst_create $block $tie_master scan_tie] findITerm [lindex $tech(tie_low) 1]] connect $tie_net
+puts "scan: [swap_scan_flops scan_en $tie_net] flops swapped"
+if {[unswapped_flops] > 0} {
+    error "[unswapped_flops] flops have no scan twin"
+}
+
+# one tie cell for each load
+foreach tie [list $tech(tie_low) $tech(tie_high)] {
+    lassign $tie cell pin
+    set lib [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 2 $lib/$cell/$pin
+}
+
+check_setup
+report_design_area
+report_stage 2_floorplan
+write_stage 2_floorplan

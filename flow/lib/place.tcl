@@ -1,0 +1,22 @@
+source flow/lib/common.tcl
+load_stage 2_floorplan
+
+# ports and abc buffers
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell $tech(buffer)
+
+global_placement -timing_driven -routability_driven -density $flow(place_density) \
+    -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_stage 3_place_global
+
+repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
+repair_timing -setup -setup_margin $flow(setup_margin,place) -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 3_place
+write_stage 3_place
+write_def $build/3_place.def

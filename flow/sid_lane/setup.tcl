@@ -1,0 +1,11 @@
+set flow(design) sid_lane
+set flow(threads) 8
+set flow(period_ps) 1000
+set flow(sdc) constraints/sid_lane/flow.sdc
+set flow(vts) {LVT SLVT}
+set flow(layers) $tech(layers,sid_lane)
+set flow(signal_layers) {M2 M6}
+set flow(clock_layers) {M4 M6}
+
+set flow(place_density) 0.62
+set flow(setup_margin,place) 0

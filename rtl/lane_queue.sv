@@ -1,0 +1,112 @@
+module lane_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         hdr_valid,
+  input  logic [639:0] hdr_data,
+  output logic         hdr_credit,
+  input  logic         packed_nonempty,
+  input  logic [511:0] packed_entries,
+  input  logic [7:0]   packed_segments_left,
+  output logic         head_ready,
+  output logic         head_empty_policy,
+  output logic [639:0] head_data,
+  input  logic         pop
+);
+
+  logic [3:0]   valid_q;
+  logic [3:0]   packing_q;
+  logic [3:0]   empty_policy_q;
+  logic [3:0]   write_slot_q;
+  logic [3:0]   read_slot_q;
+  logic [3:0]   write_now;
+  logic [3:0]   carrier_enable;
+  logic [3:0]   carrier_clk;
+  logic [3:0]   fixed_clk;
+  logic [3:0][519:0] carrier_word;
+  logic [3:0][119:0] fixed_word;
+
+  assign write_now = {4{hdr_valid}} & write_slot_q;
+
+  // pointers and flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 4'b0000;
+      packing_q <= 4'b0000;
+      write_slot_q <= 4'b0001;
+      read_slot_q <= 4'b0001;
+      hdr_credit <= 1'b0;
+    end
+    else begin
+      valid_q <= (valid_q & ~({4{pop}} & read_slot_q)) | write_now;
+      packing_q <= {4{hdr_data[552]}} & write_now;
+      if (hdr_valid) begin
+        write_slot_q <= {write_slot_q[2:0], write_slot_q[3]};
+      end
+      if (pop) begin
+        read_slot_q <= {read_slot_q[2:0], read_slot_q[3]};
+      end
+      hdr_credit <= pop;
+    end
+  end
+
+  // entries
+  // a headend header is written as it arrives and overwritten by its packed containers one cycle later
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic [519:0] carrier_q;
+    logic [119:0] fixed_q;
+
+    assign carrier_enable[slot] = write_now[slot] | (packing_q[slot] & packed_nonempty);
+
+    clock_gate u_carrier_gate (
+      .clk       (clk),
+      .enable    (carrier_enable[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (carrier_clk[slot])
+    );
+
+    clock_gate u_fixed_gate (
+      .clk       (clk),
+      .enable    (write_now[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (fixed_clk[slot])
+    );
+
+    always_ff @(posedge carrier_clk[slot]) begin
+      if (packing_q[slot]) begin
+        carrier_q <= {packed_segments_left, packed_entries};
+      end
+      else begin
+        carrier_q <= {hdr_data[551:544], hdr_data[511:0]};
+      end
+    end
+
+    always_ff @(posedge fixed_clk[slot]) begin
+      fixed_q <= {hdr_data[639:552], hdr_data[543:512]};
+    end
+
+    assign carrier_word[slot] = carrier_q;
+    assign fixed_word[slot] = fixed_q;
+  end
+
+  // a policy with no usid ends its header without a loop step
+  always_ff @(posedge clk) begin
+    empty_policy_q <= (empty_policy_q & ~write_now & ~packing_q) | (packing_q & {4{!packed_nonempty}});
+  end
+
+  // head of the queue
+  always_comb begin
+    head_ready = 1'b0;
+    head_empty_policy = 1'b0;
+    head_data = 640'd0;
+    for (int slot = 0; slot < 4; slot++) begin
+      head_ready = head_ready | (read_slot_q[slot] & valid_q[slot] & !packing_q[slot]);
+      head_empty_policy = head_empty_policy | (read_slot_q[slot] & empty_policy_q[slot]);
+      head_data[511:0] = head_data[511:0] | ({512{read_slot_q[slot]}} & carrier_word[slot][511:0]);
+      head_data[551:544] = head_data[551:544] | ({8{read_slot_q[slot]}} & carrier_word[slot][519:512]);
+      head_data[543:512] = head_data[543:512] | ({32{read_slot_q[slot]}} & fixed_word[slot][31:0]);
+      head_data[639:552] = head_data[639:552] | ({88{read_slot_q[slot]}} & fixed_word[slot][119:32]);
+    end
+  end
+
+endmodule
