@@ -246,7 +246,8 @@ uSID loop
 Each loop step takes the active uSID (DA bits 95:80) and does the following.
 
 1. If DA bits 127:96 differ from the lane's locator block, the header is transit. The loop
-   ends without a shift and the function lookup uses function index 0.
+   ends without a shift and the function lookup uses function index 0. The step counts as
+   one.
 2. Otherwise the trie is read. The root word is taken at the uSID's upper byte. If its node
    bit is 0, its direct leaf applies. If it is 1, the node word at
    ``{node number, uSID[7:3]}`` is read and the leaf is the 16 bits at
@@ -289,15 +290,17 @@ If the new active uSID is zero, the carrier is empty and the container advances:
   The next step checks the block of the new DA.
 * SL above 3: the entry is not on the bus, so the header ends with drop code NO_ENTRY.
 
-The check for an empty carrier is made only after a shift, so a DA whose active uSID is zero
-on arrival looks up uSID 0. Every step that continues consumes one uSID, and at most three
+The same rules apply to the shift of a leaf with shift and final both 1, before the function
+lookup. The check for an empty carrier is made only after a shift, so a DA whose active uSID
+is zero on arrival looks up uSID 0. Every step that continues consumes one uSID, and at most three
 advances are possible, so a header takes at most 24 steps.
 
 Function lookup
 ~~~~~~~~~~~~~~~
 
 The function entry at the index gives the behavior, adjacency and VRF. The result holds the
-header as the loop left it, with SL updated.
+header as the loop left it, with SL updated. A dropped header also carries the header as
+the loop or the packing left it.
 
 Behaviors
 ~~~~~~~~~

@@ -25,6 +25,8 @@ module lane_queue (
   logic [3:0]   fixed_clk;
   logic [3:0][519:0] carrier_word;
   logic [3:0][119:0] fixed_word;
+  logic [519:0] head_carrier;
+  logic [119:0] head_fixed;
 
   assign write_now = {4{hdr_valid}} & write_slot_q;
 
@@ -85,8 +87,8 @@ module lane_queue (
       fixed_q <= {hdr_data[639:552], hdr_data[543:512]};
     end
 
-    assign carrier_word[slot] = carrier_q;
-    assign fixed_word[slot] = fixed_q;
+    assign carrier_word[slot] = {520{read_slot_q[slot]}} & carrier_q;
+    assign fixed_word[slot] = {120{read_slot_q[slot]}} & fixed_q;
   end
 
   // a policy with no usid ends its header without a loop step
@@ -98,15 +100,14 @@ module lane_queue (
   always_comb begin
     head_ready = 1'b0;
     head_empty_policy = 1'b0;
-    head_data = 640'd0;
     for (int slot = 0; slot < 4; slot++) begin
       head_ready = head_ready | (read_slot_q[slot] & valid_q[slot] & !packing_q[slot]);
       head_empty_policy = head_empty_policy | (read_slot_q[slot] & empty_policy_q[slot]);
-      head_data[511:0] = head_data[511:0] | ({512{read_slot_q[slot]}} & carrier_word[slot][511:0]);
-      head_data[551:544] = head_data[551:544] | ({8{read_slot_q[slot]}} & carrier_word[slot][519:512]);
-      head_data[543:512] = head_data[543:512] | ({32{read_slot_q[slot]}} & fixed_word[slot][31:0]);
-      head_data[639:552] = head_data[639:552] | ({88{read_slot_q[slot]}} & fixed_word[slot][119:32]);
     end
   end
+
+  assign head_carrier = carrier_word[0] | carrier_word[1] | carrier_word[2] | carrier_word[3];
+  assign head_fixed = fixed_word[0] | fixed_word[1] | fixed_word[2] | fixed_word[3];
+  assign head_data = {head_fixed[119:32], head_carrier[519:512], head_fixed[31:0], head_carrier[511:0]};
 
 endmodule

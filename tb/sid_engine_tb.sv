@@ -339,7 +339,7 @@ module sid_engine_tb;
     int group;
     bit must_new;
     bit must_old;
-    bit matches;
+    bit agrees;
     handle = seen[543:512];
     if (!handle_state.exists(handle)) begin
       fail($sformatf("result with unknown handle %08x: %s", handle, fields(seen)));
@@ -373,10 +373,10 @@ module sid_engine_tb;
       group = handle_group[handle];
       must_new = handle_accept_time[handle] > update_end[group];
       must_old = $realtime < update_start[group];
-      if (must_new) matches = seen === handle_expect_new[handle];
-      else if (must_old) matches = seen === handle_expect_old[handle];
-      else matches = seen === handle_expect_old[handle] || seen === handle_expect_new[handle];
-      if (!matches)
+      if (must_new) agrees = seen === handle_expect_new[handle];
+      else if (must_old) agrees = seen === handle_expect_old[handle];
+      else agrees = seen === handle_expect_old[handle] || seen === handle_expect_new[handle];
+      if (!agrees)
         report_mismatch(handle, seen, must_new ? "is not the new-table result, accepted after the write"
                                       : must_old ? "is not the old-table result, delivered before the write"
                                       : "is neither the old-table nor the new-table result");
@@ -1354,12 +1354,11 @@ module sid_engine_tb;
     start_traffic(20, READY_RANDOM, 70);
 
     for (int iteration = 0; iteration < 10; iteration++) begin
+      // registers for a write of function word 201, which the core reset keeps
       new_value = {random32(), random32()};
-      if (iteration % 3 == 2) begin
-        expect_write(REG_CMD_ADDR, command_address(TABLE_FUNCTION, 201, 0, 0), 0);
-        expect_write(REG_WDATA_LO, new_value[31:0], 0);
-        expect_write(REG_WDATA_HI, new_value[63:32], 0);
-      end
+      expect_write(REG_CMD_ADDR, command_address(TABLE_FUNCTION, 201, 0, 0), 0);
+      expect_write(REG_WDATA_LO, new_value[31:0], 0);
+      expect_write(REG_WDATA_HI, new_value[63:32], 0);
       wait_cycles(30 + random_below(200));
       @(posedge clk);
       #(period_ns * fractions[iteration % 5]);
@@ -1374,6 +1373,7 @@ module sid_engine_tb;
             bit writes [0:3];
             addresses[0] = REG_ID;
             writes[0] = 0;
+            values[0] = 0;
             addresses[1] = REG_WDATA_HI;
             writes[1] = 1;
             values[1] = ~new_value[63:32];
@@ -1382,6 +1382,7 @@ module sid_engine_tb;
             values[2] = 1;
             addresses[3] = REG_STATUS;
             writes[3] = 0;
+            values[3] = 0;
             #(25.0);
             for (int access = 0; access < 4; access++) begin
               apb_access(writes[access], addresses[access], values[access], read_value, slave_error);
@@ -1402,14 +1403,14 @@ module sid_engine_tb;
           in_window = apb_start_time - reset_rise_time < 20.0;
           if (!slave_error && read_value !== ID_VALUE) fail("ID read wrong after a core reset");
           if (slave_error && !in_window) fail("ID read after a core reset ended with PSLVERR");
+          settle();
         end
         1: begin
-          apb_write(REG_WDATA_LO, 32'(iteration), slave_error);
+          apb_write(REG_WDATA_LO, ~new_value[31:0], slave_error);
           in_window = apb_start_time - reset_rise_time < 20.0;
           if (slave_error && !in_window) fail("write after a core reset ended with PSLVERR");
           settle();
-          expect_read(REG_WDATA_LO, slave_error ? 32'(iteration - 1) : 32'(iteration));
-          expect_write(REG_WDATA_LO, 32'(iteration), 0);
+          expect_read(REG_WDATA_LO, slave_error ? new_value[31:0] : ~new_value[31:0]);
         end
         default: begin
           apb_write(REG_CMD, 1, slave_error);
@@ -1419,9 +1420,9 @@ module sid_engine_tb;
           for (int lane = 0; lane < LANES; lane++)
             expect_table(TABLE_FUNCTION, 201, 0, lane, slave_error ? old_value : new_value);
           if (!slave_error) old_value = new_value;
-          if (iteration % 4 == 3) expect_read(REG_WDATA_HI, new_value[63:32]);
         end
       endcase
+      if (iteration % 3 != 2) expect_read(REG_WDATA_HI, new_value[63:32]);
       settle();
     end
     stop_traffic();
@@ -1478,7 +1479,7 @@ module sid_engine_tb;
 
     // in the middle of table commands
     for (int iteration = 0; iteration < 8; iteration++) begin
-      int before;
+      int setups_before;
       bit reading;
       reading = iteration >= 6;
       new_value = {random32(), random32()};
@@ -1486,11 +1487,11 @@ module sid_engine_tb;
                                          : command_address(TABLE_FUNCTION, 202, 0, 0), 0);
       expect_write(REG_WDATA_LO, new_value[31:0], 0);
       expect_write(REG_WDATA_HI, new_value[63:32], 0);
-      before = apb_setup_count;
+      setups_before = apb_setup_count;
       fork
         apb_write(REG_CMD, reading ? 0 : 1, slave_error);
         begin
-          wait (apb_setup_count > before);
+          wait (apb_setup_count > setups_before);
           #(delays[iteration % 6]);
           apb_reset_pulse(40.0);
         end
@@ -1533,7 +1534,7 @@ module sid_engine_tb;
     int iteration;
     int failed;
     int mixed;
-    int before;
+    int setups_before;
     load_tables("tests/cases/random_tables.hex");
     old_value = {random32(), random32()};
     table_write(TABLE_FUNCTION, 200, 0, old_value);
@@ -1553,11 +1554,11 @@ module sid_engine_tb;
       else expect_write(REG_CMD_ADDR, command_address(TABLE_FUNCTION, 200, 0, 0), 0);
       expect_write(REG_WDATA_LO, new_value[31:0], 0);
       expect_write(REG_WDATA_HI, new_value[63:32], 0);
-      before = apb_setup_count;
+      setups_before = apb_setup_count;
       fork
         apb_write(REG_CMD, 1, slave_error);
         begin
-          wait (apb_setup_count > before);
+          wait (apb_setup_count > setups_before);
           #(delay);
           core_reset_pulse(20.0);
         end
@@ -1607,7 +1608,7 @@ module sid_engine_tb;
     real delay;
     int iteration;
     int written;
-    int before;
+    int setups_before;
     load_tables("tests/cases/random_tables.hex");
     table_read(TABLE_ROOT, 0, 0, 0, root_zero);
     old_value = {random32(), random32()};
@@ -1622,11 +1623,11 @@ module sid_engine_tb;
       expect_write(REG_CMD_ADDR, command_address(TABLE_FUNCTION, 202, 0, 0), 0);
       expect_write(REG_WDATA_LO, new_value[31:0], 0);
       expect_write(REG_WDATA_HI, new_value[63:32], 0);
-      before = apb_setup_count;
+      setups_before = apb_setup_count;
       fork
         apb_write(REG_CMD, 1, slave_error);
         begin
-          wait (apb_setup_count > before);
+          wait (apb_setup_count > setups_before);
           #(delay);
           apb_reset_pulse(40.0);
         end
@@ -1660,7 +1661,7 @@ module sid_engine_tb;
     logic [63:0] root_zero;
     logic [31:0] read_value;
     bit slave_error;
-    int before;
+    int setups_before;
     load_tables("tests/cases/random_tables.hex");
     table_read(TABLE_ROOT, 0, 0, 0, root_zero);
     old_value = {random32(), random32()};
@@ -1673,11 +1674,11 @@ module sid_engine_tb;
       expect_write(REG_WDATA_LO, new_value[31:0], 0);
       expect_write(REG_WDATA_HI, new_value[63:32], 0);
       wait_cycles(random_below(100));
-      before = apb_setup_count;
+      setups_before = apb_setup_count;
       fork
         apb_write(REG_CMD, 1, slave_error);
         begin
-          wait (apb_setup_count > before);
+          wait (apb_setup_count > setups_before);
           #(1.1 + 3.7 * iteration);
           case (iteration % 3)
             0: begin

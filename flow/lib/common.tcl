@@ -71,7 +71,7 @@ proc report_stage {stage} {
     set vt_count [dict create LVT 0 RVT 0 SLVT 0]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         incr cells
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
         switch -glob [$master getName] {
@@ -80,9 +80,15 @@ proc report_stage {stage} {
             default { dict incr vt_count LVT }
         }
     }
+    set row_area 0.0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + [$box dx] * [$box dy] / 1e6}]
+    }
     set handle [open $report w]
     puts $handle "stage $stage"
-    puts $handle [format "cells %d, cell area %.1f um2" $cells $cell_area]
+    puts $handle [format "cells %d, cell area %.1f um2, %.1f%% of %.1f um2 of rows" \
+        $cells $cell_area [expr {100 * $cell_area / max($row_area, 1)}] $row_area]
     dict for {vt count} $vt_count {
         puts $handle [format "%s cells %d (%.1f%%)" $vt $count [expr {100.0 * $count / max($cells, 1)}]]
     }

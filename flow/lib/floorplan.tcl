@@ -11,12 +11,8 @@ set_flow_options
 source flow/$level/floorplan.tcl
 set_flow_options
 
-# scan flops, chains stitched after placement
-set block [ord::get_db_block]
-set tie_master [[ord::get_db] findMaster [lindex $tech(tie_low) 0]]
-set tie_net [odb::dbNet_create $block scan_tie_low]
-[[odb::dbInst_create $block $tie_master scan_tie] findITerm [lindex $tech(tie_low) 1]] connect $tie_net
-puts "scan: [swap_scan_flops scan_en $tie_net] flops swapped"
+# scan flops, chains stitched after global placement
+puts "scan: [swap_scan_flops scan_en] flops swapped"
 if {[unswapped_flops] > 0} {
     error "[unswapped_flops] flops have no scan twin"
 }

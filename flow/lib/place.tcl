@@ -1,17 +1,17 @@
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 load_stage 2_floorplan
 
-# ports and abc buffers
 remove_buffers
-buffer_ports -inputs -outputs -buffer_cell $tech(buffer)
-
 global_placement -timing_driven -routability_driven -density $flow(place_density) \
     -pad_left 1 -pad_right 1
+stitch_scan_chains $flow(scan_chains)
+buffer_ports -inputs -outputs -buffer_cell $tech(buffer)
 estimate_parasitics -placement
 report_stage 3_place_global
 
 repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
-repair_timing -setup -setup_margin $flow(setup_margin,place) -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 100
+repair_timing -setup -setup_margin $flow(setup_margin,place) -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

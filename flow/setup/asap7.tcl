@@ -72,7 +72,8 @@ foreach tag {L R SL} {
 # don't-use list, from the libraries
 # DFFHQx4 and the asynchronous or falling-edge flops have no SDFH twin, and
 # latches only enter by hand. The x1p and xp sizes stay out to ease
-# congestion, except the HB delay cells that hold repair needs.
+# congestion. The HB delay cells are left off the list but kept as hold
+# buffers, which every stage bars until hold repair.
 set barred_patterns {
     DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*
     *x1p*_ASAP7_* *xp*_ASAP7_*
@@ -134,7 +135,7 @@ puts $handle "set tech(dont_use) [list $dont_use]"
 puts $handle "set tech(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}"
 puts $handle "set tech(clock_root_buffer) BUFx12_ASAP7_75t_L"
 puts $handle "set tech(clock_inverters) {CKINVDCx8_ASAP7_75t_L CKINVDCx12_ASAP7_75t_L CKINVDCx16_ASAP7_75t_L}"
-puts $handle "set tech(hold_buffers) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}"
+puts $handle "set tech(hold_buffers) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}"
 puts $handle "set tech(buffer) BUFx2_ASAP7_75t_L"
 puts $handle "set tech(tie_high) {TIEHIx1_ASAP7_75t_L H}"
 puts $handle "set tech(tie_low) {TIELOx1_ASAP7_75t_L L}"

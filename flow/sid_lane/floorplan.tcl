@@ -1,23 +1,26 @@
 source flow/lib/pins.tcl
 
 # outline
-set width 76.14
-set height 153.09
-initialize_floorplan -site $tech(site) -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+set width 77.22
+set height 154.44
+set margin 1.08
+set core_right [expr {$width - $margin}]
+initialize_floorplan -site $tech(site) -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin $core_right [expr {$height - $margin}]]
 source $tech(tracks)
 
 # srams
-set halo 2.16
+set halo $flow(macro_halo)
 set sram_inner_edge {}
 foreach inst [macro_instances] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set sram_width [expr {[[$inst getMaster] getWidth] / 1000.0}]
     switch -glob -- "$master $name" {
-        "fakeram_256x64 *u_root*" { set place [list 0 12.15 MY] }
-        "fakeram_256x128 *u_node*" { set place [list 0 54.15 MY] }
-        "fakeram7_64x256 *u_policy*" { set place [list [expr {$width - $sram_width}] 12.15 R0] }
-        "fakeram_256x64 *u_func*" { set place [list [expr {$width - $sram_width}] 90.72 R0] }
+        "fakeram_256x64 *u_root*" { set place [list $margin 17.28 MY] }
+        "fakeram_256x128 *u_node*" { set place [list $margin 59.28 MY] }
+        "fakeram7_64x256 *u_policy*" { set place [list [expr {$core_right - $sram_width}] 17.28 R0] }
+        "fakeram_256x64 *u_func*" { set place [list [expr {$core_right - $sram_width}] 101.28 R0] }
         default { error "unexpected macro $name ($master)" }
     }
     lassign $place x y orient

@@ -6,6 +6,8 @@ set flow(vts) {LVT SLVT}
 set flow(layers) $tech(layers,sid_lane)
 set flow(signal_layers) {M2 M6}
 set flow(clock_layers) {M4 M6}
+set flow(scan_chains) 8
+set flow(macro_halo) 2.16
 
 set flow(place_density) 0.62
 set flow(setup_margin,place) 0

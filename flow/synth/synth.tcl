@@ -9,7 +9,7 @@ source flow/$top/setup.tcl
 set slow_libs $tech(lib,SS,$tech(main_vt))
 set seq_lib [lsearch -inline $slow_libs *_SEQ_*]
 set dont_use {}
-foreach cell $tech(dont_use) {
+foreach cell [concat $tech(dont_use) $tech(hold_buffers)] {
     lappend dont_use -dont_use $cell
 }
 
