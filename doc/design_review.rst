@@ -43,7 +43,7 @@ Bench runs are named by their plusargs.
    * - DR-6
      - ``in_ready`` from a synchronously reset flop stays high for a cycle after ``rst_n`` falls, and the header taken then is lost
      - serious
-     - ``in_ready`` and ``out_valid`` fall with ``rst_n``; at most 72 headers are discarded
+     - ``in_ready`` and ``out_valid`` fall with ``rst_n``; at most 64 headers are discarded
      - bench ``test=resets``: no handshake while ``rst_n`` is low, every header returned or counted as discarded
    * - DR-7
      - Grant, AND-OR merge across the die and the lane's clock insertion do not fit in one cycle

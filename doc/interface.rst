@@ -563,7 +563,7 @@ Both resets are asserted asynchronously and released synchronously inside the en
      - ``out_valid`` low at once
      - not affected
    * - headers in flight
-     - discarded without results, at most 72
+     - discarded without results, at most 64
      - not affected
    * - APB
      - every access completes with PSLVERR and no effect
@@ -591,10 +591,10 @@ complete normally. After ``apb_presetn`` rises, an access waits with ``apb_pread
 up to six cycles of ``apb_pclk`` and then completes normally. Neither reset makes the other
 side start a command.
 
-The 72 headers that a core reset can discard are the two in the input skid register, and
-in each lane four waiting, one in the loop, one in the function stage and two in the
-output buffer, and four in the two row buffers of the merge, and two in the output skid
-register.
+The 64 headers that a core reset can discard are the two in the input skid register, seven
+in each lane, four in the two row buffers of the merge, and two in the output skid register.
+A lane holds four waiting headers, one in the loop, and two more between its function
+stage and its two-entry output buffer.
 
 Scan
 ----

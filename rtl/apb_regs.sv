@@ -128,12 +128,9 @@ module apb_regs #(
     if (!rst_n) begin
       state <= IDLE;
       req <= 1'b0;
-      // the response holds until the access phase ends
-      if (!apb_psel || apb_penable) begin
-        pready_q <= 1'b0;
-        apb_pslverr <= 1'b0;
-        apb_prdata <= 32'd0;
-      end
+      pready_q <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= 32'd0;
       address_q <= 8'd0;
       table_q <= 3'd0;
       part_q <= 2'd0;

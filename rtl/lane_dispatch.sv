@@ -20,12 +20,9 @@ module lane_dispatch #(
   logic [LANES-1:0][2:0]   credits_next;
 
   // flow hash
-  always_comb begin
-    hash = head_flow_label[15:0] ^ {12'b0, head_flow_label[19:16]};
-    for (int slice = 0; slice < 8; slice++) begin
-      hash = hash ^ head_address[16*slice +: 16];
-    end
-  end
+  assign hash = head_address[15:0] ^ head_address[31:16] ^ head_address[47:32] ^ head_address[63:48]
+              ^ head_address[79:64] ^ head_address[95:80] ^ head_address[111:96] ^ head_address[127:112]
+              ^ head_flow_label[15:0] ^ {12'd0, head_flow_label[19:16]};
 
   assign lane = LANE_BITS'((32'(hash) * 32'(LANES)) >> 16);
 

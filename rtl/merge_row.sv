@@ -1,15 +1,15 @@
 module merge_row #(
   parameter int ROW_LANES = 4
 ) (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       scan_en,
-  input  logic [ROW_LANES-1:0]       res_valid,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [ROW_LANES-1:0]        res_valid,
   input  logic [ROW_LANES-1:0][703:0] res_data,
-  output logic [ROW_LANES-1:0]       res_ack,
-  output logic                       head_valid,
-  output logic [703:0]               head_data,
-  input  logic                       pop
+  output logic [ROW_LANES-1:0]        res_ack,
+  output logic                        head_valid,
+  output logic [703:0]                head_data,
+  input  logic                        pop
 );
 
   localparam int INDEX_BITS = $clog2(ROW_LANES);

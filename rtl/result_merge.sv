@@ -1,19 +1,19 @@
 module result_merge #(
   parameter int LANES = 8
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   rst_n_async,
-  input  logic                   scan_en,
-  input  logic [LANES-1:0]       res_valid,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    rst_n_async,
+  input  logic                    scan_en,
+  input  logic [LANES-1:0]        res_valid,
   input  logic [LANES-1:0][703:0] res_data,
-  output logic [LANES-1:0]       res_ack,
-  output logic                   out_valid,
-  output logic [703:0]           out_data,
-  input  logic                   out_ready,
-  output logic                   delivered,
-  output logic                   delivered_drop,
-  output logic [4:0]             delivered_steps
+  output logic [LANES-1:0]        res_ack,
+  output logic                    out_valid,
+  output logic [703:0]            out_data,
+  input  logic                    out_ready,
+  output logic                    delivered,
+  output logic                    delivered_drop,
+  output logic [4:0]              delivered_steps
 );
 
   localparam int ROW_LANES = LANES / 2;
@@ -74,7 +74,7 @@ module result_merge #(
   assign south_pop = push & take_south;
   assign incoming = take_south ? south_data : north_data;
 
-  // output skid register; out_ready reaches only the load enables of its flip-flops
+  // output skid register. out_ready reaches only the load enables of its flip-flops.
   assign taken = head_valid_q & out_ready;
   assign head_load = !head_valid_q | out_ready;
   assign spare_valid_next = !head_load & (spare_valid_q | push);

@@ -27,52 +27,52 @@ module sid_engine (
   localparam int CHAINS = 15;
   localparam int LANE_CHAINS = 8 * LANES;
 
-  logic                   core_rst_n_async;
-  logic                   core_rst_n;
-  logic                   apb_rst_n_async;
-  logic                   apb_rst_n;
-  logic [LANES-1:0]       lane_rst_n;
-  logic [1:0]             wake_q;
-  logic                   lanes_ready;
+  logic                          core_rst_n_async;
+  logic                          core_rst_n;
+  logic                          apb_rst_n_async;
+  logic                          apb_rst_n;
+  logic [LANES-1:0]              lane_rst_n;
+  logic [1:0]                    wake_q;
+  logic                          lanes_ready;
 
-  logic                   head_valid;
-  logic [639:0]           head_data;
-  logic                   pop;
-  logic                   accepted;
-  logic [LANES-1:0]       hdr_valid;
-  logic [LANES-1:0]       hdr_credit;
+  logic                          head_valid;
+  logic [639:0]                  head_data;
+  logic                          pop;
+  logic                          accepted;
+  logic [LANES-1:0]              hdr_valid;
+  logic [LANES-1:0]              hdr_credit;
 
-  logic [LANES-1:0]       res_valid;
-  logic [LANES-1:0][703:0] res_data;
-  logic [LANES-1:0]       res_ack;
-  logic                   delivered;
-  logic                   delivered_drop;
-  logic [4:0]             delivered_steps;
+  logic [LANES-1:0]              res_valid;
+  logic [LANES-1:0][703:0]       res_data;
+  logic [LANES-1:0]              res_ack;
+  logic                          delivered;
+  logic                          delivered_drop;
+  logic [4:0]                    delivered_steps;
 
-  logic                   req;
-  logic                   ack;
-  logic                   result_error;
-  logic [63:0]            result_data;
-  logic                   cmd_write;
-  logic [2:0]             cmd_table;
-  logic [7:0]             cmd_addr;
-  logic [1:0]             cmd_part;
-  logic [2:0]             cmd_lane;
-  logic [63:0]            cmd_wdata;
-  logic [LANES-1:0]       cfg_valid;
-  logic                   cfg_write;
-  logic [2:0]             cfg_table;
-  logic [7:0]             cfg_addr;
-  logic [1:0]             cfg_word;
-  logic [63:0]            cfg_wdata;
-  logic [LANES-1:0]       cfg_done;
-  logic [LANES-1:0][63:0] cfg_rdata;
-  logic [1:0]             counter_select;
-  logic [63:0]            counter_value;
-  logic                   counter_settled;
+  logic                          req;
+  logic                          ack;
+  logic                          result_error;
+  logic [63:0]                   result_data;
+  logic                          cmd_write;
+  logic [2:0]                    cmd_table;
+  logic [7:0]                    cmd_addr;
+  logic [1:0]                    cmd_part;
+  logic [2:0]                    cmd_lane;
+  logic [63:0]                   cmd_wdata;
+  logic [LANES-1:0]              cfg_valid;
+  logic                          cfg_write;
+  logic [2:0]                    cfg_table;
+  logic [7:0]                    cfg_addr;
+  logic [1:0]                    cfg_word;
+  logic [63:0]                   cfg_wdata;
+  logic [LANES-1:0]              cfg_done;
+  logic [LANES-1:0][63:0]        cfg_rdata;
+  logic [1:0]                    counter_select;
+  logic [63:0]                   counter_value;
+  logic                          counter_settled;
 
-  logic [LANE_CHAINS-1:0] lane_scan_in;
-  logic [LANE_CHAINS-1:0] lane_scan_out;
+  logic [LANE_CHAINS-1:0]        lane_scan_in;
+  logic [LANE_CHAINS-1:0]        lane_scan_out;
 
   // resets
   reset_sync u_core_reset (
@@ -91,12 +91,12 @@ module sid_engine (
     .rst_n_sync  (apb_rst_n)
   );
 
-  // one reset flop per lane, placed at the lane's input edge
+  // one reset flop per lane, to be placed at its input edge
   always_ff @(posedge clk) begin
     lane_rst_n <= {LANES{core_rst_n}};
   end
 
-  // lanes leave reset two edges after the top: the flop above and the lane's own port register
+  // lanes leave reset two edges after the top, through the flop above and their own port register
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       wake_q <= 2'b00;
@@ -411,8 +411,8 @@ module sid_engine (
     .settled         (counter_settled)
   );
 
-  // scan: lane chain 8*lane+j goes on top chain (8*lane+j) mod 15, in increasing order.
-  // chain 15 is the apb_pclk chain, left open here for the flow to fill.
+  // lane chain 8*lane+j goes on top chain (8*lane+j) mod 15, in increasing order.
+  // chain 15 is the apb_pclk chain and is left open here for the flow to fill.
   always_comb begin
     for (int chain = 0; chain < LANE_CHAINS; chain++) begin
       if (chain < CHAINS) begin
