@@ -1,0 +1,1 @@
+/^[[:space:]]*res_valid <= 1'b0;/d
