@@ -10,10 +10,9 @@ LANE = build/sid_lane
 LANE_FILES = $(call json_list,$(LANE_JSON),files)
 LANE_INCLUDES = $(call json_list,$(LANE_JSON),inc)
 LANE_DEFINES = $(call json_list,$(LANE_JSON),defines)
-LANE_SDC = $(wildcard constraints/sid_lane/*.sdc)
-FLOW_LIB = $(wildcard flow/lib/*.tcl)
+LANE_SDC = constraints/sid_lane/flow.sdc constraints/sid_lane/lane.sdc
 
-.PHONY: setup lane-synth lane-floorplan lane-place lane-image
+.PHONY: setup lane-synth lane-floorplan lane-place lane-report lane-image
 
 setup:
 	$(STAGE) build/tech/setup.hash build/tech/setup.log "$(TECH)" "flow/setup/asap7.tcl" \
@@ -29,16 +28,22 @@ lane-synth: setup
 
 lane-floorplan: lane-synth
 	$(STAGE) $(LANE)/2_floorplan.hash $(LANE)/logs/2_floorplan.log "$(LANE)/2_floorplan.odb" \
-	  "$(FLOW_LIB) flow/sid_lane/setup.tcl flow/sid_lane/floorplan.tcl $(LANE_SDC) $(LANE)/1_synth.hash" \
+	  "flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/sid_lane/setup.tcl flow/sid_lane/floorplan.tcl $(LANE_SDC) $(LANE)/1_synth.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/floorplan.tcl
 
 lane-place: lane-floorplan
 	$(STAGE) $(LANE)/3_place.hash $(LANE)/logs/3_place.log "$(LANE)/3_place.odb $(LANE)/3_place.def" \
-	  "$(FLOW_LIB) flow/sid_lane/setup.tcl $(LANE_SDC) $(LANE)/2_floorplan.hash" \
+	  "flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/sid_lane/setup.tcl $(LANE_SDC) $(LANE)/2_floorplan.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/place.tcl
+
+lane-report: lane-place
+	for mode in func shift; do \
+	  env LEVEL=sid_lane STAGE=3_place MODE=$$mode $(OPENROAD) flow/lib/report.tcl > $(LANE)/logs/3_place_$$mode.log 2>&1 || exit 1; \
+	  head -9 $(LANE)/reports/3_place_$$mode.rpt; \
+	done
 
 lane-image: lane-place
 	env LEVEL=sid_lane STAGE=3_place IMAGE=runs/sid_lane_place.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) -gui flow/lib/image.tcl
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl
 
 -include mk/*.mk

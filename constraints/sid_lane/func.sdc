@@ -7,4 +7,5 @@ set_case_analysis 0 [get_ports scan_en]
 # functional mode, no test bypass
 set_case_analysis 0 [get_ports test_mode]
 
+set data_delay 600
 source constraints/sid_lane/lane.sdc

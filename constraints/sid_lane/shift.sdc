@@ -5,4 +5,5 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # scan shift: every scan flop takes SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+set data_delay 5000
 source constraints/sid_lane/lane.sdc

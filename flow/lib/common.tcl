@@ -40,11 +40,11 @@ proc set_flow_options {} {
     }
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {sdc ""}} {
     global build flow
     read_timing
     read_db $build/$stage.odb
-    read_sdc $flow(sdc)
+    read_sdc [expr {$sdc eq "" ? $flow(sdc) : $sdc}]
     set_flow_options
 }
 
@@ -93,12 +93,19 @@ proc report_stage {stage} {
         puts $handle [format "%s cells %d (%.1f%%)" $vt $count [expr {100.0 * $count / max($cells, 1)}]]
     }
     set slow [get_scenes SS]
-    set wns [expr {min(0.0, [sta::worst_slack_scene $slow max]) * 1e12}]
+    set worst [expr {[sta::worst_slack_scene $slow max] * 1e12}]
     set tns [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]
-    puts $handle [format "setup wns %.1f ps, tns %.1f ps at SS" $wns $tns]
+    puts $handle [format "setup worst slack %.1f ps, tns %.1f ps at SS" $worst $tns]
+    foreach corner {SS FF} {
+        set scene [get_scenes $corner]
+        puts $handle [format "hold worst slack %.1f ps, tns %.1f ps at %s" \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}] $corner]
+    }
     close $handle
     report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 1 >> $report
+    report_checks -path_delay min -scenes {SS FF} -group_path_count 3 -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     set handle [open $report]
     puts [join [lrange [split [read $handle] \n] 0 7] \n]

@@ -9,6 +9,7 @@ read_sdc $flow(sdc)
 set_flow_options
 
 source flow/$level/floorplan.tcl
+# routing layers need the tracks that the level's floorplan made
 set_flow_options
 
 # scan flops, chains stitched after global placement

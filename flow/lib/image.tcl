@@ -1,11 +1,8 @@
 source flow/lib/common.tcl
 read_db $build/$::env(STAGE).odb
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M4 M5 M6} {
-    gui::set_display_controls "Layers/$layer" visible true
+set hidden {}
+foreach layer {M1 M2 M4 M6 V1 V2 V4 V5} {
+    lappend hidden -display_option [list Layers/$layer false]
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.1 $::env(IMAGE)
+save_image -resolution 0.27 {*}$hidden $::env(IMAGE)

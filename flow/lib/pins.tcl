@@ -1,5 +1,5 @@
-# Pins go in list order along x, alternating over the given layers, each on a
-# track of its layer and at least two tracks from the next pin on that layer.
+# pins go in list order along x, alternating over the given layers, each on a
+# track of its layer and at least two tracks from the next pin on that layer
 proc place_edge_pins {names edge layers x_start x_end} {
     set block [ord::get_db_block]
     set tech_db [[ord::get_db] getTech]

@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 load_stage 2_floorplan
 
+# ports are buffered once the chains have reached scan_in and scan_out
 remove_buffers
 global_placement -timing_driven -routability_driven -density $flow(place_density) \
     -pad_left 1 -pad_right 1

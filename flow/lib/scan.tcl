@@ -1,6 +1,6 @@
-# OpenROAD's scan_replace crashes on asap7, so each flop is rebuilt here on
-# its SDFH twin under the same name, which keeps register names for sign-off.
-# SI stays open until the chains are stitched after global placement.
+# scan_replace crashes on asap7, so each flop is rebuilt here on its SDFH
+# twin under the same name, which keeps register names for sign-off. SI stays
+# open until the chains are stitched after global placement.
 proc swap_scan_flops {scan_enable} {
     global tech
     set db [ord::get_db]
@@ -45,8 +45,8 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The port's own net, or the tie net that drives it, is replaced by the
-# chain's last QN, so the RTL's constant on scan_out goes away.
+# the port's own net, or the tie net that drives it, gives way to the chain's
+# last QN, so the constant that the rtl puts on scan_out goes away
 proc connect_scan_out {port net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -71,7 +71,7 @@ proc connect_scan_out {port net} {
     }
 }
 
-# Chains are balanced by count and follow placement: the flops are cut into
+# chains are balanced by count and follow placement. the flops are cut into
 # vertical strips, one a chain, and each chain climbs the left half of its
 # strip and comes back down the right half to the pins on the south edge.
 # SDFH has only QN, so every stage inverts the shifted data.

@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # usage: tclsh flow/lib/stage.tcl HASH_FILE LOG_FILE OUTPUTS INPUTS COMMAND...
-# A stage reruns only when the content of its inputs, or its command, changed.
-# Timestamps are not used because every checkout lays the files anew.
+# a stage reruns only when the content of its inputs or its command changed,
+# since every checkout lays the files anew and timestamps mean nothing
 
 lassign $argv hash_file log_file outputs inputs
 set command [lrange $argv 4 end]

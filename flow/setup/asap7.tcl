@@ -71,8 +71,8 @@ foreach tag {L R SL} {
 
 # don't-use list, from the libraries
 # DFFHQx4 and the asynchronous or falling-edge flops have no SDFH twin, and
-# latches only enter by hand. The x1p and xp sizes stay out to ease
-# congestion. The HB delay cells are left off the list but kept as hold
+# latches only enter by hand. the x1p and xp sizes stay out to ease
+# congestion. the HB delay cells are left off the list but kept as hold
 # buffers, which every stage bars until hold repair.
 set barred_patterns {
     DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*
@@ -98,8 +98,8 @@ foreach needed {SDFHx1_ASAP7_75t_L ICGx1_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
 }
 
 # layer rc before extraction
-# Clock wires are estimated on M5, where the tree runs, in place of the
-# platform's average of all layers, which reads about 2.7 times the resistance.
+# clock wires are estimated on M5, where the tree runs, in place of the
+# platform's average of all layers, which reads about 2.7 times the resistance
 set handle [open [require $platform/setRC.tcl]]
 set rc [read $handle]
 close $handle

@@ -9,23 +9,29 @@ initialize_floorplan -site $tech(site) -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin $core_right [expr {$height - $margin}]]
 source $tech(tracks)
 
-# srams
+# srams: root and node on the west edge, policy and function on the east edge
 set halo $flow(macro_halo)
-set sram_inner_edge {}
+set column_bottom 17.28
+set column_top 143.28
 foreach inst [macro_instances] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set sram_width [expr {[[$inst getMaster] getWidth] / 1000.0}]
+    set sram_height [expr {[[$inst getMaster] getHeight] / 1000.0}]
+    set east [expr {$core_right - $sram_width}]
     switch -glob -- "$master $name" {
-        "fakeram_256x64 *u_root*" { set place [list $margin 17.28 MY] }
-        "fakeram_256x128 *u_node*" { set place [list $margin 59.28 MY] }
-        "fakeram7_64x256 *u_policy*" { set place [list [expr {$core_right - $sram_width}] 17.28 R0] }
-        "fakeram_256x64 *u_func*" { set place [list [expr {$core_right - $sram_width}] 101.28 R0] }
+        "fakeram_256x64 *u_root*" { set place [list $margin $column_bottom MY] }
+        "fakeram_256x128 *u_node*" { set place [list $margin [expr {$column_top - $sram_height}] MY] }
+        "fakeram7_64x256 *u_policy*" { set place [list $east $column_bottom R0] }
+        "fakeram_256x64 *u_func*" { set place [list $east [expr {$column_top - $sram_height}] R0] }
         default { error "unexpected macro $name ($master)" }
     }
     lassign $place x y orient
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     puts "sram $name ($master) at $x $y $orient"
+}
+if {[llength [macro_instances]] != 4} {
+    error "expected four srams, found [llength [macro_instances]]"
 }
 
 # taps and endcaps

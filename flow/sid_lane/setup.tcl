@@ -10,4 +10,4 @@ set flow(scan_chains) 8
 set flow(macro_halo) 2.16
 
 set flow(place_density) 0.62
-set flow(setup_margin,place) 0
+set flow(setup_margin,place) 30

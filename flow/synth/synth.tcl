@@ -45,6 +45,7 @@ set abc_libs {}
 foreach lib $slow_libs {
     lappend abc_libs -liberty $lib
 }
+# abc load of four buffer inputs
 set handle [open $out/abc.constr w]
 puts $handle "set_driving_cell $tech(buffer)"
 puts $handle "set_load 3.9"
