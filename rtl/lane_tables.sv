@@ -58,6 +58,9 @@ module lane_tables (
   logic        blocked;
   logic        go;
   logic        last_part;
+  logic        row_part;
+  logic        uses_port;
+  logic        register_access;
   logic [2:0]  row_enable;
   logic [2:0]  row_clk;
   logic [2:0][63:0] row_word;
@@ -80,7 +83,13 @@ module lane_tables (
   end
 
   // port arbitration
-  // a lookup always wins its port and the command takes the next free cycle
+  // a lookup always wins its port and the command takes the next free cycle.
+  // register accesses and the parts before a word's last one need no sram port,
+  // so they never wait and never depend on the header port's policy lookup
+  assign last_part = (table_q == NODE && part_q == 2'd1) || (table_q == POLICY && part_q == 2'd3);
+  assign row_part = write_q & !last_part & (table_q == NODE || table_q == POLICY);
+  assign uses_port = table_q != REGISTERS & !row_part;
+
   always_comb begin
     case (table_q)
       ROOT: blocked = root_lookup;
@@ -91,8 +100,8 @@ module lane_tables (
     endcase
   end
 
-  assign go = pending_q & !blocked;
-  assign last_part = (table_q == NODE && part_q == 2'd1) || (table_q == POLICY && part_q == 2'd3);
+  assign go = pending_q & !(uses_port & blocked);
+  assign register_access = pending_q & table_q == REGISTERS;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,8 +110,8 @@ module lane_tables (
       cfg_done <= 1'b0;
     end
     else begin
-      pending_q <= cfg_valid | (pending_q & blocked);
-      reading_q <= go & !write_q & table_q != REGISTERS;
+      pending_q <= cfg_valid | (pending_q & uses_port & blocked);
+      reading_q <= go & !write_q & uses_port;
       cfg_done <= reading_q | (go & (write_q | table_q == REGISTERS));
     end
   end
@@ -124,7 +133,7 @@ module lane_tables (
     else if (reading_q) begin
       cfg_rdata <= read_part;
     end
-    else if (go && !write_q && table_q == REGISTERS) begin
+    else if (register_access && !write_q) begin
       cfg_rdata <= {32'd0, locator_block};
     end
     else begin
@@ -136,7 +145,7 @@ module lane_tables (
   for (genvar part = 0; part < 3; part++) begin : g_row
     logic [63:0] row_q;
 
-    assign row_enable[part] = go & write_q & !last_part & (table_q == NODE || table_q == POLICY) & part_q == 2'(part);
+    assign row_enable[part] = pending_q & row_part & part_q == 2'(part);
 
     clock_gate u_row_gate (
       .clk       (clk),
@@ -154,28 +163,28 @@ module lane_tables (
 
   // locator block
   always_ff @(posedge clk) begin
-    if (go && write_q && table_q == REGISTERS) begin
+    if (register_access && write_q) begin
       locator_block <= data_q[31:0];
     end
   end
 
   // sram ports
-  assign root_enable = root_lookup | (go & table_q == ROOT);
+  assign root_enable = root_lookup | (pending_q & table_q == ROOT);
   assign root_write = !root_lookup & write_q;
   assign root_address = root_lookup ? root_lookup_address : address_q;
   assign root_write_data = data_q;
 
-  assign node_enable = node_lookup | (go & table_q == NODE & (!write_q | last_part));
+  assign node_enable = node_lookup | (pending_q & table_q == NODE & uses_port);
   assign node_write = !node_lookup & write_q;
   assign node_address = node_lookup ? node_lookup_address : address_q;
   assign node_write_data = {data_q, row_word[0]};
 
-  assign function_enable = function_lookup | (go & table_q == FUNCTION);
+  assign function_enable = function_lookup | (pending_q & table_q == FUNCTION);
   assign function_write = !function_lookup & write_q;
   assign function_address = function_lookup ? function_lookup_address : address_q;
   assign function_write_data = data_q;
 
-  assign policy_enable = policy_lookup | (go & table_q == POLICY & (!write_q | last_part));
+  assign policy_enable = policy_lookup | (pending_q & table_q == POLICY & uses_port);
   assign policy_write = !policy_lookup & write_q;
   assign policy_address = policy_lookup ? policy_lookup_address : address_q[5:0];
   assign policy_write_data = {data_q, row_word[2], row_word[1], row_word[0]};
