@@ -27,19 +27,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sid_engine_tb",
+    "files": [
+      "tb/sid_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=directed",
+      "+test=tables",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=single_flow",
+      "+test=update +seed=5",
+      "+test=core_reset +seed=2",
+      "+test=apb_reset +seed=3",
+      "+test=cmd_core_reset +drift=1",
+      "+test=cmd_apb_reset +drift=1",
+      "+test=both_resets +seed=4 +drift=1",
+      "+test=random +seed=7 +drift=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
   "model": "model/sid_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/sid_engine/func.sdc"]},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/sid_engine/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -27,7 +27,44 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "sid_engine_tb",
+    "files": [
+      "rtl/models/fakeram7_64x256.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/hdr_ingress.sv",
+      "rtl/lane_dispatch.sv",
+      "rtl/merge_row.sv",
+      "rtl/result_merge.sv",
+      "rtl/event_counters.sv",
+      "rtl/cfg_bridge.sv",
+      "rtl/apb_regs.sv",
+      "rtl/sid_engine.sv",
+      "tb/sid_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=directed",
+      "+test=tables",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=single_flow",
+      "+test=update +seed=5",
+      "+test=core_reset +seed=2",
+      "+test=apb_reset +seed=3",
+      "+test=cmd_core_reset +drift=1",
+      "+test=cmd_apb_reset +drift=1",
+      "+test=both_resets +seed=4 +drift=1",
+      "+test=random +seed=7 +drift=1"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane_0"
+  },
   "spec": "doc/interface.rst",
   "model": "model/sid_model.py",
   "macros": [

@@ -12,7 +12,7 @@ BLOCK = 0x20010DB8
 FOREIGN_BLOCK = 0x20010DB9
 
 # set numbers in sizes.hex, read by the testbench
-SETS = ["directed", "latency", "lanes", "random", "workload", "update_policy", "update_node"]
+SETS = ["directed", "latency", "lanes", "random", "workload", "update_policy", "update_node", "spread"]
 
 
 def leaf_un(index=0x5A, ignored=0):
@@ -164,6 +164,8 @@ def directed_cases():
     add(m.make_header(carrier(un), srh=(0, carrier(0x0000, 0xE200), 0), segments_left=2),
         "advance into a container with a zero first uSID")
     add(m.make_header(carrier(un), segments_left=4), "SL 4 is NO_ENTRY")
+    add(m.make_header(carrier(un), segments_left=8), "SL 8 is NO_ENTRY")
+    add(m.make_header(carrier(un), segments_left=128), "SL 128 is NO_ENTRY")
     add(m.make_header(carrier(un), segments_left=255), "SL 255 is NO_ENTRY")
     add(m.make_header(carrier(un, un), segments_left=0), "SL 0 end is END_OF_PATH")
     add(m.make_header(carrier(un, un, un, un, un, un), segments_left=0), "six uN then END_OF_PATH")
@@ -213,6 +215,19 @@ def directed_cases():
     # reserved, handle and flow label bits carried through
     add(m.make_header(carrier(0xE200), handle=0xFFFFFFFF, flow_label=0xFFFFF, reserved=(1 << 61) - 1),
         "all carried fields set")
+    return cases
+
+
+def spread_cases(rng, directed):
+    # every directed case again on each lane, steered there by its flow label
+    cases = CaseSet("spread")
+    for lane in range(m.LANES):
+        for header, comment in zip(directed.headers, directed.comments):
+            while True:
+                copy = m.put(header, m.FLOW_LABEL, rng.getrandbits(20))
+                if m.lane_of(copy) == lane:
+                    break
+            cases.add(copy, f"{comment}, lane {lane}")
     return cases
 
 
@@ -294,7 +309,7 @@ def random_carrier(rng):
 
 
 def random_header(rng):
-    segments_left = rng.choice([0, 0, 1, 1, 2, 2, 3, 3, 4, 7])
+    segments_left = rng.choice([0, 0, 1, 1, 2, 2, 3, 3, 4, 7, 8, 16, 32, 64, 128, rng.getrandbits(8)])
     headend = 1 if rng.random() < 0.2 else 0
     return m.make_header(random_carrier(rng), srh=tuple(random_carrier(rng) for _ in range(3)),
                          segments_left=segments_left, headend=headend,
@@ -373,12 +388,14 @@ def main(argv=None):
     tables = base_tables()
     new_tables = update_tables(tables)
 
+    directed = directed_cases()
     sets = {
-        "directed": directed_cases(),
+        "directed": directed,
         "latency": latency_cases(),
         "lanes": lanes_cases(rng),
         "random": random_cases(rng, 600),
         "workload": workload_cases(rng),
+        "spread": spread_cases(rng, directed),
     }
     policy_cases, node_cases = update_cases(rng, tables, new_tables, 300)
     sets["update_policy"] = policy_cases
@@ -390,7 +407,7 @@ def main(argv=None):
     workload_reads = {(m.LANE_REGISTERS, 0)}
     update_reads = {(m.LANE_REGISTERS, 0)}
     results = {}
-    for name in ("directed", "latency", "lanes"):
+    for name in ("directed", "latency", "lanes", "spread"):
         results[name] = resolve_set(sets[name], tables, directed_reads)
     results["random"] = resolve_set(sets["random"], tables, random_reads)
     results["workload"] = resolve_set(sets["workload"], tables, workload_reads)
@@ -404,6 +421,12 @@ def main(argv=None):
     results["update_node"] = resolve_set(node_cases, after_policy, update_reads)
     new_node_results = resolve_set(node_cases, new_tables, update_reads)
     update_reads |= {(m.POLICY_TABLE, 20), (m.NODE, 0x40)}
+
+    # the bench expects the policy cases to ignore the node word, and the node cases the policy word
+    if resolve_set(policy_cases, new_tables, set()) != new_policy_results:
+        raise SystemExit("a policy update case reads the rewritten node word")
+    if resolve_set(node_cases, tables, set()) != results["update_node"]:
+        raise SystemExit("a node update case reads the rewritten policy word")
 
     changed = sum(old != new for old, new in zip(results["update_policy"], new_policy_results))
     changed_node = sum(old != new for old, new in zip(results["update_node"], new_node_results))

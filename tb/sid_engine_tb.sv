@@ -1,8 +1,8 @@
 module sid_engine_tb;
 
   localparam int LANES = 8;
-  localparam int DISCARD_LIMIT = 72;
-  localparam int LANE_HOLD_LIMIT = 16;
+  localparam int DISCARD_LIMIT = 64;
+  localparam int LANE_HOLD_LIMIT = 15;
   localparam int APB_WAIT_LIMIT = 400;
   localparam int MAX_ERRORS = 6;
 
@@ -109,8 +109,8 @@ module sid_engine_tb;
     end
   end
 
-  // apb_pclk starts at a fraction of a core cycle. With +drift=1 its period is 0.15% long, so its
-  // edges slide through every phase of clk in about 135 cycles.
+  // apb_pclk starts at a fraction of a core cycle. With +drift=1 its period is 0.15% long, and its
+  // edges slide through every phase of clk in about 135 of its cycles.
   initial begin
     int value;
     if ($value$plusargs("drift=%d", value)) drift = value;
@@ -151,6 +151,14 @@ module sid_engine_tb;
     end
   endfunction
 
+  // a stalled design ends the run at once
+  function automatic void fail_stalled(input string message);
+    error_count = MAX_ERRORS;
+    $display("ERROR at %0.3f ns, cycle %0d, test %s: %s", $realtime, cycle, test_name, message);
+    $display("BENCH FAIL: stalled");
+    $finish;
+  endfunction
+
   // cases
   logic [31:0] set_size [0:15];
   logic [639:0] directed_headers [0:63];
@@ -169,6 +177,8 @@ module sid_engine_tb;
   logic [639:0] node_headers [0:511];
   logic [703:0] node_results [0:511];
   logic [703:0] node_results_new [0:511];
+  logic [639:0] spread_headers [0:511];
+  logic [703:0] spread_results [0:511];
   logic [79:0] table_parts [0:511];
 
   int directed_count;
@@ -178,6 +188,7 @@ module sid_engine_tb;
   int workload_count;
   int policy_count;
   int node_count;
+  int spread_count;
 
   task automatic load_cases();
     $readmemh("tests/cases/sizes.hex", set_size);
@@ -197,6 +208,8 @@ module sid_engine_tb;
     $readmemh("tests/cases/update_node_headers.hex", node_headers);
     $readmemh("tests/cases/update_node_results.hex", node_results);
     $readmemh("tests/cases/update_node_results_new.hex", node_results_new);
+    $readmemh("tests/cases/spread_headers.hex", spread_headers);
+    $readmemh("tests/cases/spread_results.hex", spread_results);
     directed_count = int'(set_size[0]);
     latency_count = int'(set_size[1]);
     lanes_count = int'(set_size[2]);
@@ -204,9 +217,11 @@ module sid_engine_tb;
     workload_count = int'(set_size[4]);
     policy_count = int'(set_size[5]);
     node_count = int'(set_size[6]);
+    spread_count = int'(set_size[7]);
     if (directed_count < 1 || directed_count > 64 || latency_count != 6 || lanes_count != LANES
         || random_count < 1 || random_count > 1024 || workload_count != 256
-        || policy_count < 1 || policy_count > 512 || node_count < 1 || node_count > 512)
+        || policy_count < 1 || policy_count > 512 || node_count < 1 || node_count > 512
+        || spread_count != directed_count * LANES)
       fail("tests/cases/sizes.hex does not match the bench, run python3 model/gen_cases.py");
   endtask
 
@@ -221,12 +236,19 @@ module sid_engine_tb;
   endfunction
 
   // scoreboard
+  localparam int SET_DIRECTED = 0;
+  localparam int SET_LATENCY = 1;
+  localparam int SET_LANES = 2;
+  localparam int SET_RANDOM = 3;
+  localparam int SET_WORKLOAD = 4;
+  localparam int SET_POLICY = 5;
+  localparam int SET_NODE = 6;
+  localparam int SET_SPREAD = 7;
+
   typedef struct packed {
-    logic [639:0] header;
-    logic [703:0] expect_old;
-    logic [703:0] expect_new;
-    logic alternative;
-    logic [1:0] group;
+    logic [3:0] set;
+    logic [15:0] index;
+    logic [31:0] handle;
   } offer_t;
 
   offer_t offer_queue [$];
@@ -236,11 +258,8 @@ module sid_engine_tb;
   logic [31:0] next_handle = 32'hFFFF_FF00;
 
   int handle_state [int unsigned];
-  logic [639:0] handle_header [int unsigned];
-  logic [703:0] handle_expect_old [int unsigned];
-  logic [703:0] handle_expect_new [int unsigned];
-  bit handle_alternative [int unsigned];
-  int handle_group [int unsigned];
+  int handle_set [int unsigned];
+  int handle_index [int unsigned];
   int handle_lane [int unsigned];
   longint handle_accept_cycle [int unsigned];
   realtime handle_accept_time [int unsigned];
@@ -268,37 +287,58 @@ module sid_engine_tb;
   int update_new_seen [0:1];
   int handle_latency [int unsigned];
 
-  function automatic void offer(input logic [639:0] header, input logic [703:0] expect_old,
-                                input logic [703:0] expect_new, input bit alternative, input int group);
+  function automatic void offer(input int set, input int index);
     offer_t item;
-    item.header = header;
-    item.expect_old = expect_old;
-    item.expect_new = expect_new;
-    item.header[543:512] = next_handle;
-    item.expect_old[543:512] = next_handle;
-    item.expect_new[543:512] = next_handle;
-    item.alternative = alternative;
-    item.group = 2'(group);
+    item.set = 4'(set);
+    item.index = 16'(index);
+    item.handle = next_handle;
     next_handle = next_handle + 1;
     offer_queue.push_back(item);
   endfunction
 
-  function automatic void offer_one(input logic [639:0] header, input logic [703:0] expected);
-    offer(header, expected, expected, 1'b0, 0);
+  function automatic logic [639:0] case_header(input int set, input int index, input logic [31:0] handle);
+    logic [639:0] header;
+    case (set)
+      SET_DIRECTED: header = directed_headers[index];
+      SET_LATENCY: header = latency_headers[index];
+      SET_LANES: header = lanes_headers[index];
+      SET_RANDOM: header = random_headers[index];
+      SET_WORKLOAD: header = workload_headers[index];
+      SET_POLICY: header = policy_headers[index];
+      SET_NODE: header = node_headers[index];
+      default: header = spread_headers[index];
+    endcase
+    header[543:512] = handle;
+    return header;
+  endfunction
+
+  // the result with the tables before the update, or after it
+  function automatic logic [703:0] case_result(input int set, input int index, input logic [31:0] handle,
+                                               input bit updated);
+    logic [703:0] result;
+    case (set)
+      SET_DIRECTED: result = directed_results[index];
+      SET_LATENCY: result = latency_results[index];
+      SET_LANES: result = lanes_results[index];
+      SET_RANDOM: result = random_results[index];
+      SET_WORKLOAD: result = workload_results[index];
+      SET_POLICY: result = updated ? policy_results_new[index] : policy_results[index];
+      SET_NODE: result = updated ? node_results_new[index] : node_results[index];
+      default: result = spread_results[index];
+    endcase
+    result[543:512] = handle;
+    return result;
   endfunction
 
   function automatic void accept(input offer_t item);
     int unsigned handle;
     int lane;
-    handle = item.header[543:512];
-    lane = lane_of(item.header);
+    handle = item.handle;
+    lane = lane_of(case_header(int'(item.set), int'(item.index), handle));
     if (handle_state.exists(handle)) fail($sformatf("bench: handle %08x reused", handle));
     handle_state[handle] = STATE_OUTSTANDING;
-    handle_header[handle] = item.header;
-    handle_expect_old[handle] = item.expect_old;
-    handle_expect_new[handle] = item.expect_new;
-    handle_alternative[handle] = item.alternative;
-    handle_group[handle] = int'(item.group);
+    handle_set[handle] = int'(item.set);
+    handle_index[handle] = int'(item.index);
     handle_lane[handle] = lane;
     handle_accept_cycle[handle] = cycle;
     handle_accept_time[handle] = $realtime;
@@ -320,14 +360,18 @@ module sid_engine_tb;
   endfunction
 
   function automatic void report_mismatch(input int unsigned handle, input logic [703:0] seen, input string why);
-    fail($sformatf("result of handle %08x (lane %0d, accepted at cycle %0d) %s", handle, handle_lane[handle],
-                   handle_accept_cycle[handle], why));
-    $display("  header   %0160h", handle_header[handle]);
-    $display("  expected %0176h", handle_expect_old[handle]);
-    $display("           %s", fields(handle_expect_old[handle]));
-    if (handle_alternative[handle]) begin
-      $display("  or new   %0176h", handle_expect_new[handle]);
-      $display("           %s", fields(handle_expect_new[handle]));
+    int set;
+    int index;
+    set = handle_set[handle];
+    index = handle_index[handle];
+    fail($sformatf("result of handle %08x (case %0d of set %0d, lane %0d, accepted at cycle %0d) %s", handle, index,
+                   set, handle_lane[handle], handle_accept_cycle[handle], why));
+    $display("  header   %0160h", case_header(set, index, handle));
+    $display("  expected %0176h", case_result(set, index, handle, 0));
+    $display("           %s", fields(case_result(set, index, handle, 0)));
+    if (set == SET_POLICY || set == SET_NODE) begin
+      $display("  or new   %0176h", case_result(set, index, handle, 1));
+      $display("           %s", fields(case_result(set, index, handle, 1)));
     end
     $display("  seen     %0176h", seen);
     $display("           %s", fields(seen));
@@ -340,6 +384,8 @@ module sid_engine_tb;
     bit must_new;
     bit must_old;
     bit agrees;
+    logic [703:0] expect_old;
+    logic [703:0] expect_new;
     handle = seen[543:512];
     if (!handle_state.exists(handle)) begin
       fail($sformatf("result with unknown handle %08x: %s", handle, fields(seen)));
@@ -367,21 +413,23 @@ module sid_engine_tb;
       void'(lane_fifo[lane].pop_front());
     end
 
-    if (!handle_alternative[handle]) begin
-      if (seen !== handle_expect_old[handle]) report_mismatch(handle, seen, "differs from the model");
+    expect_old = case_result(handle_set[handle], handle_index[handle], handle, 0);
+    if (handle_set[handle] != SET_POLICY && handle_set[handle] != SET_NODE) begin
+      if (seen !== expect_old) report_mismatch(handle, seen, "differs from the model");
     end else begin
-      group = handle_group[handle];
+      group = handle_set[handle] - SET_POLICY;
+      expect_new = case_result(handle_set[handle], handle_index[handle], handle, 1);
       must_new = handle_accept_time[handle] > update_end[group];
       must_old = $realtime < update_start[group];
-      if (must_new) agrees = seen === handle_expect_new[handle];
-      else if (must_old) agrees = seen === handle_expect_old[handle];
-      else agrees = seen === handle_expect_old[handle] || seen === handle_expect_new[handle];
+      if (must_new) agrees = seen === expect_new;
+      else if (must_old) agrees = seen === expect_old;
+      else agrees = seen === expect_old || seen === expect_new;
       if (!agrees)
         report_mismatch(handle, seen, must_new ? "is not the new-table result, accepted after the write"
                                       : must_old ? "is not the old-table result, delivered before the write"
                                       : "is neither the old-table nor the new-table result");
-      else if (handle_expect_old[handle] !== handle_expect_new[handle]) begin
-        if (seen === handle_expect_new[handle]) update_new_seen[group] = update_new_seen[group] + 1;
+      else if (expect_old !== expect_new) begin
+        if (seen === expect_new) update_new_seen[group] = update_new_seen[group] + 1;
         else update_old_seen[group] = update_old_seen[group] + 1;
       end
     end
@@ -389,9 +437,6 @@ module sid_engine_tb;
     last_latency = int'(cycle - handle_accept_cycle[handle]);
     handle_latency[handle] = last_latency;
     handle_state[handle] = STATE_DELIVERED;
-    handle_header.delete(handle);
-    handle_expect_old.delete(handle);
-    handle_expect_new.delete(handle);
     lane_in_flight[lane] = lane_in_flight[lane] - 1;
     in_flight = in_flight - 1;
     count_delivered = count_delivered + 1;
@@ -434,7 +479,6 @@ module sid_engine_tb;
   int in_ready_low_edges = 0;
   int out_valid_idle_edges = 0;
   realtime rst_change_time = -1;
-  realtime apb_reset_change_time = -1;
 
   logic next_in_valid = 1'b0;
   logic [639:0] next_in_data = '0;
@@ -464,24 +508,25 @@ module sid_engine_tb;
 
       if (rst_n && !in_ready) in_ready_low_edges = in_ready_low_edges + 1;
       else in_ready_low_edges = 0;
-      if (in_ready_low_edges == 3000) fail("in_ready stayed low for 3000 cycles");
+      if (in_ready_low_edges == 3000) fail_stalled("in_ready stayed low for 3000 cycles");
 
       if (rst_n && in_flight > 0 && !out_valid) out_valid_idle_edges = out_valid_idle_edges + 1;
       else out_valid_idle_edges = 0;
-      if (out_valid_idle_edges == 400) fail($sformatf("no result for 400 cycles with %0d headers in flight", in_flight));
+      if (out_valid_idle_edges == 400)
+        fail_stalled($sformatf("no result for 400 cycles with %0d headers in flight", in_flight));
     end
     hold_pending = out_valid && !out_ready && rst_n;
     held_data = out_data;
     previous_rst_n = rst_n;
 
-    if (in_valid && in_ready) begin
+    if (checks_on && in_valid && in_ready) begin
       if (!rst_n) fail("a header was accepted while rst_n was low");
       else if (!offer_active) fail("bench: in_valid without an offer");
       else accept(current_offer);
       offer_active = 0;
     end
 
-    if (out_valid && out_ready) begin
+    if (checks_on && out_valid && out_ready) begin
       if (!rst_n) fail("a result was delivered while rst_n was low");
       else deliver(out_data);
     end
@@ -492,7 +537,7 @@ module sid_engine_tb;
       offer_active = 1;
     end
     next_in_valid = offer_active;
-    if (offer_active) next_in_data = current_offer.header;
+    if (offer_active) next_in_data = case_header(int'(current_offer.set), int'(current_offer.index), current_offer.handle);
     else for (int word = 0; word < 20; word++) next_in_data[32 * word +: 32] = random32();
 
     case (ready_mode)
@@ -530,10 +575,6 @@ module sid_engine_tb;
     end
   end
 
-  function automatic void stop_offers();
-    offer_queue.delete();
-  endfunction
-
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
     @(negedge clk);
@@ -548,16 +589,14 @@ module sid_engine_tb;
       waited = waited + 1;
     end
     if (waited >= limit)
-      fail($sformatf("%0d headers still in flight and %0d waiting after %0d cycles", in_flight,
+      fail_stalled($sformatf("%0d headers still in flight and %0d waiting after %0d cycles", in_flight,
                      offer_queue.size() + (offer_active ? 1 : 0), limit));
   endtask
 
   // resets, asserted away from the edges of the clock they belong to
   realtime reset_fall_time = -1;
   realtime reset_rise_time = -1;
-  realtime apb_reset_fall_time = -1;
-  realtime apb_reset_rise_time = -1;
-  bit apb_abort = 0;
+  int apb_reset_count = 0;
 
   task automatic away_from_clk_edge();
     if ($realtime - clk_edge_time < 0.03 || clk_next_toggle - $realtime < 0.03) #(0.07);
@@ -594,19 +633,15 @@ module sid_engine_tb;
 
   task automatic assert_apb_reset();
     away_from_apb_edge();
-    apb_abort = 1;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_reset_count = apb_reset_count + 1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
     apb_presetn = 1'b0;
-    apb_reset_change_time = $realtime;
-    apb_reset_fall_time = $realtime;
   endtask
 
   task automatic release_apb_reset();
     away_from_apb_edge();
     apb_presetn = 1'b1;
-    apb_reset_change_time = $realtime;
-    apb_reset_rise_time = $realtime;
   endtask
 
   task automatic apb_reset_pulse(input real length_ns);
@@ -623,83 +658,136 @@ module sid_engine_tb;
   int apb_waits = 0;
   bit apb_aborted = 0;
 
+  // one process runs every access and its check, so the callers stay small
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_OK = 1;
+  localparam int CHECK_ERROR = 2;
+  localparam int CHECK_VALUE = 3;
+
+  int apb_request_count = 0;
+  int apb_done_count = 0;
+  bit apb_request_write = 0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  int apb_request_check = CHECK_NONE;
+  logic [31:0] apb_request_expected = '0;
+  logic [31:0] apb_result_data = '0;
+  bit apb_result_error = 0;
+
+  task automatic apb_call(input bit write, input logic [11:0] address, input logic [31:0] data, input int check,
+                          input logic [31:0] expected);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_request_check = check;
+    apb_request_expected = expected;
+    apb_request_count = apb_request_count + 1;
+    wait (apb_done_count == apb_request_count);
+  endtask
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit slave_error);
-    if ($realtime != apb_last_end) @(posedge apb_pclk);
-    apb_abort = 0;
-    apb_aborted = 0;
-    apb_waits = 0;
-    read_data = '0;
-    slave_error = 1'b0;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= data;
-    apb_start_time = $realtime;
-    apb_setup_count = apb_setup_count + 1;
-    @(posedge apb_pclk);
-    if (apb_abort) begin
-      apb_aborted = 1;
-    end else begin
-      apb_penable <= 1'b1;
-      forever begin
-        @(posedge apb_pclk);
-        if (apb_abort) begin
-          apb_aborted = 1;
-          break;
-        end
-        if (apb_pready) break;
-        apb_waits = apb_waits + 1;
-        if (apb_waits > APB_WAIT_LIMIT) begin
-          fail($sformatf("APB access to %03x did not end in %0d cycles", address, APB_WAIT_LIMIT));
-          break;
-        end
-      end
-    end
-    if (!apb_aborted) begin
-      read_data = apb_prdata;
-      slave_error = apb_pslverr;
-    end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= random32() % 2 == 0;
-    apb_paddr <= 12'(random32());
-    apb_pwdata <= random32();
-    apb_end_time = $realtime;
-    apb_last_end = apb_aborted ? -1 : $realtime;
+    apb_call(write, address, data, CHECK_NONE, 0);
+    read_data = apb_result_data;
+    slave_error = apb_result_error;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit slave_error);
-    logic [31:0] ignored;
-    apb_access(1'b1, address, data, ignored, slave_error);
+    apb_call(1'b1, address, data, CHECK_NONE, 0);
+    slave_error = apb_result_error;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit slave_error);
-    apb_access(1'b0, address, 32'(random32()), data, slave_error);
+    apb_call(1'b0, address, random32(), CHECK_NONE, 0);
+    data = apb_result_data;
+    slave_error = apb_result_error;
   endtask
 
   task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
-    bit slave_error;
-    apb_write(address, data, slave_error);
-    if (slave_error != expect_error)
-      fail($sformatf("write of %08x to %03x ended %s", data, address, slave_error ? "with PSLVERR" : "without PSLVERR"));
+    apb_call(1'b1, address, data, expect_error ? CHECK_ERROR : CHECK_OK, 0);
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] value);
-    logic [31:0] data;
-    bit slave_error;
-    apb_read(address, data, slave_error);
-    if (slave_error) fail($sformatf("read of %03x ended with PSLVERR", address));
-    else if (data !== value) fail($sformatf("read of %03x gave %08x, expected %08x", address, data, value));
+    apb_call(1'b0, address, random32(), CHECK_VALUE, value);
   endtask
 
   task automatic expect_read_error(input logic [11:0] address);
-    logic [31:0] data;
-    bit slave_error;
-    apb_read(address, data, slave_error);
-    if (!slave_error) fail($sformatf("read of %03x ended without PSLVERR", address));
+    apb_call(1'b0, address, random32(), CHECK_ERROR, 0);
   endtask
+
+  task automatic expect_status(input logic [31:0] value);
+    apb_call(1'b0, REG_STATUS, random32(), CHECK_VALUE, value);
+  endtask
+
+  // inputs change 1 ns after an edge, and an APB reset ends the access at once
+  initial begin
+    int resets_at_start;
+    forever begin
+      wait (apb_request_count != apb_done_count);
+      if ($realtime != apb_last_end) begin
+        @(posedge apb_pclk);
+        #(1.0);
+      end
+      resets_at_start = apb_reset_count;
+      apb_aborted = !apb_presetn;
+      apb_waits = 0;
+      apb_result_data = '0;
+      apb_result_error = 1'b0;
+      if (!apb_aborted) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_request_write;
+        apb_paddr = apb_request_address;
+        apb_pwdata = apb_request_data;
+        apb_start_time = $realtime;
+        apb_setup_count = apb_setup_count + 1;
+        @(posedge apb_pclk);
+        #(1.0);
+        apb_aborted = apb_reset_count != resets_at_start;
+      end
+      if (!apb_aborted) begin
+        apb_penable = 1'b1;
+        forever begin
+          @(posedge apb_pclk);
+          if (apb_reset_count != resets_at_start) begin
+            apb_aborted = 1;
+            break;
+          end
+          if (apb_pready) break;
+          apb_waits = apb_waits + 1;
+          if (apb_waits > APB_WAIT_LIMIT) begin
+            fail_stalled($sformatf("APB access to %03x did not end in %0d cycles", apb_request_address, APB_WAIT_LIMIT));
+            break;
+          end
+        end
+      end
+      if (!apb_aborted) begin
+        apb_result_data = apb_prdata;
+        apb_result_error = apb_pslverr;
+        if (apb_request_check == CHECK_OK && apb_result_error)
+          fail($sformatf("%s %03x ended with PSLVERR", apb_request_write ? "write to" : "read of", apb_request_address));
+        if (apb_request_check == CHECK_ERROR && !apb_result_error)
+          fail($sformatf("%s %03x ended without PSLVERR", apb_request_write ? "write to" : "read of", apb_request_address));
+        if (apb_request_check == CHECK_VALUE) begin
+          if (apb_result_error) fail($sformatf("read of %03x ended with PSLVERR", apb_request_address));
+          else if (apb_result_data !== apb_request_expected)
+            fail($sformatf("read of %03x gave %08x, expected %08x", apb_request_address, apb_result_data,
+                           apb_request_expected));
+        end
+      end
+      apb_end_time = $realtime;
+      if (!apb_aborted) begin
+        #(1.0);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      apb_pwrite = random32() % 2 == 0;
+      apb_paddr = 12'(random32());
+      apb_pwdata = random32();
+      apb_last_end = apb_aborted ? -1 : $realtime;
+      apb_done_count = apb_done_count + 1;
+    end
+  end
 
   // table commands
   int update_group = -1;
@@ -724,70 +812,104 @@ module sid_engine_tb;
     counter_high[3] = count_steps;
   endfunction
 
-  task automatic table_command(input bit write, input int table_code, input int address, input int part,
-                               input int lane, input logic [63:0] data, output logic [63:0] read_data,
-                               output bit slave_error);
+  int table_request_count = 0;
+  int table_done_count = 0;
+  bit table_request_write = 0;
+  int table_request_table = 0;
+  int table_request_address = 0;
+  int table_request_part = 0;
+  int table_request_lane = 0;
+  logic [63:0] table_request_data = '0;
+  int table_request_check = CHECK_NONE;
+  logic [63:0] table_request_expected = '0;
+  string table_request_why = "";
+  logic [63:0] table_result_data = '0;
+  bit table_result_error = 0;
+
+  task automatic table_call(input bit write, input int table_code, input int address, input int part, input int lane,
+                            input logic [63:0] data, input int check, input logic [63:0] expected, input string why);
+    table_request_write = write;
+    table_request_table = table_code;
+    table_request_address = address;
+    table_request_part = part;
+    table_request_lane = lane;
+    table_request_data = data;
+    table_request_check = check;
+    table_request_expected = expected;
+    table_request_why = why;
+    table_request_count = table_request_count + 1;
+    wait (table_done_count == table_request_count);
+  endtask
+
+  initial begin
     bit setup_error;
     logic [31:0] low;
     logic [31:0] high;
-    read_data = '0;
-    apb_write(REG_CMD_ADDR, command_address(table_code, address, part, lane), setup_error);
-    if (setup_error) fail("write to CMD_ADDR ended with PSLVERR");
-    if (write) begin
-      apb_write(REG_WDATA_LO, data[31:0], setup_error);
-      if (setup_error) fail("write to WDATA_LO ended with PSLVERR");
-      apb_write(REG_WDATA_HI, data[63:32], setup_error);
-      if (setup_error) fail("write to WDATA_HI ended with PSLVERR");
+    string what;
+    forever begin
+      wait (table_request_count != table_done_count);
+      table_result_data = '0;
+      apb_write(REG_CMD_ADDR, command_address(table_request_table, table_request_address, table_request_part,
+                                              table_request_lane), setup_error);
+      if (setup_error) fail("write to CMD_ADDR ended with PSLVERR");
+      if (table_request_write) begin
+        apb_write(REG_WDATA_LO, table_request_data[31:0], setup_error);
+        if (setup_error) fail("write to WDATA_LO ended with PSLVERR");
+        apb_write(REG_WDATA_HI, table_request_data[63:32], setup_error);
+        if (setup_error) fail("write to WDATA_HI ended with PSLVERR");
+      end
+      snapshot_low();
+      if (update_group >= 0) update_start[update_group] = $realtime;
+      apb_write(REG_CMD, {31'h0, table_request_write}, table_result_error);
+      if (update_group >= 0) update_end[update_group] = $realtime;
+      snapshot_high();
+      if (!table_request_write && !table_result_error) begin
+        apb_read(REG_RDATA_LO, low, setup_error);
+        if (setup_error) fail("read of RDATA_LO ended with PSLVERR");
+        apb_read(REG_RDATA_HI, high, setup_error);
+        if (setup_error) fail("read of RDATA_HI ended with PSLVERR");
+        table_result_data = {high, low};
+      end
+      what = $sformatf("%s of table %0d word %0d part %0d lane %0d", table_request_write ? "write" : "read",
+                       table_request_table, table_request_address, table_request_part, table_request_lane);
+      if (table_request_check == CHECK_OK && table_result_error) fail({what, " ended with PSLVERR"});
+      if (table_request_check == CHECK_ERROR && !table_result_error)
+        fail({what, " ended without PSLVERR (", table_request_why, ")"});
+      if (table_request_check == CHECK_VALUE) begin
+        if (table_result_error) fail({what, " ended with PSLVERR"});
+        else if (table_result_data !== table_request_expected)
+          fail($sformatf("%s gave %016x, expected %016x", what, table_result_data, table_request_expected));
+      end
+      table_done_count = table_done_count + 1;
     end
-    snapshot_low();
-    if (update_group >= 0) update_start[update_group] = $realtime;
-    apb_write(REG_CMD, {31'h0, write}, slave_error);
-    if (update_group >= 0) update_end[update_group] = $realtime;
-    snapshot_high();
-    if (!write && !slave_error) begin
-      apb_read(REG_RDATA_LO, low, setup_error);
-      if (setup_error) fail("read of RDATA_LO ended with PSLVERR");
-      apb_read(REG_RDATA_HI, high, setup_error);
-      if (setup_error) fail("read of RDATA_HI ended with PSLVERR");
-      read_data = {high, low};
-    end
+  end
+
+  task automatic table_command(input bit write, input int table_code, input int address, input int part,
+                               input int lane, input logic [63:0] data, output logic [63:0] read_data,
+                               output bit slave_error);
+    table_call(write, table_code, address, part, lane, data, CHECK_NONE, 0, "");
+    read_data = table_result_data;
+    slave_error = table_result_error;
   endtask
 
   task automatic table_write(input int table_code, input int address, input int part, input logic [63:0] data);
-    logic [63:0] ignored;
-    bit slave_error;
-    table_command(1'b1, table_code, address, part, random_below(LANES), data, ignored, slave_error);
-    if (slave_error) fail($sformatf("write of table %0d word %0d part %0d ended with PSLVERR", table_code, address, part));
+    table_call(1'b1, table_code, address, part, random_below(LANES), data, CHECK_OK, 0, "");
   endtask
 
   task automatic table_read(input int table_code, input int address, input int part, input int lane,
                             output logic [63:0] data);
-    bit slave_error;
-    table_command(1'b0, table_code, address, part, lane, '0, data, slave_error);
-    if (slave_error) fail($sformatf("read of table %0d word %0d part %0d lane %0d ended with PSLVERR",
-                                    table_code, address, part, lane));
+    table_call(1'b0, table_code, address, part, lane, 0, CHECK_OK, 0, "");
+    data = table_result_data;
   endtask
 
   task automatic expect_table(input int table_code, input int address, input int part, input int lane,
                               input logic [63:0] value);
-    logic [63:0] data;
-    table_read(table_code, address, part, lane, data);
-    if (data !== value)
-      fail($sformatf("table %0d word %0d part %0d in lane %0d reads %016x, expected %016x", table_code, address,
-                     part, lane, data, value));
+    table_call(1'b0, table_code, address, part, lane, 0, CHECK_VALUE, value, "");
   endtask
 
   task automatic expect_command_error(input bit write, input int table_code, input int address, input int part,
                                       input int lane, input logic [63:0] data, input string why);
-    logic [63:0] ignored;
-    bit slave_error;
-    table_command(write, table_code, address, part, lane, data, ignored, slave_error);
-    if (!slave_error) fail($sformatf("%s of table %0d word %0d part %0d lane %0d ended without PSLVERR (%s)",
-                                     write ? "write" : "read", table_code, address, part, lane, why));
-  endtask
-
-  task automatic expect_status(input logic [31:0] value);
-    expect_read(REG_STATUS, value);
+    table_call(write, table_code, address, part, lane, data, CHECK_ERROR, 0, why);
   endtask
 
   function automatic int parts_of(input int table_code);
@@ -825,7 +947,7 @@ module sid_engine_tb;
     if (count == 0) fail($sformatf("no table words in %s", path));
   endtask
 
-  // counters: exact when idle, else between the counts at the start and at the end of the command
+  // counters are exact when idle, else within the counts at the start and at the end of the command
   task automatic check_counters();
     logic [63:0] value;
     string names [0:3];
@@ -849,7 +971,7 @@ module sid_engine_tb;
     index = random_below(random_count);
     while (traffic_on) begin
       if (offer_queue.size() < 3) begin
-        offer_one(random_headers[index], random_results[index]);
+        offer(SET_RANDOM, index);
         index = (index + 1) % random_count;
       end
       @(negedge clk);
@@ -879,15 +1001,19 @@ module sid_engine_tb;
     return 11 + 4 * (int'(result[688:684]) - 1) + int'(header[552]);
   endfunction
 
-  task automatic send_alone(input logic [639:0] header, input logic [703:0] result, input string what);
-    offer_one(header, result);
+  task automatic send_alone(input int set, input int index);
+    logic [639:0] header;
+    logic [703:0] result;
+    offer(set, index);
     wait_drained(500);
+    header = case_header(set, index, 0);
+    result = case_result(set, index, 0, 0);
     if (last_latency > latency_bound(header, result))
-      fail($sformatf("%s took %0d cycles, the specification allows %0d", what, last_latency,
+      fail($sformatf("case %0d of set %0d took %0d cycles, the specification allows %0d", index, set, last_latency,
                      latency_bound(header, result)));
   endtask
 
-  // settle after a core reset: in_ready is back and the APB side has seen the release
+  // wait until in_ready is back and the APB side has seen the core reset end
   task automatic settle();
     wait_cycles(40);
   endtask
@@ -915,7 +1041,7 @@ module sid_engine_tb;
     load_tables("tests/cases/directed_tables.hex");
 
     for (int index = 0; index < latency_count; index++) begin
-      send_alone(latency_headers[index], latency_results[index], $sformatf("latency case %0d", index));
+      send_alone(SET_LATENCY, index);
       latency[index] = last_latency;
     end
     if (latency[1] > latency[0] + 4 || latency[2] > latency[0] + 8)
@@ -927,26 +1053,27 @@ module sid_engine_tb;
     $display("FIGURE step_latency_cycles %0d", step_latency);
 
     for (int index = 0; index < directed_count; index++)
-      send_alone(directed_headers[index], directed_results[index], $sformatf("directed case %0d", index));
+      send_alone(SET_DIRECTED, index);
 
-    // six steps on each lane, one header a cycle: no lane waits for another
+    // one six-step header for each lane, one a cycle, so no lane waits for another
     first_handle = next_handle;
-    for (int lane = 0; lane < lanes_count; lane++) offer_one(lanes_headers[lane], lanes_results[lane]);
+    for (int lane = 0; lane < lanes_count; lane++) offer(SET_LANES, lane);
     wait_drained(500);
     for (int lane = 0; lane < lanes_count; lane++)
       if (handle_latency[first_handle + 32'(lane)] > latency_bound(lanes_headers[lane], lanes_results[lane]) + LANES)
         fail($sformatf("the six-step header for lane %0d took %0d cycles beside seven others", lane,
                        handle_latency[first_handle + 32'(lane)]));
 
+    // every case on every lane, back to back with back-pressure
     ready_mode = READY_RANDOM;
     ready_percent = 50;
-    for (int round = 0; round < 3; round++)
-      for (int index = 0; index < directed_count; index++) offer_one(directed_headers[index], directed_results[index]);
+    for (int index = 0; index < spread_count; index++) offer(SET_SPREAD, index);
     wait_drained(20000);
 
+    // output blocked until the engine is full
     ready_mode = READY_LOW;
     for (int index = 0; index < 40; index++)
-      offer_one(directed_headers[index % directed_count], directed_results[index % directed_count]);
+      offer(SET_DIRECTED, index % directed_count);
     wait_cycles(300);
     if (in_ready && (offer_active || offer_queue.size() > 0))
       fail("in_ready is high with the output blocked for 300 cycles");
@@ -970,7 +1097,7 @@ module sid_engine_tb;
     index = 0;
     while (cycle < window_end + 50) begin
       while (offer_queue.size() < 8) begin
-        offer_one(workload_headers[index % workload_count], workload_results[index % workload_count]);
+        offer(SET_WORKLOAD, index % workload_count);
         index = index + 1;
       end
       @(negedge clk);
@@ -980,6 +1107,24 @@ module sid_engine_tb;
     $display("FIGURE steps_per_kcycle %0d", window_steps * 1000 / (window_end - window_start));
     $display("FIGURE cycles %0d", cycle - start_cycle);
     check_counters();
+  endtask
+
+  // read a word that the traffic uses, from any lane, and write it again unchanged, so table
+  // accesses meet lookups on every port
+  task automatic refresh_table_word();
+    int first;
+    int table_code;
+    int count;
+    count = 0;
+    while (count < 512 && table_parts[count][79:76] != 4'hF) count = count + 1;
+    first = random_below(count);
+    while (first > 0 && table_parts[first][75:72] != 4'h0) first = first - 1;
+    table_code = int'(table_parts[first][79:76]);
+    for (int part = 0; part < parts_of(table_code); part++)
+      expect_table(table_code, int'(table_parts[first + part][71:64]), part, random_below(LANES),
+                   table_parts[first + part][63:0]);
+    for (int part = 0; part < parts_of(table_code); part++)
+      table_write(table_code, int'(table_parts[first + part][71:64]), part, table_parts[first + part][63:0]);
   endtask
 
   task automatic run_random();
@@ -995,7 +1140,7 @@ module sid_engine_tb;
       while (offer_queue.size() < 8) begin
         int pick;
         pick = random_below(workload_count);
-        offer_one(workload_headers[pick], workload_results[pick]);
+        offer(SET_WORKLOAD, pick);
       end
       @(negedge clk);
     end
@@ -1011,7 +1156,7 @@ module sid_engine_tb;
         for (int index = 0; index < random_count; index++) begin
           while (offer_queue.size() >= 4) @(negedge clk);
           if (index % 150 == 0) ready_percent = 30 + random_below(70);
-          offer_one(random_headers[index], random_results[index]);
+          offer(SET_RANDOM, index);
         end
         wait_drained(20000);
         counting = 0;
@@ -1019,7 +1164,8 @@ module sid_engine_tb;
       begin
         while (counting) begin
           check_counters();
-          wait_cycles(100 + random_below(200));
+          repeat (3) refresh_table_word();
+          wait_cycles(random_below(100));
         end
       end
     join
@@ -1038,13 +1184,13 @@ module sid_engine_tb;
     ready_percent = 50;
     for (int mode = 0; mode < 4; mode++) begin
       ready_mode = modes[mode];
-      for (int copy = 0; copy < 150; copy++) offer_one(latency_headers[0], latency_results[0]);
+      for (int copy = 0; copy < 150; copy++) offer(SET_LATENCY, 0);
       wait_drained(5000);
     end
     ready_mode = READY_HIGH;
-    for (int copy = 0; copy < 60; copy++) offer_one(latency_headers[1], latency_results[1]);
+    for (int copy = 0; copy < 60; copy++) offer(SET_LATENCY, 1);
     ready_mode = READY_RANDOM;
-    for (int copy = 0; copy < 60; copy++) offer_one(latency_headers[1], latency_results[1]);
+    for (int copy = 0; copy < 60; copy++) offer(SET_LATENCY, 1);
     wait_drained(5000);
     ready_mode = READY_HIGH;
     check_counters();
@@ -1069,7 +1215,7 @@ module sid_engine_tb;
     fork
       for (int index = 0; index < policy_count; index++) begin
         while (offer_queue.size() >= 4) @(negedge clk);
-        offer(policy_headers[index], policy_results[index], policy_results_new[index], 1'b1, 0);
+        offer(SET_POLICY, index);
       end
       begin
         while (count_accepted < 60) @(negedge clk);
@@ -1085,7 +1231,7 @@ module sid_engine_tb;
     fork
       for (int index = 0; index < node_count; index++) begin
         while (offer_queue.size() >= 4) @(negedge clk);
-        offer(node_headers[index], node_results[index], node_results_new[index], 1'b1, 1);
+        offer(SET_NODE, index);
       end
       begin
         longint start;
@@ -1098,6 +1244,64 @@ module sid_engine_tb;
       end
     join
     wait_drained(5000);
+
+    // both sets again, while table commands meet the lookups: words that the headers use are read
+    // and written unchanged, and words that they never use get new values
+    begin
+      int table_codes [0:9];
+      int addresses [0:9];
+      logic [255:0] words [0:9];
+      bit traffic_done;
+      table_codes[0] = TABLE_NODE;
+      addresses[0] = 8'h10;
+      table_codes[1] = TABLE_NODE;
+      addresses[1] = 8'h11;
+      table_codes[2] = TABLE_ROOT;
+      addresses[2] = 8'h10;
+      table_codes[3] = TABLE_FUNCTION;
+      addresses[3] = 8'h90;
+      table_codes[4] = TABLE_POLICY;
+      addresses[4] = 8'h30;
+      table_codes[5] = TABLE_NODE;
+      addresses[5] = 8'h40;
+      table_codes[6] = TABLE_POLICY;
+      addresses[6] = 20;
+      table_codes[7] = TABLE_ROOT;
+      addresses[7] = 8'hE1;
+      table_codes[8] = TABLE_FUNCTION;
+      addresses[8] = 1;
+      table_codes[9] = TABLE_LANE;
+      addresses[9] = 0;
+      for (int word = 5; word < 10; word++) read_word(table_codes[word], addresses[word], word, words[word]);
+      offer_gap_percent = 10;
+      traffic_done = 0;
+      fork
+        begin
+          for (int index = 0; index < 2 * (policy_count + node_count); index++) begin
+            while (offer_queue.size() >= 4) @(negedge clk);
+            if (index % 2 == 0) offer(SET_POLICY, index / 2 % policy_count);
+            else offer(SET_NODE, index / 2 % node_count);
+          end
+          wait_drained(5000);
+          traffic_done = 1;
+        end
+        while (!traffic_done) begin
+          int pick;
+          pick = random_below(10);
+          if (pick < 5) begin
+            words[pick] = {8{random32()}};
+            if (table_codes[pick] == TABLE_ROOT || table_codes[pick] == TABLE_FUNCTION) words[pick][255:64] = '0;
+            if (table_codes[pick] == TABLE_NODE) words[pick][255:128] = '0;
+            write_word(table_codes[pick], addresses[pick], words[pick]);
+            expect_word(table_codes[pick], addresses[pick], random_below(LANES), words[pick]);
+          end else begin
+            expect_word(table_codes[pick], addresses[pick], random_below(LANES), words[pick]);
+            write_word(table_codes[pick], addresses[pick], words[pick]);
+          end
+        end
+      join
+    end
+
     offer_gap_percent = 0;
     ready_mode = READY_HIGH;
     expect_word(TABLE_POLICY, 20, 3, new_policy);
@@ -1364,13 +1568,13 @@ module sid_engine_tb;
       #(period_ns * fractions[iteration % 5]);
 
       if (iteration % 4 == 3) begin
-        // a long reset with accesses inside it: each ends at once with PSLVERR
+        // accesses inside a long reset end at once with PSLVERR
         fork
           core_reset_pulse(150.0);
           begin
-            logic [11:0] addresses [0:3];
-            logic [31:0] values [0:3];
-            bit writes [0:3];
+            logic [11:0] addresses [0:5];
+            logic [31:0] values [0:5];
+            bit writes [0:5];
             addresses[0] = REG_ID;
             writes[0] = 0;
             values[0] = 0;
@@ -1383,8 +1587,14 @@ module sid_engine_tb;
             addresses[3] = REG_STATUS;
             writes[3] = 0;
             values[3] = 0;
+            addresses[4] = REG_CMD_ADDR;
+            writes[4] = 1;
+            values[4] = command_address(TABLE_ROOT, 0, 0, 0);
+            addresses[5] = REG_WDATA_LO;
+            writes[5] = 1;
+            values[5] = ~new_value[31:0];
             #(25.0);
-            for (int access = 0; access < 4; access++) begin
+            for (int access = 0; access < 6; access++) begin
               apb_access(writes[access], addresses[access], values[access], read_value, slave_error);
               if (!slave_error || apb_waits != 0)
                 fail($sformatf("access to %03x during a core reset ended after %0d waits %s", addresses[access],
@@ -1422,7 +1632,11 @@ module sid_engine_tb;
           if (!slave_error) old_value = new_value;
         end
       endcase
-      if (iteration % 3 != 2) expect_read(REG_WDATA_HI, new_value[63:32]);
+      if (iteration % 3 != 2) begin
+        expect_read(REG_CMD_ADDR, command_address(TABLE_FUNCTION, 201, 0, 0));
+        expect_read(REG_WDATA_HI, new_value[63:32]);
+      end
+      if (iteration % 3 == 0) expect_read(REG_WDATA_LO, new_value[31:0]);
       settle();
     end
     stop_traffic();
@@ -1745,13 +1959,11 @@ module sid_engine_tb;
     update_end[0] = 1.0e15;
     update_end[1] = 1.0e15;
     for (int lane = 0; lane < LANES; lane++) lane_in_flight[lane] = 0;
-    timeout_us = 300.0;
+    timeout_us = 100.0;
     fork
       begin
         #(timeout_us * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, timeout_us));
-        $display("BENCH FAIL: watchdog");
-        $finish;
+        fail_stalled($sformatf("watchdog: test %s still running after %0.0f us", test_name, timeout_us));
       end
     join_none
 
