@@ -1,7 +1,6 @@
 {
   "top": "sid_engine",
   "files": [
-    "rtl/models/fakeram7_64x256.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x128.sv",
@@ -78,7 +77,12 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/sid_model.py",
-  "macros": [],
+  "macros": [
+    "sid_lane",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,

@@ -30,7 +30,6 @@
   "bench": {
     "top": "sid_engine_tb",
     "files": [
-      "rtl/models/fakeram7_64x256.sv",
       "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
       "rtl/hdr_ingress.sv",
