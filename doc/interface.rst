@@ -368,7 +368,10 @@ A header goes to lane ``(h * LANES) >> 16``, where h is the XOR of the eight 16-
 the DA, flow label bits 15:0 and flow label bits 19:16 (zero-extended). With 8 lanes that
 is ``h[15:13]``. Each lane holds up to four waiting headers and resolves one at a time, in
 arrival order, so the results of one flow leave in arrival order. Results of different
-lanes leave in any order. A header waits at the input while its lane is full, and the
+lanes leave in any order, but none waits for ever. Lanes 0 to 3 form the north row and
+lanes 4 to 7 the south row. Within a row the lanes with a waiting result are served in
+round-robin order, and when both rows hold results the output takes one from each row in
+turn. A header waits at the input while its lane is full, and the
 headers behind it wait too.
 
 Timing
