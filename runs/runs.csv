@@ -4,3 +4,9 @@ sid_lane_floorplan,300d27e,sid_lane,floorplan,0.000,0.000,-0.036,,,3375.9,20837,
 sid_lane_place_scan_en,none,sid_lane,place,-0.086,-84.871,,,,3514.6,21409,"scan_en setup timed at 1 GHz, worst path scan_en to SE; RTL before its commit"
 sid_lane_place_margin0,300d27e,sid_lane,place,0.000,0.000,-0.014,,,3490.9,21248,"worst slack +0.5 ps at SS, placement margin 0; hold at FF not repaired; SRAM timing is an estimate"
 sid_lane_place,300d27e,sid_lane,place,0.000,0.000,-0.014,,,3492.0,21256,"worst slack +32.2 ps at SS, placement margin 30 ps; 30 SLVT cells; hold at FF not repaired; SRAM timing is an estimate"
+sid_engine_synth,3fad717,sid_engine,synth,,,,,,3452.5,24498,"Yosys 0.69, LVT, lanes as black boxes by their SS view; 6382 flops of which 4 with asynchronous clear, 12 clock gates; 191042 cells with the lane's 20818 eight times"
+sid_engine_floorplan,3fad717,sid_engine,floorplan,-0.184,-0.184,-0.150,,,3917.5,24503,"469.80 x 391.50 um die, lanes in two rows with 10.8 um channels, 4.7% of rows after the SDFH swap; unplaced, feedthrough scan_in[15] to scan_out[15] before stitching"
+sid_engine_place_routability,none,sid_engine,place,,,,,,,,"timing- and routability-driven global placement stopped after 31 minutes, HPWL up tenfold after GPL-0089; RTL before its commit"
+sid_engine_place_full_edges,ed09baa,sid_engine,place,-0.103,-0.845,-0.127,,,4705.5,30947,"bus pins over whole edges, worst path row choice to out_data; lane views with clock tree path arcs, so paths out of the lanes untimed"
+sid_engine_place_bands,ed09baa,sid_engine,place,-0.041,-0.268,-0.126,,,4658.7,30730,"bus pins in bands at the spine, valid and ready at the north end; same lane views as before"
+sid_engine_place,3fad717,sid_engine,place,0.000,0.000,-0.126,,,4648.7,30689,"worst slack +2.6 ps at SS, placement margin 0, second repair after legalization; 30 SLVT cells; hold not repaired; lane views of the placed lane without tree are estimates"

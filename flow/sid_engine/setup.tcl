@@ -1,0 +1,28 @@
+set flow(design) sid_engine
+set flow(threads) 8
+set flow(period_ps) 1000
+set flow(sdc) constraints/sid_engine/flow.sdc
+set flow(vts) {LVT SLVT}
+set flow(layers) $tech(layers,sid_engine)
+set flow(signal_layers) {M2 M7}
+set flow(clock_layers) {M4 M7}
+
+# lanes, by their views of the placed lane
+set flow(blocks) {sid_lane}
+set flow(block_views) build/sid_lane/abstract
+set flow(macro_halo) 1.08
+set tech(macro_lefs) [list $flow(block_views)/sid_lane.lef]
+set tech(macro_libs) [list $flow(block_views)/sid_lane_SS.lib]
+
+# the reset synchronizers' first two stages are the only flops with an
+# asynchronous clear, and they stay off the scan chains.
+set tech(dont_use) [lsearch -all -inline -not -exact $tech(dont_use) DFFASRHQNx1_ASAP7_75t_L]
+set flow(unscanned_flops) {*u_core_reset.hold* *u_apb_reset.hold*}
+
+# chains 0 to 14 carry the lanes and the top's clk flops, chain 15 the apb_pclk flops
+set flow(scan_chains) 16
+set flow(scan_clocks) {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} apb_pclk {15}}
+set flow(sync_first_stages) {*_sync.stage[0]* *retime[0]*}
+
+set flow(place_density) 0.60
+set flow(setup_margin,place) 0
