@@ -17,9 +17,9 @@ sdc = ["constraints/sid_engine/shift.sdc"]
 
 [[macro]]
 name = "sid_lane"
-lef = "build/sid_lane/sid_lane.lef"
+lef = "build/sid_lane/abstract/sid_lane.lef"
 gds = "build/sid_lane/6_final.gds"
-lib = { slow = "build/sid_lane/sid_lane_SS.lib", typical = "build/sid_lane/sid_lane_TT.lib", fast = "build/sid_lane/sid_lane_FF.lib" }
+lib = { slow = "build/sid_lane/abstract/sid_lane_SS.lib", typical = "build/sid_lane/abstract/sid_lane_TT.lib", fast = "build/sid_lane/abstract/sid_lane_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -36,3 +36,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace plain ones after floorplan, and chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[689]", "out_data[690]", "out_data[691]", "out_data[692]", "out_data[693]", "out_data[694]", "out_data[695]", "out_data[696]", "out_data[697]", "out_data[698]", "out_data[699]", "out_data[700]", "out_data[701]", "out_data[702]", "out_data[703]"]
+reason = "reserved result bits, zero by the interface specification"

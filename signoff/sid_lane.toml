@@ -76,3 +76,8 @@ reason = "scan flip-flops replace plain ones after floorplan, and chains are sti
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane port exists so that every level shares one test interface; the lane has no reset synchronizer for it to bypass"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[689]", "res_data[690]", "res_data[691]", "res_data[692]", "res_data[693]", "res_data[694]", "res_data[695]", "res_data[696]", "res_data[697]", "res_data[698]", "res_data[699]", "res_data[700]", "res_data[701]", "res_data[702]", "res_data[703]"]
+reason = "reserved result bits, zero by the interface specification"

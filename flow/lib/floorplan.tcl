@@ -5,7 +5,7 @@ read_cells
 read_timing
 read_verilog $build/1_synth.v
 link_design $flow(design)
-read_sdc $flow(sdc)
+read_sdc_checked $flow(sdc)
 set_flow_options
 
 source flow/$level/floorplan.tcl
@@ -25,7 +25,10 @@ foreach tie [list $tech(tie_low) $tech(tie_high)] {
     repair_tie_fanout -separation 2 $lib/$cell/$pin
 }
 
-check_setup
+global_connect
+check_supply_pins
+check_blocks 0 0
+check_constraints 0
 report_design_area
 report_stage 2_floorplan
 write_stage 2_floorplan

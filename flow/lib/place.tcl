@@ -16,7 +16,11 @@ repair_timing -setup -setup_margin $flow(setup_margin,place) -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_blocks 0 0
+global_connect
+check_supply_pins
 estimate_parasitics -placement
+check_constraints
 
 report_stage 3_place
 write_stage 3_place

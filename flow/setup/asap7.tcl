@@ -70,12 +70,14 @@ foreach tag {L R SL} {
 }
 
 # don't-use list, from the libraries
-# DFFHQx4 and the asynchronous or falling-edge flops have no SDFH twin, and
-# latches only enter by hand. the x1p and xp sizes stay out to ease
+# DFFHQx4 and the falling-edge flops have no SDFH twin, and latches only
+# enter by hand. DFFASRHQNx1 stays allowed, because the reset synchronizers'
+# first two stages need its asynchronous clear, and only an asynchronous
+# reset in the RTL maps to it. the x1p and xp sizes stay out to ease
 # congestion. the HB delay cells are left off the list but kept as hold
 # buffers, which every stage bars until hold repair.
 set barred_patterns {
-    DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*
+    DFFHQx4_* DFFLQ* SDFL* DHL* DLL*
     *x1p*_ASAP7_* *xp*_ASAP7_*
 }
 set allowed_patterns {HB*xp67_ASAP7_*}

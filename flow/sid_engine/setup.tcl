@@ -14,9 +14,7 @@ set flow(macro_halo) 1.08
 set tech(macro_lefs) [list $flow(block_views)/sid_lane.lef]
 set tech(macro_libs) [list $flow(block_views)/sid_lane_SS.lib]
 
-# the reset synchronizers' first two stages are the only flops with an
-# asynchronous clear, and they stay off the scan chains.
-set tech(dont_use) [lsearch -all -inline -not -exact $tech(dont_use) DFFASRHQNx1_ASAP7_75t_L]
+# the reset synchronizers' first two stages stay off the scan chains
 set flow(unscanned_flops) {*u_core_reset.hold* *u_apb_reset.hold*}
 
 # chains 0 to 14 carry the lanes and the top's clk flops, chain 15 the apb_pclk flops
