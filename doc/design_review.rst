@@ -34,47 +34,47 @@ Bench runs are named by their plusargs.
      - About 1,512 lane ports on one 76 um edge need 95% of the M5 tracks
      - serious
      - flow-through lane, input and output ports on opposite short edges, pins on M3 and M5 at one in two tracks, one bit order in both rows
-     - lane pin placement; the CI floorplan check of pin sides and layers; the top's global route
+     - lane pin placement; ``make check-floorplan`` in CI for pin sides and layers; the top's global route is still to be run
    * - DR-5
      - A core reset during a command resets the acknowledge toggle, and the APB side takes it as completion; other one-sided resets replay or invent commands
      - serious
      - four-phase handshake, each reset synchronized into the other domain, PSLVERR for accesses during a core reset and for interrupted commands
-     - bench ``test=crossing`` (a reset in each cycle of a command), ``test=resets``
+     - bench ``test=cmd_core_reset`` and ``test=cmd_apb_reset`` (a reset at 30 and 22 offsets across a command), ``test=both_resets``, ``test=apb_reset``
    * - DR-6
      - ``in_ready`` from a synchronously reset flop stays high for a cycle after ``rst_n`` falls, and the header taken then is lost
      - serious
      - ``in_ready`` and ``out_valid`` fall with ``rst_n``; at most 64 headers are discarded
-     - bench ``test=resets``: no handshake while ``rst_n`` is low, every header returned or counted as discarded
+     - bench ``test=core_reset``: no handshake while ``rst_n`` is low, every header returned or counted as discarded; every run checks the fall of ``in_ready`` and ``out_valid``
    * - DR-7
      - Grant, AND-OR merge across the die and the lane's clock insertion do not fit in one cycle
      - serious
      - registered grant, a merge chain and row buffer for each row, lane clock pins clocked early by the lane's insertion delay
-     - placed timing of the merge paths; flat timing across both levels
+     - placed timing of the merge paths (+307 ps at SS); flat timing across both levels is still to be run
    * - DR-8
      - With bumps 50 um apart the top alone drops about 2.7%, which leaves nothing for the lanes
      - serious
      - 0.5% inside a lane, 2.5% from the bumps, pad-size sources on M9 at a stated pitch
-     - signoff ir at both levels
+     - signoff ir at both levels, still to be run
    * - DR-9
      - Counters in the APB domain cannot count events that occur every core cycle
      - minor
      - counters in the ``clk`` domain, read through the table path
-     - bench ``test=tables``: counters equal the scoreboard's counts
+     - bench ``test=directed`` and ``test=random``: counters, read under traffic, equal the scoreboard's counts
    * - DR-10
      - The platform's don't-use list bars ``SDF*`` and ``ICG*``, so scan insertion breaks the exit criterion
      - minor
      - the don't-use list is built from the libraries, with ``SDFH`` and ``ICG`` allowed and ``DFFHQx4`` removed
-     - the netlist check that no don't-use cell appears
+     - ``make check-dont-use`` on every netlist, which also fails on a planted ``DFFHQx4``
    * - DR-11
      - The register groups give 9,000 to 12,000 cells a lane, so the lane may be too short for the root table over the node table
      - minor
      - sizes and macro arrangement redone from the first synthesis
-     - the first synthesis count in runs
+     - the first synthesis count in runs (20,818 cells a lane, 24,498 for the top's own logic, 191,042 with eight lanes)
    * - RC-1
      - The reset synchronizer's output falls at any time into synchronously reset logic, so a bridge flop can load a mixture of a table command and reset values and write an unrelated word
      - serious
      - two more flip-flops after each synchronizer, so both edges of the reset are timed; only ``in_ready`` and ``out_valid`` use the direct level
-     - structure of ``reset_sync``; timing of the reset paths in every mode
+     - ``reset_sync`` retimes the synchronizer's output twice, so the reset paths into synchronous logic start at a clocked flip-flop and are timed in every mode; the direct level reaches only the two port gates and ``apb_pready``
    * - RC-2
      - Parts 0 to 2 of a policy word, then a core reset or a part of another word, then part 3: the SRAM gets part 3 with stale or zero parts and no error
      - serious
