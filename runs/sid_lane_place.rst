@@ -302,3 +302,53 @@ Not done or not checked
 - No scan shift simulation and no IR analysis have been run.
 - ``signoff run signoff/sid_lane.toml --early build/sid_lane/3_place.odb`` passed lock,
   placement (taps), exceptions, constrained and sdc, which is SIGNOFF PARTIAL.
+
+Table arbitration off the header port
+-------------------------------------
+
+The first placement's worst paths all began at ``hdr_data[552]``, the headend bit at the lane
+port. It decides whether the policy SRAM is taken by a header, and through the table
+arbitration it reached the enables of every SRAM, the row buffer's clock gates, the locator
+block and the read-back multiplexer, all inside the 400 ps that the lane keeps of a port
+path:
+
+.. code-block:: text
+
+   Startpoint: hdr_data[552] (input port clocked by clk)
+   Endpoint: u_tables.g_row[0].u_row_gate.u_icg
+   32.2   slack (MET), with the 30 ps placement margin
+
+Register accesses and the parts before a word's last one use no SRAM port, so they no longer
+wait on a lookup, and each SRAM enable now depends only on its own lookup. The policy lookup
+reaches only the policy port. The run after the change (RTL of commit 3e7af20, flow of
+commit e657653) also reconnects the supplies after the scan swap and placement, which the
+first run had left open on 5,396 swapped cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - cells after synthesis
+     - 20,818
+     - 20,796
+   * - worst setup slack at SS, placed
+     - +32.2 ps
+     - +39.9 ps
+   * - worst path
+     - ``hdr_data[552]`` to a row buffer gate
+     - ``hdr_valid`` to ``cfg_done``
+   * - SLVT cells
+     - 30
+     - 0
+   * - cell area, placed
+     - 3,492.0 um2
+     - 3,480.5 um2
+   * - hold at FF, not repaired
+     - -14.2 ps
+     - -14.3 ps
+
+``make check-floorplan`` passes on this database: pins on their edges and layers, macros R0
+or MY with their pins toward the logic, no cell in a keep-out, 5,664 scan flops on eight
+chains of 708, signals on M2 to M6, and 56% utilization.
