@@ -41,7 +41,7 @@ The twelve runs take about 5 s together on the RTL. The random-flow rate is lowe
 capacity because a lane whose queue runs dry loses cycles that are never made up, as the plan
 expects.
 
-The survivors, and the tests written to answer them (their effect is recorded below once run):
+The survivors of the first draw, and the tests written to answer them:
 
 .. list-table::
    :header-rows: 1
@@ -61,5 +61,14 @@ The survivors, and the tests written to answer them (their effect is recorded be
    * - top
      - a row buffer slot written by every part
      - policy and node parts written out of order and repeated before the last part
+
+With those tests (bench of the next commit) the top catches 30 of 30 and 20 of 20, and the
+lane 30 of 30 and 19 of 20. The twelve runs then take 8.6 s together.
+
+The lost reset of ``cycle2_q`` still survives. A legal core reset holds the lane's registered
+reset for at least two cycles, and the second cycle clears everything that ``cycle2_q``
+drives, so no reset that the interface allows shows the mutant. A reset of one cycle can be
+made only in test mode with a 1 ns ``rst_n`` pulse, which lies outside the interface and
+upsets the unmutated engine too. The survivor stays listed here as a weakness of the bench.
 
 The gate-level runs are not made yet, since no final netlist exists.

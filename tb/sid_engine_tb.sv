@@ -179,6 +179,8 @@ module sid_engine_tb;
   logic [703:0] node_results_new [0:511];
   logic [639:0] spread_headers [0:511];
   logic [703:0] spread_results [0:511];
+  logic [639:0] alias_headers [0:1023];
+  logic [703:0] alias_results [0:1023];
   logic [79:0] table_parts [0:511];
 
   int directed_count;
@@ -189,6 +191,7 @@ module sid_engine_tb;
   int policy_count;
   int node_count;
   int spread_count;
+  int alias_count;
 
   task automatic load_cases();
     $readmemh("tests/cases/sizes.hex", set_size);
@@ -210,6 +213,8 @@ module sid_engine_tb;
     $readmemh("tests/cases/update_node_results_new.hex", node_results_new);
     $readmemh("tests/cases/spread_headers.hex", spread_headers);
     $readmemh("tests/cases/spread_results.hex", spread_results);
+    $readmemh("tests/cases/alias_headers.hex", alias_headers);
+    $readmemh("tests/cases/alias_results.hex", alias_results);
     directed_count = int'(set_size[0]);
     latency_count = int'(set_size[1]);
     lanes_count = int'(set_size[2]);
@@ -218,10 +223,12 @@ module sid_engine_tb;
     policy_count = int'(set_size[5]);
     node_count = int'(set_size[6]);
     spread_count = int'(set_size[7]);
+    alias_count = int'(set_size[8]);
     if (directed_count < 1 || directed_count > 64 || latency_count != 6 || lanes_count != LANES
         || random_count < 1 || random_count > 1024 || workload_count != 256
         || policy_count < 1 || policy_count > 512 || node_count < 1 || node_count > 512
-        || spread_count != directed_count * LANES)
+        || spread_count != directed_count * LANES || alias_count < LANES || alias_count > 1024
+        || alias_count % LANES != 0)
       fail("tests/cases/sizes.hex does not match the bench, run python3 model/gen_cases.py");
   endtask
 
@@ -244,6 +251,7 @@ module sid_engine_tb;
   localparam int SET_POLICY = 5;
   localparam int SET_NODE = 6;
   localparam int SET_SPREAD = 7;
+  localparam int SET_ALIAS = 8;
 
   typedef struct packed {
     logic [3:0] set;
@@ -306,7 +314,8 @@ module sid_engine_tb;
       SET_WORKLOAD: header = workload_headers[index];
       SET_POLICY: header = policy_headers[index];
       SET_NODE: header = node_headers[index];
-      default: header = spread_headers[index];
+      SET_SPREAD: header = spread_headers[index];
+      default: header = alias_headers[index];
     endcase
     header[543:512] = handle;
     return header;
@@ -324,7 +333,8 @@ module sid_engine_tb;
       SET_WORKLOAD: result = workload_results[index];
       SET_POLICY: result = updated ? policy_results_new[index] : policy_results[index];
       SET_NODE: result = updated ? node_results_new[index] : node_results[index];
-      default: result = spread_results[index];
+      SET_SPREAD: result = spread_results[index];
+      default: result = alias_results[index];
     endcase
     result[543:512] = handle;
     return result;
@@ -446,6 +456,70 @@ module sid_engine_tb;
     if (cycle >= window_start && cycle < window_end) window_steps = window_steps + longint'(seen[688:684]);
   endfunction
 
+  // order of the rows and of the lanes in a row, judged only on a backlog of headers accepted before
+  // order_release, and only while the lanes concerned surely hold results
+  localparam int ROW_LANES = LANES / 2;
+  localparam int ORDER_MARGIN = 3;
+  bit order_on = 0;
+  longint order_release = 0;
+  int order_backlog [LANES];
+  int order_delivered = 0;
+  int order_row_delivered [2];
+  int order_last_row = 0;
+  int order_last_lane [2];
+  int order_row_checks = 0;
+  int order_lane_checks = 0;
+
+  function automatic void check_order(input int unsigned handle);
+    int lane;
+    int row;
+    int other;
+    int expected;
+    int holding [2];
+    bit known;
+    if (!order_on || !handle_state.exists(handle) || handle_state[handle] != STATE_OUTSTANDING) return;
+    lane = handle_lane[handle];
+    row = lane / ROW_LANES;
+    holding[0] = 0;
+    holding[1] = 0;
+    for (int index = 0; index < LANES; index++)
+      if (order_backlog[index] >= ORDER_MARGIN) holding[index / ROW_LANES] = holding[index / ROW_LANES] + 1;
+
+    // the first results after the release were chosen while the backlog built up
+    if (order_delivered >= 3 && holding[0] >= 2 && holding[1] >= 2) begin
+      order_row_checks = order_row_checks + 1;
+      if (row == order_last_row)
+        fail($sformatf("two results in a row from the %s row (lanes %0d and %0d) while both rows held results",
+                       row == 0 ? "north" : "south", order_last_lane[row], lane));
+    end
+
+    if (order_row_delivered[row] >= 3 && holding[row] >= 2) begin
+      known = 1;
+      for (int offset = 0; offset < ROW_LANES; offset++) begin
+        other = row * ROW_LANES + offset;
+        if (order_backlog[other] > 0 && order_backlog[other] < ORDER_MARGIN) known = 0;
+        if (order_backlog[other] == 0 && lane_in_flight[other] > 0) known = 0;
+      end
+      if (known) begin
+        expected = -1;
+        for (int step = 1; step <= ROW_LANES && expected < 0; step++) begin
+          other = row * ROW_LANES + (order_last_lane[row] - row * ROW_LANES + step) % ROW_LANES;
+          if (order_backlog[other] >= ORDER_MARGIN) expected = other;
+        end
+        order_lane_checks = order_lane_checks + 1;
+        if (lane != expected)
+          fail($sformatf("lane %0d served after lane %0d, round-robin order gives lane %0d", lane,
+                         order_last_lane[row], expected));
+      end
+    end
+
+    order_last_row = row;
+    order_last_lane[row] = lane;
+    order_delivered = order_delivered + 1;
+    order_row_delivered[row] = order_row_delivered[row] + 1;
+    if (handle_accept_cycle[handle] < order_release) order_backlog[lane] = order_backlog[lane] - 1;
+  endfunction
+
   function automatic void discard_in_flight();
     int discarded;
     discarded = 0;
@@ -512,6 +586,8 @@ module sid_engine_tb;
 
       if (rst_n && in_flight > 0 && !out_valid) out_valid_idle_edges = out_valid_idle_edges + 1;
       else out_valid_idle_edges = 0;
+      if (rst_n && out_valid && in_flight == 0) fail("out_valid is high with no header in flight");
+
       if (out_valid_idle_edges == 400)
         fail_stalled($sformatf("no result for 400 cycles with %0d headers in flight", in_flight));
     end
@@ -528,7 +604,10 @@ module sid_engine_tb;
 
     if (checks_on && out_valid && out_ready) begin
       if (!rst_n) fail("a result was delivered while rst_n was low");
-      else deliver(out_data);
+      else begin
+        check_order(out_data[543:512]);
+        deliver(out_data);
+      end
     end
 
     if (!offer_active && offer_queue.size() > 0
@@ -947,6 +1026,71 @@ module sid_engine_tb;
     if (count == 0) fail($sformatf("no table words in %s", path));
   endtask
 
+  // part orders, last part last. Code 4 + p writes part p inverted, and a later write of that part
+  // replaces it.
+  function automatic void part_order(input int table_code, input int word, output int order [0:4], output int length);
+    order = '{0, 1, 2, 3, 0};
+    length = parts_of(table_code);
+    if (table_code == TABLE_NODE && word % 2 == 0) begin
+      order = '{4, 0, 1, 0, 0};
+      length = 3;
+    end
+    if (table_code == TABLE_POLICY) begin
+      case (word % 6)
+        0: order = '{2, 0, 1, 3, 0};
+        1: order = '{1, 2, 0, 3, 0};
+        2: order = '{6, 0, 1, 2, 3};
+        3: order = '{2, 1, 4, 0, 3};
+        4: order = '{5, 0, 2, 1, 3};
+        default: order = '{0, 1, 2, 3, 0};
+      endcase
+      length = word % 6 >= 2 && word % 6 <= 4 ? 5 : 4;
+    end
+  endfunction
+
+  // load a table file with the parts of each word out of order, then read every word back from two lanes
+  task automatic load_tables_shuffled(input string path);
+    int first;
+    int word;
+    int table_code;
+    int address;
+    int order [0:4];
+    int length;
+    int part;
+    logic [63:0] data;
+    for (int index = 0; index < 512; index++) table_parts[index] = {4'hF, 76'h0};
+    $readmemh(path, table_parts);
+    for (int pass = 0; pass < 2; pass++) begin
+      first = 0;
+      word = 0;
+      while (first < 512 && table_parts[first][79:76] != 4'hF) begin
+        table_code = int'(table_parts[first][79:76]);
+        address = int'(table_parts[first][71:64]);
+        for (part = 0; part < parts_of(table_code); part++)
+          if (int'(table_parts[first + part][79:76]) != table_code || int'(table_parts[first + part][71:64]) != address
+              || int'(table_parts[first + part][75:72]) != part)
+            fail($sformatf("%s lists the parts of table %0d word %0d out of order", path, table_code, address));
+        if (pass == 0) begin
+          part_order(table_code, word, order, length);
+          for (int step = 0; step < length; step++) begin
+            part = order[step] % 4;
+            data = table_parts[first + part][63:0];
+            table_write(table_code, address, part, order[step] >= 4 ? ~data : data);
+          end
+        end else begin
+          for (part = 0; part < parts_of(table_code); part++) begin
+            expect_table(table_code, address, part, word % LANES, table_parts[first + part][63:0]);
+            expect_table(table_code, address, part, (word + 5) % LANES, table_parts[first + part][63:0]);
+          end
+        end
+        first = first + parts_of(table_code);
+        word = word + 1;
+      end
+      if (word == 0) fail($sformatf("no table words in %s", path));
+    end
+    expect_status(0);
+  endtask
+
   // counters are exact when idle, else within the counts at the start and at the end of the command
   task automatic check_counters();
     logic [63:0] value;
@@ -1069,6 +1213,27 @@ module sid_engine_tb;
     ready_percent = 50;
     for (int index = 0; index < spread_count; index++) offer(SET_SPREAD, index);
     wait_drained(20000);
+
+    // rows in turn and lanes in turn, from a backlog in every lane, then in three lanes of each row
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      ready_mode = READY_LOW;
+      for (int copy = 0; copy < 7; copy++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (pattern == 0 || (lane != 1 && lane != 6)) offer(SET_SPREAD, lane * directed_count);
+      wait_cycles(200);
+      for (int lane = 0; lane < LANES; lane++) order_backlog[lane] = lane_in_flight[lane];
+      order_release = cycle;
+      order_delivered = 0;
+      order_row_delivered[0] = 0;
+      order_row_delivered[1] = 0;
+      order_on = 1;
+      ready_mode = pattern == 0 ? READY_HIGH : READY_ALTERNATE;
+      wait_drained(2000);
+      order_on = 0;
+    end
+    ready_mode = READY_HIGH;
+    $display("row order checked at %0d results, lane order at %0d", order_row_checks, order_lane_checks);
+    if (order_row_checks < 20 || order_lane_checks < 20) fail("too few results to check the row and lane order");
 
     // output blocked until the engine is full
     ready_mode = READY_LOW;
@@ -1536,11 +1701,21 @@ module sid_engine_tb;
     end
     for (int address = 0; address < 4; address++) expect_table(TABLE_COUNTERS, address, 0, 0, 64'h0);
     expect_status(0);
+
+    // words at addresses one bit apart in every table, written out of order, and looked up on every lane
+    load_tables_shuffled("tests/cases/alias_tables.hex");
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    for (int index = 0; index < alias_count; index++) offer(SET_ALIAS, index);
+    wait_drained(5000);
+    ready_mode = READY_HIGH;
+    check_counters();
   endtask
 
   // resets
   task automatic run_core_reset();
     real fractions [0:4];
+    int reset_lanes [0:3];
     logic [63:0] old_value;
     logic [63:0] new_value;
     logic [63:0] data;
@@ -1640,6 +1815,34 @@ module sid_engine_tb;
       settle();
     end
     stop_traffic();
+
+    // a core reset in six consecutive cycles of a six-step header's loop, on four lanes, then four
+    // headers for every lane with the output blocked: all must be taken, and only their results leave
+    reset_lanes = '{0, 3, 4, 6};
+    foreach (reset_lanes[pick]) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        logic [31:0] handle;
+        longint fill_start;
+        handle = next_handle;
+        offer(SET_LANES, reset_lanes[pick]);
+        while (!handle_state.exists(handle)) @(negedge clk);
+        while (cycle < handle_accept_cycle[handle] + 8 + offset) @(posedge clk);
+        #(period_ns * (0.15 + 0.13 * offset));
+        core_reset_pulse(20.0);
+
+        ready_mode = READY_LOW;
+        fill_start = cycle;
+        for (int copy = 0; copy < 4; copy++)
+          for (int lane = 0; lane < LANES; lane++) offer(SET_LANES, lane);
+        while ((offer_active || offer_queue.size() > 0) && cycle < fill_start + 70) @(negedge clk);
+        if (offer_active || offer_queue.size() > 0)
+          fail($sformatf("%0d of four headers for each lane still wait %0d cycles after a core reset",
+                         offer_queue.size() + (offer_active ? 1 : 0), cycle - fill_start));
+        wait_cycles(40);
+        ready_mode = READY_HIGH;
+        wait_drained(1000);
+      end
+    end
     check_counters();
   endtask
 
@@ -1959,7 +2162,7 @@ module sid_engine_tb;
     update_end[0] = 1.0e15;
     update_end[1] = 1.0e15;
     for (int lane = 0; lane < LANES; lane++) lane_in_flight[lane] = 0;
-    timeout_us = 100.0;
+    timeout_us = test_name == "tables" ? 200.0 : 100.0;
     fork
       begin
         #(timeout_us * 1000.0);
