@@ -54,7 +54,11 @@ lane = load(args.lane)
 # Icarus cannot parse the specify blocks of the kit's fakeram models, so a copy
 # without them is made under the work directory.
 models = []
+# a hardened block among the macros is simulated as its RTL
+rtl_files = set(top["files"]) | set(lane["files"])
 for macro in sorted(set(top.get("macros", []) + lane.get("macros", []))):
+    if f"rtl/{macro}.sv" in rtl_files:
+        continue
     own = f"rtl/models/{macro}.sv"
     if os.path.isfile(own):
         models.append(source(own))
