@@ -24,7 +24,13 @@ uniformly random flows is lower and is reported beside it.
 ``LANES`` is 8 or 6. The planned size is 22,000 cells a lane and 14,000 for the top's own
 logic, about 190,000 with 32 SRAMs. The first synthesis of the full design sets ``LANES``
 to the value whose total comes nearest 190,000, and the planned size is corrected from that
-count (runs record the count). Nothing is padded or removed to reach a count.
+count. Nothing is padded or removed to reach a count.
+
+The first synthesis gave 20,818 cells a lane (5,664 flip-flops) and 24,498 for the top's own
+logic (6,382 flip-flops), 191,042 in all with eight lanes, against about 148,000 with six.
+``LANES`` is therefore 8. The planned size is corrected to 21,000 cells a lane and 24,500 for
+the top's own logic. The top is larger than first planned because its 640-bit and 704-bit
+registers (input skid, row buffers, output skid) alone hold 5,504 flip-flops.
 
 Pipeline
 --------
@@ -235,8 +241,15 @@ logic (R0 or MY only).
      - M1 to M7
      - M7 straps onto the lanes' M6, M8 and M9 mesh fed at bumps
 
-The outline of each level is derived from the first synthesis and recorded in runs, and
-the sizes here follow it.
+The outlines follow from the first synthesis. The lane's cells after the scan swap take
+3,376 um2, which at 53% needs 6,370 um2 of rows. With 4,365 um2 of SRAM and about 795 um2 of
+halos and row rounding the core is 11,530 um2, so the lane is 77.22 x 154.44 um (1:2) and
+starts at 53.8%. The root and node column (126 um) fits its long edge, so the planned macro
+arrangement stands.
+
+The top's height is two lane rows, a 30.24 um spine, two 25.11 um result strips and
+1.08 um margins, 391.50 um. Its width is 1.2 times that, 469.80 um. Four lanes and three
+10.8 um channels take 341.28 um, which leaves 63.18 um for each of the west and east strips.
 
 Budgets
 -------

@@ -255,6 +255,35 @@ Not done or not met
   clean.
 * The direct path from ``rst_n`` through the synchronizer's clear to ``in_ready`` is timed only
   through the test bypass, since OpenSTA leaves preset and clear arcs off by default.
-* Global route, IR drop, DRC and ``signoff run --early`` were not run.
-* The lane flow's placed database has 5,396 supply pins without a net (scan flops, buffers and
-  clones added after its ``global_connect``). The lane's views do not depend on them.
+* Global route, IR drop and DRC were not run.
+
+Rerun on the changed lane
+-------------------------
+
+The lane was placed again after its table arbitration change, and the flow now stops on open
+supply pins at both levels, so the lane's database has every supply pin on its net. The top
+was rebuilt from new lane views (set-up and flow of commit e657653), with the asynchronous-clear
+flop allowed by the technology set-up itself rather than by the top's own setup file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - worst setup slack at SS, placed, margin 0
+     - +2.6 ps
+     - +1.3 ps
+   * - cells, placed
+     - 30,689
+     - 30,684
+   * - SLVT cells
+     - 30
+     - 19
+   * - hold at FF, not repaired
+     - -126.2 ps
+     - -126.3 ps
+
+``make top-check-floorplan`` passes on the new database, and ``signoff run
+signoff/sid_engine.toml --early build/sid_engine/3_place.odb`` was run on it (see the runs
+table for its verdict).

@@ -6,29 +6,33 @@ identical lanes (`sid_lane`, four SRAMs each), and merges the 704-bit results on
 bus. Tables are written over APB. The design is built in ASAP7 as two levels, the lane
 partition and the top `sid_engine`.
 
-![placed lane](runs/sid_lane_place.png)
+![placed top with its eight lanes](runs/sid_engine_place.png)
 
-The design is **not signed off**. It is placed at both levels. The clock trees, routing, GDS
-and the whole sign-off run are still to come, and every open item stands in
-`signoff/pending`.
+The design is **not signed off**. Both levels are placed at full size and meet timing at the
+slow corner there. The clock trees, hold repair, routing, GDS and the whole sign-off run are
+still to come, and every open item stands in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given in `runs/runs.csv`. Timing through the
-SRAMs rests on their typical-only views and is an estimate.
-
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz | lane placed, worst setup slack +32.2 ps at SS with 5% OCV and a 30 ps margin | `sid_lane_place` |
-| top timing | 1.0 GHz | see `runs/` | `sid_engine_place` |
-| cells | about 190,000 with 32 SRAMs | lane 20,818 after synthesis, top's own logic see `runs/` | `sid_lane_synth` |
-| SLVT share | at most 32% of cells | lane 0.1% after placement | `sid_lane_place` |
-| lane utilization | 53% at the start | 53.8% of the rows after the scan swap | `sid_lane_floorplan` |
-| latency, one step | at most 12 cycles | 11 by the pipeline plan, bench figure pending | bench |
-| latency, each further step | at most 4 cycles | 4 by the pipeline plan, bench figure pending | bench |
-| steps per 1,000 cycles | at least 1,980 | bench figure pending | bench `test=workload` |
-| IR drop | 0.5% lane, 2.5% top | not run | |
-| layer RC, stage margins | requirements, Layer RC and Stage margins | not run | |
+| lane timing at 1.0 GHz, placed | WNS of -50 ps or better at placement | +39.9 ps at SS with 5% OCV, 30 ps setup uncertainty and a 30 ps margin; hold not yet repaired | `sid_lane_place_ports` |
+| top timing at 1.0 GHz, placed | WNS of -50 ps or better at placement | +1.3 ps at SS, lanes timed by the placed lane's views; hold not yet repaired | `sid_engine_place_rerun` |
+| size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis (lane 20,818, top's own logic 24,498), so `LANES` = 8 | `sid_engine_synth` |
+| SLVT share | at most 32% of cells | 0% in the lane, 0.1% at the top, placed | `sid_lane_place_ports`, `sid_engine_place_rerun` |
+| lane outline and utilization | about 1:2, 53% at the start | 77.22 x 154.44 um, 53.8% at floorplan | `sid_lane_floorplan` |
+| top outline | about 1.2:1, channels at most 12 um | 469.80 x 391.50 um, 10.8 um channels | `sid_engine_floorplan` |
+| latency, one step | at most 12 cycles | 11 | bench `test=directed` |
+| latency, each further step | at most 4 cycles | 4 | bench `test=directed` |
+| loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
+| coverage | 90% of lines and branches | top 97.4% and 95.7%, lane 100% | `runs/function.rst` |
+| mutants | 26 of 30 and 14 of 20 | top 30 and 20, lane 30 and 19 | `runs/function.rst` |
+| clock trees, routing, GDS, IR drop, flat timing | requirements, Targets | not run yet | |
+| layer RC and stage margins | requirements, Layer RC and Stage margins | not measured yet | |
+
+Each run's commit is in `runs/runs.csv`. Timing through the SRAMs rests on their typical-only
+views, so those figures are estimates. Bench figures come from the sign-off command's bench
+runs on the RTL.
 
 ## Layout of the repository
 
@@ -60,4 +64,10 @@ placement of the lane, the early constraint checks at both levels, and the proje
 checks (floorplan and scan targets, reset simulation, don't-use cells, Vt mix,
 utilization), each also on a bad input that must fail.
 
-Other targets: `make lane-place`, `make top-place`, `make checks`.
+Other targets: `make lane-place`, `make top-place` (through the lane's views, `make
+lane-abstract`), `make lane-image`, `make top-image`, `make checks`, `make check-floorplan`
+and `make top-check-floorplan`.
+
+The sign-off command is run from the project's root, for example
+`signoff run signoff/sid_lane.toml --only lock,design,bench`. A whole run fails today on every
+check that needs a routed level; `signoff/pending` lists them.
