@@ -285,5 +285,12 @@ flop allowed by the technology set-up itself rather than by the top's own setup 
      - -126.3 ps
 
 ``make top-check-floorplan`` passes on the new database, and ``signoff run
-signoff/sid_engine.toml --early build/sid_engine/3_place.odb`` was run on it (see the runs
-table for its verdict).
+signoff/sid_engine.toml --early build/sid_engine/3_place.odb`` gives SIGNOFF PARTIAL, with
+lock, placement (taps), constrained, exceptions and sdc passing in both modes:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 91 s
+           note: timed by set_max_delay alone, with no port budget: apb_presetn, rst_n
+   PASS  exceptions   3 of 3 items passed, 91 s
+   PASS  sdc          21 of 21 items passed, 94 s
