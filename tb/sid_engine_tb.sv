@@ -1107,7 +1107,7 @@ module sid_engine_tb;
     end
   endtask
 
-  // traffic helpers
+  // traffic tasks
   bit traffic_on = 0;
 
   task automatic random_traffic();
