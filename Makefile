@@ -12,7 +12,7 @@ LANE_INCLUDES = $(call json_list,$(LANE_JSON),inc)
 LANE_DEFINES = $(call json_list,$(LANE_JSON),defines)
 LANE_SDC = constraints/sid_lane/flow.sdc constraints/sid_lane/lane.sdc
 
-.PHONY: setup lane-synth lane-floorplan lane-place lane-report lane-image
+.PHONY: setup lane-synth lane-floorplan lane-place lane-cts lane-report lane-image
 
 setup:
 	$(STAGE) build/tech/setup.hash build/tech/setup.log "$(TECH)" "flow/setup/asap7.tcl" \
@@ -35,6 +35,11 @@ lane-place: lane-floorplan
 	$(STAGE) $(LANE)/3_place.hash $(LANE)/logs/3_place.log "$(LANE)/3_place.odb $(LANE)/3_place.def" \
 	  "flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/sid_lane/setup.tcl $(LANE_SDC) $(LANE)/2_floorplan.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/place.tcl
+
+lane-cts: lane-place
+	$(STAGE) $(LANE)/4_cts.hash $(LANE)/logs/4_cts.log "$(LANE)/4_cts.odb" \
+	  "flow/lib/common.tcl flow/lib/cts.tcl flow/sid_lane/setup.tcl $(LANE_SDC) $(LANE)/3_place.hash" \
+	  env LEVEL=sid_lane $(OPENROAD) flow/lib/cts.tcl
 
 lane-report: lane-place
 	for mode in func shift; do \

@@ -11,3 +11,5 @@ set flow(macro_halo) 2.16
 
 set flow(place_density) 0.62
 set flow(setup_margin,place) 30
+set flow(setup_margin,cts) 30
+set flow(hold_margin) 10

@@ -1,0 +1,31 @@
+source flow/lib/common.tcl
+load_stage 3_place
+
+# tree on M4 to M6, estimated with the set-up's M5 clock wire
+clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
+    -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# port budgets count from the mean clock arrival once the tree exists
+set ::clock_tree_built 1
+read_sdc_checked $flow(sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 4_cts_tree
+
+# hold buffers are barred until this point
+unset_dont_use [get_lib_cells $tech(hold_buffers)]
+repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
+repair_timing -hold -hold_margin $flow(hold_margin) -setup_margin $flow(setup_margin,cts)
+repair_timing -setup -setup_margin $flow(setup_margin,cts) -repair_tns 100
+detailed_placement
+check_placement -verbose
+check_blocks 0 0
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+check_constraints
+
+report_stage 4_cts
+write_stage 4_cts
