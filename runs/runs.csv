@@ -12,4 +12,4 @@ sid_engine_place_bands,ed09baa,sid_engine,place,-0.041,-0.268,-0.126,,,4658.7,30
 sid_engine_place,3fad717,sid_engine,place,0.000,0.000,-0.126,,,4648.7,30689,"worst slack +2.6 ps at SS, placement margin 0, second repair after legalization; 30 SLVT cells; hold not repaired; lane views of the placed lane without tree are estimates"
 sid_lane_place_ports,e657653,sid_lane,place,0.000,0.000,-0.014,,,3480.5,21164,"worst slack +39.9 ps at SS with the 30 ps margin after the policy lookup was taken off the table arbitration; 0 SLVT cells; hold at FF not repaired (-14.3 ps); SRAM timing is an estimate"
 sid_engine_place_rerun,e657653,sid_engine,place,0.000,0.000,-0.126,,,4646.9,30684,"worst slack +1.3 ps at SS, margin 0, on views of the lane after its arbitration change; 19 SLVT cells; hold not repaired; lane views rest on typical-only SRAM views and a lane without a tree, so estimates"
-sid_lane_cts_first,HEAD,sid_lane,cts,-0.063,-0.226,-0.038,,,4194.7,27186,"first tree, stock clustering, hold repair with a 10 ps margin; port paths into the queue clock gates miss because the gates sit about 210 ps ahead of the mean register arrival; policy SRAM address hold at FF -37.8 ps; not adopted"
+sid_lane_cts_first,b51b0e4,sid_lane,cts,-0.063,-0.226,-0.038,,,4194.7,27186,"first tree, stock clustering, hold repair with a 10 ps margin; port paths into the queue clock gates miss because the gates sit about 210 ps ahead of the mean register arrival; policy SRAM address hold at FF -37.8 ps; not adopted"
