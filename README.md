@@ -27,7 +27,8 @@ still to come, and every open item stands in `signoff/pending`. The RTL is not f
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 97.4% and 95.7%, lane 100% | `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 30 and 20, lane 30 and 19 | `runs/function.rst` |
-| clock trees, routing, GDS, IR drop, flat timing | requirements, Targets | not run yet | |
+| clock trees | requirements, Targets | first lane tree missed, -63 ps setup and -37.8 ps hold after repair, not adopted | `sid_lane_cts_first` |
+| routing, GDS, IR drop, flat timing | requirements, Targets | not run yet | |
 | layer RC and stage margins | requirements, Layer RC and Stage margins | not measured yet | |
 
 Each run's commit is in `runs/runs.csv`. Timing through the SRAMs rests on their typical-only
@@ -64,7 +65,7 @@ placement of the lane, the early constraint checks at both levels, and the proje
 checks (floorplan and scan targets, reset simulation, don't-use cells, Vt mix,
 utilization), each also on a bad input that must fail.
 
-Other targets: `make lane-place`, `make top-place` (through the lane's views, `make
+Other targets: `make lane-place`, `make lane-cts`, `make top-place` (through the lane's views, `make
 lane-abstract`), `make lane-image`, `make top-image`, `make checks`, `make check-floorplan`
 and `make top-check-floorplan`.
 
