@@ -18,7 +18,7 @@ module hdr_ingress (
   logic [639:0] spare_q;
   logic         take;
   logic         head_load;
-  logic         spare_load;
+  logic         spare_open;
   logic         spare_valid_next;
   logic         head_enable;
   logic         head_clk;
@@ -26,8 +26,8 @@ module hdr_ingress (
 
   assign take = in_valid & ready_q;
   assign head_load = !head_valid | pop;
-  assign spare_load = take & !head_load;
   assign spare_valid_next = !head_load & (spare_valid_q | take);
+  assign spare_open = !head_load & !spare_valid_q;
 
   // control
   always_ff @(posedge clk) begin
@@ -49,7 +49,9 @@ module hdr_ingress (
   assign in_ready = ready_q & rst_n_async;
 
   // head entry, drives the header broadcast
-  assign head_enable = head_load & (spare_valid_q | in_valid);
+  // neither gate enable depends on in_valid, which has only the input budget's share of the cycle.
+  // an entry that is free or moving takes in_data every cycle, and its content counts once its valid is set.
+  assign head_enable = head_load;
 
   clock_gate u_head_gate (
     .clk         (clk),
@@ -65,7 +67,7 @@ module hdr_ingress (
   // spare entry
   clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (spare_load),
+    .enable      (spare_open),
     .scan_en     (scan_en),
     .gated_clk   (spare_clk)
   );

@@ -20,9 +20,8 @@ module lane_queue (
   logic [3:0]   write_slot_q;
   logic [3:0]   read_slot_q;
   logic [3:0]   write_now;
+  logic [3:0]   slot_open;
   logic [3:0]   carrier_enable;
-  logic [3:0]   carrier_clk;
-  logic [3:0]   fixed_clk;
   logic [3:0][519:0] carrier_word;
   logic [3:0][119:0] fixed_word;
   logic [519:0] head_carrier;
@@ -53,38 +52,59 @@ module lane_queue (
   end
 
   // entries
-  // a headend header is written as it arrives and overwritten by its packed containers one cycle later
+  // a headend header is written as it arrives and overwritten by its packed containers one cycle later.
+  // the free slot that the next header goes to is clocked every cycle, so that no gate enable depends on
+  // the hdr_valid port, which has only the lane's share of the cycle. its content counts once valid_q is set.
+  // each gate drives one small branch of 60 or 65 registers.
+  assign slot_open = write_slot_q & ~valid_q;
+
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic [519:0] carrier_d;
+    logic [119:0] fixed_d;
     logic [519:0] carrier_q;
     logic [119:0] fixed_q;
 
-    assign carrier_enable[slot] = write_now[slot] | (packing_q[slot] & packed_nonempty);
+    assign carrier_enable[slot] = slot_open[slot] | (packing_q[slot] & packed_nonempty);
 
-    clock_gate u_carrier_gate (
-      .clk       (clk),
-      .enable    (carrier_enable[slot]),
-      .scan_en   (scan_en),
-      .gated_clk (carrier_clk[slot])
-    );
-
-    clock_gate u_fixed_gate (
-      .clk       (clk),
-      .enable    (write_now[slot]),
-      .scan_en   (scan_en),
-      .gated_clk (fixed_clk[slot])
-    );
-
-    always_ff @(posedge carrier_clk[slot]) begin
+    always_comb begin
       if (packing_q[slot]) begin
-        carrier_q <= {packed_segments_left, packed_entries};
+        carrier_d = {packed_segments_left, packed_entries};
       end
       else begin
-        carrier_q <= {hdr_data[551:544], hdr_data[511:0]};
+        carrier_d = {hdr_data[551:544], hdr_data[511:0]};
       end
     end
 
-    always_ff @(posedge fixed_clk[slot]) begin
-      fixed_q <= {hdr_data[639:552], hdr_data[543:512]};
+    assign fixed_d = {hdr_data[639:552], hdr_data[543:512]};
+
+    for (genvar group = 0; group < 8; group++) begin : g_carrier
+      logic group_clk;
+
+      clock_gate u_carrier_gate (
+        .clk       (clk),
+        .enable    (carrier_enable[slot]),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        carrier_q[group * 65 +: 65] <= carrier_d[group * 65 +: 65];
+      end
+    end
+
+    for (genvar group = 0; group < 2; group++) begin : g_fixed
+      logic group_clk;
+
+      clock_gate u_fixed_gate (
+        .clk       (clk),
+        .enable    (slot_open[slot]),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        fixed_q[group * 60 +: 60] <= fixed_d[group * 60 +: 60];
+      end
     end
 
     assign carrier_word[slot] = {520{read_slot_q[slot]}} & carrier_q;
