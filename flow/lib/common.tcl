@@ -200,3 +200,27 @@ proc check_blocks {halo {on_sites 1}} {
         error "$faults faults in the block placement"
     }
 }
+
+# once the tree exists, the port budgets count from the mean register clock
+# arrival, which the SDC measures as it is read. it is read again after the
+# parasitics of the stage are in place.
+proc open_stage {stage} {
+    global flow
+    set ::clock_tree_built 1
+    if {[info exists flow(blocks)]} {
+        load_level_stage $stage
+    } else {
+        load_stage $stage
+    }
+    set_propagated_clock [all_clocks]
+}
+
+proc reread_constraints {} {
+    global flow
+    read_sdc_checked $flow(sdc)
+    set_propagated_clock [all_clocks]
+}
+
+if {[info exists flow(blocks)]} {
+    source flow/lib/blocks.tcl
+}

@@ -1,9 +1,14 @@
 source flow/lib/common.tcl
+source flow/lib/clock.tcl
+source flow/$level/clock.tcl
 load_stage 3_place
+
+set detached [detach_macro_clock_pins $clock(macro_masters) $clock(macro_pin)]
 
 # tree on M4 to M6, estimated with the set-up's M5 clock wire
 clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
     -sink_clustering_enable
+attach_macro_clock_pins $detached $clock(port) $clock(macro_leaf_sinks)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

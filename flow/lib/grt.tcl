@@ -1,0 +1,29 @@
+source flow/lib/common.tcl
+source flow/$level/route.tcl
+open_stage 4_cts
+
+foreach {layers adjustment} $route(adjustments) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+reread_constraints
+estimate_parasitics -global_routing
+report_stage 5_1_grt_routed
+
+# repairs move few cells, and only their nets are routed again
+unset_dont_use [get_lib_cells $tech(hold_buffers)]
+global_route -start_incremental
+repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
+repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $flow(hold_margin) -setup_margin $route(setup_margin)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+check_supply_pins
+estimate_parasitics -global_routing
+check_constraints
+
+report_stage 5_1_grt
+write_stage 5_1_grt

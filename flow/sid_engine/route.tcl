@@ -1,0 +1,4 @@
+# global route keeps half of M2 and a third of M3 free for pin access in
+# the detailed router
+set route(adjustments) {M2 0.5 M3 0.3 M4-M7 0.15}
+set route(setup_margin) 0
