@@ -265,6 +265,13 @@ wiring and its repeaters.
 Static IR drop is at most 3% per rail, shared as 0.5% inside a lane and 2.5% from the bumps
 to the lane pins, with each SRAM counted at 3 mW.
 
+Each supply is fed from a bump array centred on the die. The VDD and VSS bumps each stand on
+a 43.2 um grid, twice the pitch of the M9 straps, and the two grids are offset by half a pitch
+in x and y, which gives 99 bumps a rail. Each bump is a 16 um square pad over one M9 strap of
+its own rail, and the IR analysis feeds the rail at points 2 um apart along that strap under
+the pad. ``make power-sources`` writes these points from the top's database. A lane is fed at
+its M6 supply pins.
+
 The lane's clock tree is built at its own level, and its insertion delay at each corner is
 read from its Liberty view. The top's tree clocks each lane's ``clk`` pin earlier by that
 amount, so lane and top flip-flops see the clock together.

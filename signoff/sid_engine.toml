@@ -1,4 +1,4 @@
-include = "signoff/sid_engine.limits.toml"
+include = ["signoff/sid_engine.limits.toml", "signoff/sid_engine.power.toml"]
 design = "design.json"
 patience = 4
 

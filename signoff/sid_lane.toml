@@ -1,4 +1,4 @@
-include = "signoff/sid_lane.limits.toml"
+include = ["signoff/sid_lane.limits.toml", "signoff/sid_lane.power.toml"]
 design = "designs/sid_lane.json"
 
 [files]
