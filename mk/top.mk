@@ -1,7 +1,9 @@
 TOP_JSON ?= design.json
 TOP = build/sid_engine
 ABSTRACT = $(LANE)/abstract
-LANE_VIEW_STAGE ?= 3_place
+# the top is built on the routed lane's views. CI's early check of the top's
+# netlist takes them from the placed lane, which needs no routing.
+LANE_VIEW_STAGE ?= 6_final
 LANE_VIEW_SDC = constraints/sid_engine/lane_views.sdc
 TOP_SDC = constraints/sid_engine/flow.sdc constraints/sid_engine/engine.sdc
 
@@ -18,7 +20,7 @@ TOP_FLOW_INPUTS = flow/lib/common.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow
 
 .PHONY: lane-abstract top-synth top-floorplan top-place top-check-floorplan top-image
 
-lane-abstract: lane-place
+lane-abstract: $(if $(filter 3_place,$(LANE_VIEW_STAGE)),lane-place,lane-final)
 	$(STAGE) $(ABSTRACT)/SS.hash $(ABSTRACT)/logs/SS.log \
 	  "$(ABSTRACT)/sid_lane_SS.lib $(ABSTRACT)/sid_lane.lef $(ABSTRACT)/sid_lane_scan.tcl" "$(ABSTRACT_INPUTS)" \
 	  env LEVEL=sid_lane CORNER=SS STAGE=$(LANE_VIEW_STAGE) SDC=$(LANE_VIEW_SDC) OUT=$(ABSTRACT) \

@@ -19,7 +19,14 @@ foreach lib $tech(macro_libs) {
 read_db $build/$::env(STAGE).odb
 read_sdc $::env(SDC)
 set_flow_options
-estimate_parasitics -placement
+if {$::env(STAGE) eq "6_final"} {
+    # the routed lane is timed on its extraction and its own tree, so the
+    # views carry the lane's insertion delay in every arc
+    read_spef $build/6_final.spef
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 
 # the model starts at the pins, so the clock source adds nothing
 set_clock_latency -source 0 [all_clocks]

@@ -5,7 +5,7 @@ open_stage 4_cts
 foreach {layers adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_grt_congestion.rpt
+global_route -congestion_iterations 30 -verbose -congestion_report_file $build/reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 reread_constraints
 estimate_parasitics -global_routing

@@ -1,4 +1,3 @@
-# global route keeps half of M2 and a third of M3 free for pin access in
-# the detailed router
-set route(adjustments) {M2 0.5 M3 0.3 M4-M7 0.15}
+# a fifth of M2 and a tenth of M3 are kept for pin access, as in the lane
+set route(adjustments) {M2 0.2 M3 0.1}
 set route(setup_margin) 0
