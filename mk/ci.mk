@@ -1,7 +1,7 @@
 CI_JOBS ?= 8
 
 CI_STEPS = ci-model ci-function-lane ci-function-top lane-place ci-early-lane ci-top-synth ci-early-top \
-  check-floorplan check-floorplan-bad checks checks-bad
+  check-floorplan check-floorplan-bad checks checks-bad scan-shift-lane scan-shift-bad
 
 .PHONY: ci ci-top-synth ci-model ci-function-lane ci-function-top ci-early-lane ci-early-top
 
