@@ -1,9 +1,11 @@
 TOP_JSON ?= design.json
 TOP = build/sid_engine
 ABSTRACT = $(LANE)/abstract
-# the top is built on the routed lane's views. CI's early check of the top's
-# netlist takes them from the placed lane, which needs no routing.
-LANE_VIEW_STAGE ?= 6_final
+# the top is built on views of the lane after global route, which carry its
+# tree and repairs, so that both levels run side by side. sign-off reads the
+# hand-off views of the final lane (mk/views.mk). CI's early check of the
+# top's netlist takes them from the placed lane.
+LANE_VIEW_STAGE ?= 5_1_grt
 LANE_VIEW_SDC = constraints/sid_engine/lane_views.sdc
 TOP_SDC = constraints/sid_engine/flow.sdc constraints/sid_engine/engine.sdc
 
@@ -13,6 +15,7 @@ TOP_FILES = $(filter-out $(filter-out rtl/clock_gate.sv,$(LANE_FILES)),$(call js
 TOP_INCLUDES = $(call json_list,$(TOP_JSON),inc)
 TOP_DEFINES = $(call json_list,$(TOP_JSON),defines)
 
+LANE_VIEW_TARGET = lane-$(word $(words $(subst _, ,$(LANE_VIEW_STAGE))),$(subst _, ,$(LANE_VIEW_STAGE)))
 ABSTRACT_INPUTS = flow/lib/abstract.tcl flow/lib/common.tcl flow/lib/scan_blocks.tcl flow/sid_lane/setup.tcl \
   $(LANE_VIEW_SDC) build/tech/setup.hash $(LANE)/$(LANE_VIEW_STAGE).hash
 TOP_FLOW_INPUTS = flow/lib/common.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow/lib/scan_blocks.tcl flow/lib/pins.tcl flow/lib/side_pins.tcl \
@@ -20,7 +23,7 @@ TOP_FLOW_INPUTS = flow/lib/common.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow
 
 .PHONY: lane-abstract top-synth top-floorplan top-place top-check-floorplan top-image
 
-lane-abstract: $(if $(filter 3_place,$(LANE_VIEW_STAGE)),lane-place,lane-final)
+lane-abstract: $(LANE_VIEW_TARGET)
 	$(STAGE) $(ABSTRACT)/SS.hash $(ABSTRACT)/logs/SS.log \
 	  "$(ABSTRACT)/sid_lane_SS.lib $(ABSTRACT)/sid_lane.lef $(ABSTRACT)/sid_lane_scan.tcl" "$(ABSTRACT_INPUTS)" \
 	  env LEVEL=sid_lane CORNER=SS STAGE=$(LANE_VIEW_STAGE) SDC=$(LANE_VIEW_SDC) OUT=$(ABSTRACT) \

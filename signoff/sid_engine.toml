@@ -17,9 +17,9 @@ sdc = ["constraints/sid_engine/shift.sdc"]
 
 [[macro]]
 name = "sid_lane"
-lef = "build/sid_lane/abstract/sid_lane.lef"
+lef = "build/sid_lane/views/sid_lane.lef"
 gds = "build/sid_lane/6_final.gds"
-lib = { slow = "build/sid_lane/abstract/sid_lane_SS.lib", typical = "build/sid_lane/abstract/sid_lane_TT.lib", fast = "build/sid_lane/abstract/sid_lane_FF.lib" }
+lib = { slow = "build/sid_lane/views/sid_lane_SS.lib", typical = "build/sid_lane/views/sid_lane_TT.lib", fast = "build/sid_lane/views/sid_lane_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -19,13 +19,15 @@ foreach lib $tech(macro_libs) {
 read_db $build/$::env(STAGE).odb
 read_sdc $::env(SDC)
 set_flow_options
+# once the lane has its tree, every arc of the views carries the lane's
+# insertion delay. the final lane is timed on its extraction.
 if {$::env(STAGE) eq "6_final"} {
-    # the routed lane is timed on its extraction and its own tree, so the
-    # views carry the lane's insertion delay in every arc
     read_spef $build/6_final.spef
-    set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement
+}
+if {[string index $::env(STAGE) 0] >= 4} {
+    set_propagated_clock [all_clocks]
 }
 
 # the model starts at the pins, so the clock source adds nothing

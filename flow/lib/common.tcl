@@ -204,15 +204,17 @@ proc check_blocks {halo {on_sites 1}} {
 # once the tree exists, the port budgets count from the mean register clock
 # arrival, which the SDC measures as it is read. it is read again after the
 # parasitics of the stage are in place.
-proc open_stage {stage} {
+proc open_stage {stage {tree_built 1}} {
     global flow
-    set ::clock_tree_built 1
+    set ::clock_tree_built $tree_built
     if {[info exists flow(blocks)]} {
         load_level_stage $stage
     } else {
         load_stage $stage
     }
-    set_propagated_clock [all_clocks]
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc reread_constraints {} {

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
 source flow/$level/clock.tcl
-load_stage 3_place
+open_stage 3_place 0
 
 set detached [detach_macro_clock_pins $clock(macro_masters) $clock(macro_pin)]
 
@@ -14,8 +14,7 @@ estimate_parasitics -placement
 
 # port budgets count from the mean clock arrival once the tree exists
 set ::clock_tree_built 1
-read_sdc_checked $flow(sdc)
-set_propagated_clock [all_clocks]
+reread_constraints
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
