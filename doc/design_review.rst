@@ -90,3 +90,8 @@ Bench runs are named by their plusargs.
      - minor
      - the step count field is five bits (result bits 688:684)
      - bench ``test=directed``, the 24-step header
+   * - RC-5
+     - A clock gate sits at the leaves of the ungated tree, about 170 ps ahead of the mean register arrival, and gate enables from ``hdr_valid``, ``in_valid`` and ``out_ready`` keep too little of the port budget (lane tree: -186 ps before repair, -63 ps after)
+     - serious
+     - every gate enable comes from registers: free entries take their data every cycle and count once valid is set, the output head holds through its data select
+     - lane tree run (-3.0 ps at SS with its 30 ps margin); bench, coverage and mutants at the top

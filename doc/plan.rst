@@ -198,6 +198,15 @@ placement, eight in each lane and sixteen at the top, never mixing the clocks. W
 groups are clock gated through the ``clock_gate`` wrapper around an ``ICG`` cell whose test
 enable is ``scan_en``.
 
+A clock gate is clocked at the leaves of the ungated tree, about 170 ps before the mean
+register arrival from which the port budgets count, so no gate enable may depend on an input
+port. The lane queue's free slot and the top's ingress and output entries therefore take
+their data every cycle while they are free, and an entry counts once its valid flag is set.
+Each queue slot has one gate for every 65 carrier bits and every 60 fixed bits, so that a gate
+drives one small branch. The SRAM clock pins are taken off the clock net before the tree is
+built and hung afterwards on the nearest leaf that clocks the clock gates, which clocks each
+SRAM ahead of the registers that write it and covers its 50 ps hold time.
+
 Floorplan
 ---------
 
@@ -275,3 +284,6 @@ its M6 supply pins.
 The lane's clock tree is built at its own level, and its insertion delay at each corner is
 read from its Liberty view. The top's tree clocks each lane's ``clk`` pin earlier by that
 amount, so lane and top flip-flops see the clock together.
+The top is placed and its tree built on views written from the lane after global route,
+which carry the lane's tree and repairs. Sign-off and flat timing use the views and the
+extraction of the final lane.

@@ -97,20 +97,25 @@ module result_merge #(
     end
   end
 
+  // neither gate enable depends on out_ready, which has only the output budget's share of the
+  // cycle. the head holds through its data select while out_ready is low, and the spare takes
+  // every push while it is empty, its content counting once spare_valid_q is set.
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load & (spare_valid_q | push)),
+    .enable      (spare_valid_q | push),
     .scan_en     (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    out_data <= spare_valid_q ? spare_q : incoming;
+    if (head_load) begin
+      out_data <= spare_valid_q ? spare_q : incoming;
+    end
   end
 
   clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (push & !head_load),
+    .enable      (push & !spare_valid_q),
     .scan_en     (scan_en),
     .gated_clk   (spare_clk)
   );

@@ -87,5 +87,19 @@ set_false_path -hold -from [get_ports apb_presetn]
 # a clock edge, through the synchronizer's clear (or its bypass in test
 # mode). the same bound, counted to those pins with their output delay,
 # leaves the path the budget inside the block that their flip-flops have.
-set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
-set_max_delay $apb_reset_bound -ignore_clock_latency -from [get_ports apb_presetn] -to [get_ports apb_pready]
+# both port delays count from the mean register clock arrival, but on a
+# path with no register the timer adds that arrival (655 ps at SS with the
+# tree) at the input and not at the output, so the bound carries it too.
+proc reset_port_latency {clock} {
+    if {[catch {mean_clock_arrival $clock} latency]} {
+        # the flow loads several corners, and the slow one sets the bound
+        set latency [mean_clock_arrival $clock SS]
+    }
+    return $latency
+}
+set core_reset_latency [reset_port_latency clk]
+set apb_reset_latency [reset_port_latency apb_pclk]
+set_max_delay [expr {$core_reset_bound + $core_reset_latency}] -ignore_clock_latency \
+    -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
+set_max_delay [expr {$apb_reset_bound + $apb_reset_latency}] -ignore_clock_latency \
+    -from [get_ports apb_presetn] -to [get_ports apb_pready]

@@ -24,3 +24,5 @@ set flow(sync_first_stages) {*_sync.stage[0]* *retime[0]*}
 
 set flow(place_density) 0.60
 set flow(setup_margin,place) 0
+set flow(setup_margin,cts) 0
+set flow(hold_margin) 10
