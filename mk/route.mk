@@ -17,7 +17,7 @@ lane-grt: lane-cts
 
 lane-route: lane-grt
 	$(STAGE) $(LANE)/5_2_route.hash $(LANE)/logs/5_2_route.log "$(LANE)/5_2_route.odb" \
-	  "$(LANE_ROUTE_INPUTS) flow/lib/route.tcl $(LANE)/5_1_grt.hash" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/route.tcl flow/sid_lane/route.tcl $(LANE)/5_1_grt.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/route.tcl
 
 lane-final: lane-route
@@ -43,7 +43,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(STAGE) $(TOP)/5_2_route.hash $(TOP)/logs/5_2_route.log "$(TOP)/5_2_route.odb" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/route.tcl $(TOP)/5_1_grt.hash" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/route.tcl flow/sid_engine/route.tcl $(TOP)/5_1_grt.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/route.tcl
 
 top-final: top-route

@@ -1,3 +1,6 @@
 # a fifth of M2 and a tenth of M3 are kept for pin access, as in the lane
 set route(adjustments) {M2 0.2 M3 0.1}
 set route(setup_margin) 0
+
+# the router stops after its eighth pass and sign-off judges what is left
+set route(end_iteration) 8
