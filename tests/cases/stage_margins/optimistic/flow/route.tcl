@@ -1,0 +1,1 @@
+set route(setup_margin) 30
