@@ -2,5 +2,5 @@
 set route(adjustments) {M2 0.2 M3 0.1}
 set route(setup_margin) 0
 
-# the router stops after its eighth pass and sign-off judges what is left
-set route(end_iteration) 8
+# the router stops after its fourth pass and sign-off judges what is left
+set route(end_iteration) 4
