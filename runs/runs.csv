@@ -17,4 +17,4 @@ sid_lane_cts,c5d0940,sid_lane,cts,-0.003,-0.003,0.007,,,4115.6,26236,"queue gate
 sid_lane_grt_stalled,none,sid_lane,grt,,,,,,,,"global route with M2 0.5, M3 0.3 and M4-M6 0.15 held back had not converged after 25 minutes and was stopped"
 sid_lane_grt,cecb839,sid_lane,grt,0.000,0.000,0.006,0,,4161.3,26683,"M2 0.2 and M3 0.1 held back, no overflow (M3 61.7%, M6 4.5%); worst slack +7.7 ps at SS with the 30 ps margin, hold +6.4 ps at FF after repair"
 sid_lane_route_stopped,05016da,sid_lane,route,,,,,8094,,,"fillers before routing, 64 passes allowed; 18566 violations after pass 0, 8356 after pass 1, 8094 at 60% of pass 2 (25 minutes a pass), stopped"
-sid_engine_cts,b5b645f,sid_engine,cts,-0.056,-23.479,-0.049,,,5732.0,38875,"on lane views after global route (lane insertion 105 to 246 ps at SS); mean register arrival about 720 ps at SS, lane clk pins about 350 ps earlier; worst setup head_data to u_lane_3/hdr_valid, 692 paths from out_ready into the output head select; hold at FF -49.3 ps on apb_pclk paths with their 150 ps uncertainty"
+sid_engine_cts,b5b645f,sid_engine,cts,-0.056,-23.479,-0.049,,,5732.0,38875,"on lane views after global route (lane insertion 105 to 246 ps at SS); mean register arrival about 720 ps at SS, lane clk pins about 350 ps earlier; worst setup head_data to u_lane_3/hdr_valid (-56.1 ps), then out_ready into the output head select (-49.9 ps); hold at FF -49.3 ps on apb_pclk paths with their 150 ps uncertainty"
