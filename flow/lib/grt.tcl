@@ -5,7 +5,10 @@ open_stage 4_cts
 foreach {layers adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_iterations 30 -verbose -congestion_report_file $build/reports/5_1_grt_congestion.rpt
+# a route that keeps overflow is written with its congestion map and judged
+# at detailed route
+global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
+    -congestion_report_file $build/reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 reread_constraints
 estimate_parasitics -global_routing
@@ -18,7 +21,7 @@ repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $flow(hold_margin) -setup_margin $route(setup_margin)
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
 check_placement -verbose
 global_connect
 check_supply_pins

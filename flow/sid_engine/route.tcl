@@ -4,3 +4,7 @@ set route(setup_margin) 0
 
 # the router stops after its fourth pass and sign-off judges what is left
 set route(end_iteration) 4
+
+# the first global route of the top was still removing overflow after 45
+# minutes, so it stops after ten rounds and leaves its congestion map
+set route(congestion_iterations) 10

@@ -9,3 +9,4 @@ set route(setup_margin) 30
 # third pass, 25 minutes each, so the router stops after its third pass and
 # sign-off judges what is left
 set route(end_iteration) 3
+set route(congestion_iterations) 30
