@@ -72,3 +72,10 @@ made only in test mode with a 1 ns ``rst_n`` pulse, which lies outside the inter
 upsets the unmutated engine too. The survivor stays listed here as a weakness of the bench.
 
 The gate-level runs are not made yet, since no final netlist exists.
+
+After the queue's free slot was made to take its data every cycle (commit cffad97), one
+mutant of the top's draw survives: the clock of one queue carrier group inverted at its clock
+gate. A free slot now captures the same header bits on either edge while the top holds
+``hdr_data`` steady, so the bench does not see it. The top then catches 29 of 30 and 20 of 20
+(``--only bench,coverage,mutants``, build/signoff/s_bench2). A test that changes ``hdr_data``
+to one lane on consecutive cycles is still to be written; the survivor stays listed here.

@@ -18,3 +18,5 @@ sid_lane_grt_stalled,none,sid_lane,grt,,,,,,,,"global route with M2 0.5, M3 0.3 
 sid_lane_grt,cecb839,sid_lane,grt,0.000,0.000,0.006,0,,4161.3,26683,"M2 0.2 and M3 0.1 held back, no overflow (M3 61.7%, M6 4.5%); worst slack +7.7 ps at SS with the 30 ps margin, hold +6.4 ps at FF after repair"
 sid_lane_route_stopped,05016da,sid_lane,route,,,,,8094,,,"fillers before routing, 64 passes allowed; 18566 violations after pass 0, 8356 after pass 1, 8094 at 60% of pass 2 (25 minutes a pass), stopped"
 sid_engine_cts,b5b645f,sid_engine,cts,-0.056,-23.479,-0.049,,,5732.0,38875,"on lane views after global route (lane insertion 105 to 246 ps at SS); mean register arrival about 720 ps at SS, lane clk pins about 350 ps earlier; worst setup head_data to u_lane_3/hdr_valid (-56.1 ps), then out_ready into the output head select (-49.9 ps); hold at FF -49.3 ps on apb_pclk paths with their 150 ps uncertainty"
+sid_engine_grt_stopped,eb6f2e4,sid_engine,grt,,,,,,,,"global route on the top's tree, 30 rounds to remove overflow, still in its rounds after 45 minutes and stopped; a second start with 10 rounds a series ran four series in 45 minutes and was stopped too, so no congestion map was written"
+sid_lane_route,eb6f2e4,sid_lane,route,0.004,0.000,-0.006,0,4807,4161.3,26683,"four router passes; violations in the SRAM channel at x 20 to 40 um; whole sign-off FAIL: routing, drc, lvs, ir (VSS 0.70%), hold FF -5.9 ps, clock slew 64.3 ps at TT, 28 slew pins open; setup +4.3 ps; power 28.5 mW, an estimate"

@@ -44,5 +44,5 @@ reason = "registers are 32-bit words, so the byte address bits are ignored"
 
 [[allow]]
 what = "constant_output"
-names = ["out_data[689]", "out_data[690]", "out_data[691]", "out_data[692]", "out_data[693]", "out_data[694]", "out_data[695]", "out_data[696]", "out_data[697]", "out_data[698]", "out_data[699]", "out_data[700]", "out_data[701]", "out_data[702]", "out_data[703]"]
-reason = "reserved result bits, zero by the interface specification"
+names = ["out_data[683]", "out_data[689]", "out_data[690]", "out_data[691]", "out_data[692]", "out_data[693]", "out_data[694]", "out_data[695]", "out_data[696]", "out_data[697]", "out_data[698]", "out_data[699]", "out_data[700]", "out_data[701]", "out_data[702]", "out_data[703]"]
+reason = "reserved result bits, zero by the interface specification, and the top bit of the drop code, whose codes run from 0 to 6"

@@ -79,5 +79,5 @@ reason = "the lane port exists so that every level shares one test interface; th
 
 [[allow]]
 what = "constant_output"
-names = ["res_data[689]", "res_data[690]", "res_data[691]", "res_data[692]", "res_data[693]", "res_data[694]", "res_data[695]", "res_data[696]", "res_data[697]", "res_data[698]", "res_data[699]", "res_data[700]", "res_data[701]", "res_data[702]", "res_data[703]"]
-reason = "reserved result bits, zero by the interface specification"
+names = ["res_data[683]", "res_data[689]", "res_data[690]", "res_data[691]", "res_data[692]", "res_data[693]", "res_data[694]", "res_data[695]", "res_data[696]", "res_data[697]", "res_data[698]", "res_data[699]", "res_data[700]", "res_data[701]", "res_data[702]", "res_data[703]"]
+reason = "reserved result bits, zero by the interface specification, and the top bit of the drop code, whose codes run from 0 to 6"

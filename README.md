@@ -6,34 +6,41 @@ identical lanes (`sid_lane`, four SRAMs each), and merges the 704-bit results on
 bus. Tables are written over APB. The design is built in ASAP7 as two levels, the lane
 partition and the top `sid_engine`.
 
-![placed top with its eight lanes](runs/sid_engine_place.png)
+![routed lane](runs/sid_lane_final.png)
 
-The design is **not signed off**. Both levels are placed at full size and meet timing at the
-slow corner there. The clock trees, hold repair, routing, GDS and the whole sign-off run are
-still to come, and every open item stands in `signoff/pending`. The RTL is not frozen.
+The design is **not signed off**, and the RTL is not frozen. The lane is routed and has a GDS
+and a whole sign-off run, which ends in FAIL on its routing violations, IR drop, a hold miss
+at FF and clock and data slews (runs/sid_lane_route.rst). The top is built through its clock
+tree, and its global route had not converged when it was stopped. Every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane timing at 1.0 GHz, placed | WNS of -50 ps or better at placement | +39.9 ps at SS with 5% OCV, 30 ps setup uncertainty and a 30 ps margin; hold not yet repaired | `sid_lane_place_ports` |
-| top timing at 1.0 GHz, placed | WNS of -50 ps or better at placement | +1.3 ps at SS, lanes timed by the placed lane's views; hold not yet repaired | `sid_engine_place_rerun` |
-| size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis (lane 20,818, top's own logic 24,498), so `LANES` = 8 | `sid_engine_synth` |
-| SLVT share | at most 32% of cells | 0% in the lane, 0.1% at the top, placed | `sid_lane_place_ports`, `sid_engine_place_rerun` |
-| lane outline and utilization | about 1:2, 53% at the start | 77.22 x 154.44 um, 53.8% at floorplan | `sid_lane_floorplan` |
+| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +4.3 ps; hold -5.9 ps at FF on 19 endpoints | `sid_lane_route` |
+| top timing at 1.0 GHz | as above | -56.1 ps setup and -49.3 ps hold at FF after its tree, not routed | `sid_engine_cts` |
+| size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis, so `LANES` = 8 | `sid_engine_synth` |
+| SLVT share | at most 32% of cells | 0.8% in the final lane, 2.3% in the top after its tree | `sid_lane_route`, `sid_engine_cts` |
+| lane outline and utilization | about 1:2, 53% at the start | 77.22 x 154.44 um, 53.8% at floorplan, 66.4% final | `sid_lane_floorplan`, `sid_lane_route` |
 | top outline | about 1.2:1, channels at most 12 um | 469.80 x 391.50 um, 10.8 um channels | `sid_engine_floorplan` |
 | latency, one step | at most 12 cycles | 11 | bench `test=directed` |
 | latency, each further step | at most 4 cycles | 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
-| coverage | 90% of lines and branches | top 97.4% and 95.7%, lane 100% | `runs/function.rst` |
-| mutants | 26 of 30 and 14 of 20 | top 30 and 20, lane 30 and 19 | `runs/function.rst` |
-| clock trees | requirements, Targets | first lane tree missed, -63 ps setup and -37.8 ps hold after repair, not adopted | `sid_lane_cts_first` |
-| routing, GDS, IR drop, flat timing | requirements, Targets | not run yet | |
-| layer RC and stage margins | requirements, Layer RC and Stage margins | not measured yet | |
+| coverage | 90% of lines and branches | top 97.4% and 95.7%, lane 100%, run in CI | `runs/function.rst` |
+| mutants | 26 of 30 and 14 of 20 | top 29 and 20 after the RTL of commit cffad97 (a clock inversion in one queue gate group survives) | `runs/function.rst` |
+| routing and GDS | no violation | lane 4,807 router violations in one SRAM channel; top not routed | `sid_lane_route` |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane VSS 0.70%; top not run | `sid_lane_route` |
+| clock-pin slew | at most 60 ps at TT | lane 64.3 ps on 12 pins | `sid_lane_route` |
+| power | from the workload, 3 mW per SRAM | lane 28.5 mW, an estimate | `sid_lane_route` |
+| scan shift through every chain | every chain | placed lane and top pass | `runs/scan_shift.rst` |
+| stage margins | within 30 ps of sign-off WNS, never better | lane placement and global route pass, clock tree 37.3 ps below | `runs/sid_lane_route.rst` |
+| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | not measured: the fit script stops | |
+| flat timing across both levels | run on the final levels | not run: the top is not routed | |
 
 Each run's commit is in `runs/runs.csv`. Timing through the SRAMs rests on their typical-only
-views, so those figures are estimates. Bench figures come from the sign-off command's bench
-runs on the RTL.
+views, so those figures and the power are estimates. Bench figures come from the sign-off
+command's bench runs on the RTL.
 
 ## Layout of the repository
 
@@ -60,15 +67,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the flow through
-placement of the lane, the early constraint checks at both levels, and the project's own
-checks (floorplan and scan targets, reset simulation, don't-use cells, Vt mix,
-utilization), each also on a bad input that must fail.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels,
+the flow through placement of the lane, the early constraint checks at both levels, and the
+project's own checks (floorplan and scan targets, reset simulation, don't-use cells, Vt mix,
+utilization, scan shift of the placed lane), each also on a bad input that must fail.
 
-Other targets: `make lane-place`, `make lane-cts`, `make top-place` (through the lane's views, `make
-lane-abstract`), `make lane-image`, `make top-image`, `make checks`, `make check-floorplan`
-and `make top-check-floorplan`.
+Other targets: `make lane-gds` and `make lane-views` (the lane's GDS, netlist, SPEF, SDC, LEF
+and Liberty for each corner), `make top-final` and `make top-gds` (on the lane's views after
+global route, `make lane-abstract`), `make scan-shift-lane`, `make scan-shift-top`,
+`make flat-timing`, `make clock-report-lane`, `make layer-rc-lane`, `make rc-correlation-lane`,
+`make stage-margins-lane`, `make power-sources` and `make checks`. The own checks that the
+sign-off command does not make are scan shift, the reset simulation, flat timing, Vt mix,
+utilization, clock skew and insertion, RC correlation and stage margins.
 
 The sign-off command is run from the project's root, for example
-`signoff run signoff/sid_lane.toml --only lock,design,bench`. A whole run fails today on every
-check that needs a routed level; `signoff/pending` lists them.
+`signoff run signoff/sid_lane.toml --only lock,design,bench`. The lane's whole run fails
+today on the items in `signoff/pending`, and the top's on every check that needs a routed
+level.
