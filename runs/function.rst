@@ -74,8 +74,38 @@ upsets the unmutated engine too. The survivor stays listed here as a weakness of
 The gate-level runs are not made yet, since no final netlist exists.
 
 After the queue's free slot was made to take its data every cycle (commit cffad97), one
-mutant of the top's draw survives: the clock of one queue carrier group inverted at its clock
-gate. A free slot now captures the same header bits on either edge while the top holds
-``hdr_data`` steady, so the bench does not see it. The top then catches 29 of 30 and 20 of 20
-(``--only bench,coverage,mutants``, build/signoff/s_bench2). A test that changes ``hdr_data``
-to one lane on consecutive cycles is still to be written; the survivor stays listed here.
+mutant of the top's draw survives. It inverts the clock at pin CLK of
+``u_lane_0.u_queue.g_slot[0].g_carrier[7].u_carrier_gate.u_icg`` (``rtl/clock_gate.sv:8``),
+the gate of carrier bits 519:455 of queue slot 0, which hold the segments left and the top 57
+bits of the third SRH entry. The gate's latch then holds the enable through the high phase, and
+the gated clock rises at the falling edge of ``clk``, so the 65 registers take the same value
+half a cycle early.
+
+The ``single_flow`` run now also sends each lane in turn its own headers of the random set,
+back to back. They are queued behind a blocked output and then drained with ``out_ready``
+high, random, alternating and high one cycle in three, so that every freed slot is refilled as
+soon as its credit returns, headend headers are packed into every slot, and the lane's input
+changes in every cycle. The section passes on the RTL and fails on two mutants of the draw
+that the old ``single_flow`` run passed (``u_lane_5.u_loop.match_q`` inverted, and
+``u_lane_4.u_queue.read_slot_q[1]`` stuck at 0 in ``head_ready``). It does not catch the
+inverted gate clock. A probe in a scratch copy of the bench, which was not kept, counted
+10,424 changes of the group in that run, all but the first at falling edges, against 10,424 at
+rising edges without the mutant, and the same sequence of values after reset.
+
+No legal stimulus at the ports can show this mutant in a zero-delay RTL simulation. The group's
+data (``hdr_data`` from the top's head entry, or the packed containers from the policy SRAM)
+and its enable (from ``valid_q``, ``write_slot_q``, ``packing_q`` and the SRAM's read data)
+change only at rising edges of ``clk``. The mutated group therefore holds, from each falling
+edge, the value that the unmutated group takes at the next rising edge, and the two differ
+only when sampled at a rising edge that ends a cycle in which the gate is enabled. In such a
+cycle slot 0 is either free or being packed. The loop reads ``head_data`` only when it loads,
+which needs ``valid_q`` set and ``packing_q`` clear for the read slot, so it never samples the
+slot then. No other register reads these bits while ``scan_en`` is 0, as the interface
+specification requires in functional operation, and in shift the RTL has no chains. The
+survivor stays listed here as a weakness of the bench.
+
+With the new section the top catches 29 of 30 and 20 of 20, with five mutants of the first
+group and one of the control group proved equivalent. Lines and branches of the top are
+covered at 97.4% and 95.8%. The twelve runs take 9.2 s together on the RTL
+(``--only bench,coverage,mutants``). The lane's own draw still catches 29 of 30 and 19 of 20,
+with the same two survivors as before.

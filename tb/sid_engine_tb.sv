@@ -1357,6 +1357,18 @@ module sid_engine_tb;
     ready_mode = READY_RANDOM;
     for (int copy = 0; copy < 60; copy++) offer(SET_LATENCY, 1);
     wait_drained(5000);
+
+    // each lane in turn with its own random headers, filled behind a blocked output and then
+    // drained, so every freed queue slot is refilled as soon as its credit returns
+    load_tables("tests/cases/random_tables.hex");
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_mode = READY_LOW;
+      for (int index = 0; index < random_count; index++)
+        if (lane_of(random_headers[index]) == lane) offer(SET_RANDOM, index);
+      wait_cycles(60);
+      ready_mode = modes[lane % 4];
+      wait_drained(5000);
+    end
     ready_mode = READY_HIGH;
     check_counters();
   endtask
