@@ -8,7 +8,7 @@ TOP_RC_LAYERS ?= flow/sid_engine/layer_rc.tcl
 
 # fit_layer_rc LEVEL,BUILD,TARGET
 fit_layer_rc = env LEVEL=$(1) RC_TARGET=$(3) RC_ODB=$(2)/6_final.odb RC_SPEF=$(2)/6_final.spef \
-  RC_OUT=flow/$(1)/layer_rc.tcl $(RC_OPENROAD) scripts/fit_layer_rc.tcl
+  RC_OUT=flow/$(1)/layer_rc.tcl RC_SCRATCH=$(RC) $(RC_OPENROAD) scripts/fit_layer_rc.tcl
 
 layer-rc-lane:
 	$(call fit_layer_rc,sid_lane,$(LANE),layer-rc-lane)

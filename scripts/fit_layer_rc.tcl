@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source scripts/wire_length.tcl
 set_thread_count [expr {[info exists ::env(RC_THREADS)] ? $::env(RC_THREADS) : 4}]
 
 set database $::env(RC_ODB)
@@ -231,7 +232,7 @@ foreach net [get_nets *] {
     dict set kinds $name $type
     set wire [$db_net getWire]
     if {$wire ne "NULL"} {
-        dict set routed $name [expr {double([$wire getLength]) / $micron}]
+        dict set routed $name [expr {double([routed_length $wire]) / $micron}]
     }
 }
 
@@ -268,8 +269,9 @@ foreach active $layers {
 foreach layer $layers {
     set_layer_rc -layer $layer -resistance 1e-10 -capacitance 1e-10
 }
-file mkdir build/rc
-set probe_spef build/rc/${level}_probe.spef
+set scratch [expr {[info exists ::env(RC_SCRATCH)] ? $::env(RC_SCRATCH) : "build/rc"}]
+file mkdir $scratch
+set probe_spef $scratch/${level}_probe.spef
 estimate_parasitics -global_routing -spef_file $probe_spef
 set probe_files [glob -nocomplain [file rootname $probe_spef]_SS.spef]
 if {![llength $probe_files]} {

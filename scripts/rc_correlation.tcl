@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source scripts/wire_length.tcl
 set_thread_count [expr {[info exists ::env(RC_THREADS)] ? $::env(RC_THREADS) : 4}]
 
 proc fail {message} {
@@ -107,6 +108,7 @@ if {$side eq "extracted"} {
         source $::env(RC_LAYERS)
         set source "global route, RC of $::env(RC_LAYERS)"
     } else {
+        source $tech(rc)
         set source "global route, RC of $tech(rc)"
     }
     estimate_parasitics -global_routing
@@ -130,7 +132,7 @@ if {$side eq "extracted"} {
         set wire [$db_net getWire]
         if {$wire eq "NULL"} continue
         set name [get_full_name $net]
-        set length [expr {double([$wire getLength]) / $micron}]
+        set length [expr {double([routed_length $wire]) / $micron}]
         set cap [expr {[$net wire_capacitance $scene max] * 1e15}]
         puts $handle [list net $name $length $cap]
         incr nets
