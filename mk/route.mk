@@ -4,11 +4,11 @@ KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
 
-LANE_ROUTE_INPUTS = flow/lib/common.tcl flow/sid_lane/setup.tcl $(LANE_SDC)
+LANE_ROUTE_INPUTS = flow/lib/common.tcl flow/sid_lane/setup.tcl flow/sid_lane/layer_rc.tcl $(LANE_SDC)
 TOP_ROUTE_INPUTS = flow/lib/common.tcl flow/lib/blocks.tcl flow/sid_engine/setup.tcl $(TOP_SDC) \
   $(ABSTRACT)/SS.hash $(ABSTRACT)/FF.hash
 
-.PHONY: lane-grt lane-route lane-final lane-gds top-cts top-grt top-route top-final top-gds
+.PHONY: lane-grt lane-route lane-eco lane-final lane-gds top-cts top-grt top-route top-eco top-final top-gds
 
 lane-grt: lane-cts
 	$(STAGE) $(LANE)/5_1_grt.hash $(LANE)/logs/5_1_grt.log "$(LANE)/5_1_grt.odb" \
@@ -20,10 +20,16 @@ lane-route: lane-grt
 	  "$(LANE_ROUTE_INPUTS) flow/lib/route.tcl flow/sid_lane/route.tcl $(LANE)/5_1_grt.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/route.tcl
 
-lane-final: lane-route
+# repairs on the extracted routed database
+lane-eco: lane-route
+	$(STAGE) $(LANE)/5_3_eco.hash $(LANE)/logs/5_3_eco.log "$(LANE)/5_3_eco.odb" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_2_route.hash" \
+	  env LEVEL=sid_lane $(OPENROAD) flow/lib/eco.tcl
+
+lane-final: lane-eco
 	$(STAGE) $(LANE)/6_final.hash $(LANE)/logs/6_final.log \
 	  "$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef" \
-	  "$(LANE_ROUTE_INPUTS) flow/lib/final.tcl $(LANE)/5_2_route.hash" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/final.tcl $(LANE)/5_3_eco.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/final.tcl
 
 lane-gds: lane-final
@@ -46,10 +52,15 @@ top-route: top-grt
 	  "$(TOP_ROUTE_INPUTS) flow/lib/route.tcl flow/sid_engine/route.tcl $(TOP)/5_1_grt.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/route.tcl
 
-top-final: top-route
+top-eco: top-route
+	$(STAGE) $(TOP)/5_3_eco.hash $(TOP)/logs/5_3_eco.log "$(TOP)/5_3_eco.odb" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_2_route.hash" \
+	  env LEVEL=sid_engine $(OPENROAD) flow/lib/eco.tcl
+
+top-final: top-eco
 	$(STAGE) $(TOP)/6_final.hash $(TOP)/logs/6_final.log \
 	  "$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_2_route.hash" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_3_eco.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/final.tcl
 
 top-gds: top-final lane-gds

@@ -16,7 +16,7 @@ TOP_INCLUDES = $(call json_list,$(TOP_JSON),inc)
 TOP_DEFINES = $(call json_list,$(TOP_JSON),defines)
 
 LANE_VIEW_TARGET = lane-$(word $(words $(subst _, ,$(LANE_VIEW_STAGE))),$(subst _, ,$(LANE_VIEW_STAGE)))
-ABSTRACT_INPUTS = flow/lib/abstract.tcl flow/lib/common.tcl flow/lib/scan_blocks.tcl flow/sid_lane/setup.tcl \
+ABSTRACT_INPUTS = flow/lib/abstract.tcl flow/lib/common.tcl flow/lib/scan_blocks.tcl flow/sid_lane/setup.tcl flow/sid_lane/layer_rc.tcl \
   $(LANE_VIEW_SDC) build/tech/setup.hash $(LANE)/$(LANE_VIEW_STAGE).hash
 TOP_FLOW_INPUTS = flow/lib/common.tcl flow/lib/blocks.tcl flow/lib/scan.tcl flow/lib/scan_blocks.tcl flow/lib/pins.tcl flow/lib/side_pins.tcl \
   flow/sid_engine/setup.tcl $(TOP_SDC)

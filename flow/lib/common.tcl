@@ -34,6 +34,9 @@ proc read_timing {} {
 proc set_flow_options {} {
     global tech flow
     source $tech(rc)
+    if {[info exists flow(layer_rc)]} {
+        source $flow(layer_rc)
+    }
     set_dont_use [get_lib_cells -quiet [concat $tech(dont_use) $tech(hold_buffers)]]
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $flow(clock_layers) -]

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-open_stage 5_2_route
+open_stage 5_3_eco
 
 check_supply_pins
 write_db $build/6_final.odb

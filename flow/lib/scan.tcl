@@ -71,35 +71,88 @@ proc connect_scan_out {port net} {
     }
 }
 
-# chains are balanced by count and follow placement. the flops are cut into
-# vertical strips, one a chain, and each chain climbs the left half of its
-# strip and comes back down the right half to the pins on the south edge.
+# the key of a serpentine walk: strips of the given width from west to east,
+# climbing the even strips and coming down the odd ones
+proc serpentine_key {x y strip} {
+    set index [expr {int($x / $strip)}]
+    if {$index % 2} {
+        return [expr {$index * 1000000000 + (500000000 - $y)}]
+    }
+    return [expr {$index * 1000000000 + $y}]
+}
+
+proc serpentine_order {flops strip} {
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop x y
+        lappend keyed [list [serpentine_key $x $y $strip] {*}$flop]
+    }
+    return [lmap entry [lsort -integer -index 0 $keyed] {lrange $entry 1 end}]
+}
+
+# chains follow the clock tree, then placement. a hop between registers on
+# different gated branches meets up to 85 ps of skew, and on the first lane
+# tree, whose chains followed placement alone, hold repair put about 2,900
+# buffers on such hops. so the flops of each clock net (the free clock or
+# one gate's output) stand together: the nets are walked in a serpentine over
+# their centroids, each net's flops in a serpentine of their own, entered
+# from its end nearest the last flop, and the walk is cut into equal chains.
 # SDFH has only QN, so every stage inverts the shifted data.
 proc stitch_scan_chains {chains} {
     set block [ord::get_db_block]
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops [list {*}[inst_center $inst] [$inst getName] $inst]
+    set micron [$block getDbUnitsPerMicron]
+    set groups [dict create]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL"} {
+            error "scan flop [$inst getName] has no clock"
         }
+        dict lappend groups [$clock getName] [list {*}[inst_center $inst] [$inst getName] $inst]
     }
-    set flops [lsort -integer -index 0 [lsort -index 2 $flops]]
-    set count [llength $flops]
+    set centroids {}
+    dict for {clock flops} $groups {
+        set sx 0
+        set sy 0
+        foreach flop $flops {
+            lassign $flop x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set n [llength $flops]
+        lappend centroids [list [expr {$sx / $n}] [expr {$sy / $n}] $clock]
+    }
+    set walk {}
+    set last ""
+    foreach centroid [serpentine_order $centroids [expr {10 * $micron}]] {
+        set order [serpentine_order [dict get $groups [lindex $centroid 2]] [expr {4 * $micron}]]
+        if {$last ne ""} {
+            lassign $last lx ly
+            lassign [lindex $order 0] fx fy
+            lassign [lindex $order end] ex ey
+            if {abs($ex - $lx) + abs($ey - $ly) < abs($fx - $lx) + abs($fy - $ly)} {
+                set order [lreverse $order]
+            }
+        }
+        lappend walk {*}[lmap flop $order {list {*}$flop [lindex $centroid 2]}]
+        set last [lindex $order end]
+    }
+
+    set count [llength $walk]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $count / $chains}]
         set last [expr {($chain + 1) * $count / $chains - 1}]
-        set strip [lrange $flops $first $last]
-        set middle [expr {[llength $strip] / 2}]
-        set up [lsort -integer -index 1 [lrange $strip 0 [expr {$middle - 1}]]]
-        set down [lsort -integer -decreasing -index 1 [lrange $strip $middle end]]
-
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
             [$block findBTerm "scan_in\[$chain\]"] connect $previous
         }
-        foreach flop [concat $up $down] {
-            set inst [lindex $flop 3]
+        set hops 0
+        set previous_clock ""
+        foreach flop [lrange $walk $first $last] {
+            lassign $flop x y name inst clock
+            if {$previous_clock ne "" && $clock ne $previous_clock} { incr hops }
+            set previous_clock $clock
             [$inst findITerm SI] connect $previous
             set output [$inst findITerm QN]
             set previous [$output getNet]
@@ -109,6 +162,7 @@ proc stitch_scan_chains {chains} {
             }
         }
         connect_scan_out "scan_out\[$chain\]" $previous
-        puts "scan chain $chain: [llength $strip] flops"
+        puts "scan chain $chain: [expr {$last - $first + 1}] flops, $hops hops between clock nets"
     }
+    puts "scan: [dict size $groups] clock nets"
 }

@@ -9,10 +9,15 @@ initialize_floorplan -site $tech(site) -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin $core_right [expr {$height - $margin}]]
 source $tech(tracks)
 
-# srams: root and node on the west edge, policy and function on the east edge
+# srams: root and node on the west edge, policy and function on the east edge,
+# every pin edge facing the middle. the policy table is read straight from
+# the header ports, so it stands at the south end beside the input band
+# (placed at the north end, hdr_valid to its we_in missed by 31 ps at the
+# clock tree).
 set halo $flow(macro_halo)
 set column_bottom 17.28
 set column_top 143.28
+set policy_box {}
 foreach inst [macro_instances] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -22,7 +27,10 @@ foreach inst [macro_instances] {
     switch -glob -- "$master $name" {
         "fakeram_256x64 *u_root*" { set place [list $margin $column_bottom MY] }
         "fakeram_256x128 *u_node*" { set place [list $margin [expr {$column_top - $sram_height}] MY] }
-        "fakeram7_64x256 *u_policy*" { set place [list $east $column_bottom R0] }
+        "fakeram7_64x256 *u_policy*" {
+            set place [list $east $column_bottom R0]
+            set policy_box [list $east $column_bottom]
+        }
         "fakeram_256x64 *u_func*" { set place [list $east [expr {$column_top - $sram_height}] R0] }
         default { error "unexpected macro $name ($master)" }
     }
@@ -37,6 +45,21 @@ if {[llength [macro_instances]] != 4} {
 # taps and endcaps
 tapcell -distance $tech(tap_distance) -tapcell_master $tech(tap) -endcap_master $tech(tap) \
     -halo_width_x $halo -halo_width_y $halo
+
+# no cell within 5.4 um of the halo in front of the policy table's read and
+# write data pins (its lower 32.4 um), where the router fans the 512 wires
+# out of consecutive M4 tracks. with cells up to the halo there, the first
+# routed lane was left with 4,807 violations, nearly all in the channel
+# between this edge and the root table. the blockage comes after the taps, which
+# would cut the rows at it, and stops short of the row-end caps.
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+lassign $policy_box policy_x policy_y
+set fanout_width 5.4
+odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round(($policy_x - $halo - $fanout_width) * $micron)}] \
+    [expr {round(($policy_y - $halo) * $micron)}] \
+    [expr {round(($policy_x - $halo - 0.54) * $micron)}] \
+    [expr {round(($policy_y + 32.4) * $micron)}]
 
 # pins: input edge south, output edge north
 set inputs [port_names {cfg_valid cfg_write cfg_table* cfg_addr* cfg_word* cfg_wdata*}]
@@ -65,6 +88,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 set sram_masters [lsort -unique [lmap inst [macro_instances] {[$inst getMaster] getName}]]
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo [list $halo $halo $halo $halo]
+# the core straps stop 0.54 um from a table, inside its placement halo. with
+# the straps held back by the whole placement halo, the worst VSS drop
+# (0.70%) stood on the row just below the root table's halo.
+set strap_halo 0.54
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+    -halo [list $strap_halo $strap_halo $strap_halo $strap_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen

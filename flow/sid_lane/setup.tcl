@@ -5,6 +5,7 @@ set flow(sdc) constraints/sid_lane/flow.sdc
 set flow(vts) {LVT SLVT}
 set flow(layers) $tech(layers,sid_lane)
 set flow(signal_layers) {M2 M6}
+set flow(layer_rc) flow/sid_lane/layer_rc.tcl
 set flow(clock_layers) {M4 M6}
 set flow(scan_chains) 8
 set flow(macro_halo) 2.16
