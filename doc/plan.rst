@@ -194,7 +194,10 @@ minimum length.
 
 Every flip-flop except the reset synchronizers' first two stages is a scan flip-flop. The
 flow swaps flip-flops for ``SDFH`` cells after floorplan and stitches the chains by
-placement, eight in each lane and sixteen at the top, never mixing the clocks. Wide register
+placement, eight in each lane and sixteen at the top, never mixing the clocks. In the lane
+the flops of each clock net (the free clock or one gate's output) stand together in the
+chains, because a hop between gated branches meets up to 85 ps of skew and needs hold
+buffers. Wide register
 groups are clock gated through the ``clock_gate`` wrapper around an ``ICG`` cell whose test
 enable is ``scan_en``.
 
@@ -235,7 +238,10 @@ Lane pins sit on M3 and M5 at one pin in two tracks, about 800 on the input edge
 the output edge. Header bits keep one order in both rows so that one vertical wire serves a
 north and a south lane. In the lane the root and node tables stand on one long edge with
 the loop beside them, and the function and policy tables on the other, pins facing the
-logic (R0 or MY only).
+logic (R0 or MY only). The root table is at the south end of its edge, and the policy
+table at the north end of the other, beside the output band and the queue that its words
+feed. Its 512 data pins stand on consecutive M4 tracks, so a 5.4 um placement blockage in
+front of them leaves the router room to fan the wires out.
 
 .. list-table::
    :header-rows: 1

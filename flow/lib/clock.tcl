@@ -75,9 +75,30 @@ proc attach_macro_clock_pins {detached root_net sinks} {
         if {$best eq ""} {
             error "no ungated leaf net for [[$term getInst] getName]"
         }
-        $term connect $best
-        puts [format "clock pin %s/%s on %s, %.1f um from its driver" \
-            [[$term getInst] getName] [[$term getMTerm] getName] [$best getName] \
+        # an SRAM clock pin loads 25 fF, and two of them on one leaf read
+        # 157 ps of slew at SS, so each pin gets a buffer of its own beside it
+        set buffer_master [[ord::get_db] findMaster $::clock(macro_buffer)]
+        set name [[$term getInst] getName]
+        set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $name _]"]
+        set net [odb::dbNet_create $block "clknet_macro_[regsub -all {[^A-Za-z0-9]} $name _]"]
+        $net setSigType CLOCK
+        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+            set buffer_x [expr {$x - [$buffer_master getWidth] - 2700}]
+        } else {
+            set buffer_x [expr {$x + 2700}]
+        }
+        $buffer setLocation $buffer_x [expr {$y - [$buffer_master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        foreach buffer_term [$buffer getITerms] {
+            if {[$buffer_term isInputSignal]} {
+                $buffer_term connect $best
+            } elseif {[$buffer_term isOutputSignal]} {
+                $buffer_term connect $net
+            }
+        }
+        $term connect $net
+        puts [format "clock pin %s/%s on %s by %s, %.1f um from its driver" \
+            $name [[$term getMTerm] getName] [$best getName] [$buffer getName] \
             [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
 }

@@ -6,8 +6,11 @@ open_stage 3_place 0
 set detached [detach_macro_clock_pins $clock(macro_masters) $clock(macro_pin)]
 
 # tree on M4 to M6, estimated with the set-up's M5 clock wire
+# buffers that land on an SRAM are moved off it by the builder itself. left
+# to legalisation, the leaf of the cfg_rdata registers under the policy
+# table stood 70 um from them (110 ps of slew at TT).
 clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
-    -sink_clustering_enable
+    -sink_clustering_enable -obstruction_aware
 attach_macro_clock_pins $detached $clock(port) $clock(macro_leaf_sinks)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -2,6 +2,15 @@ source flow/lib/common.tcl
 source flow/$level/route.tcl
 open_stage 4_cts
 
+# with overflow left, the router drops the tree's non-default rules one net
+# at a time and repeats every round for each, which kept the top's global
+# route going for 45 minutes. the rules go before the first round.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 foreach {layers adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
 }

@@ -4,6 +4,9 @@ source flow/lib/scan.tcl
 source flow/lib/scan_blocks.tcl
 read_block_scan_lengths
 load_level_stage 2_floorplan
+if {[file exists flow/$level/keepout.tcl]} {
+    source flow/$level/keepout.tcl
+}
 
 # placement is timing-driven only. the lanes' pin edges hold about 800 and
 # 710 pins on 77 um, and the routability loop, which can only inflate cells,
@@ -21,14 +24,21 @@ report_stage 3_place_global
 
 repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
 repair_timing -setup -setup_margin $flow(setup_margin,place) -repair_tns 100
-detailed_placement
+
+# repeaters set over a lane lie up to 77 um from the nearest free row
+detailed_placement -max_displacement {1000 400}
 
 # one repair and legalization left up to 40 ps on the output skid's select
 # tree. a second pass on the legal placement recovers it by sizing and Vt.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin,place) -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 optimize_mirroring
+if {[info exists keepouts]} {
+    foreach keepout $keepouts {
+        odb::dbBlockage_destroy $keepout
+    }
+}
 check_placement -verbose
 check_blocks $flow(macro_halo)
 global_connect

@@ -5,3 +5,4 @@ set clock(port) clk
 set clock(macro_masters) fakeram*
 set clock(macro_pin) clk
 set clock(macro_leaf_sinks) ICG*
+set clock(macro_buffer) BUFx8_ASAP7_75t_L

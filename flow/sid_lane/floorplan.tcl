@@ -9,11 +9,14 @@ initialize_floorplan -site $tech(site) -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin $core_right [expr {$height - $margin}]]
 source $tech(tracks)
 
-# srams: root and node on the west edge, policy and function on the east edge,
-# every pin edge facing the middle. the policy table is read straight from
-# the header ports, so it stands at the south end beside the input band
-# (placed at the north end, hdr_valid to its we_in missed by 31 ps at the
-# clock tree).
+# srams: root and node on the west edge, function and policy on the east edge,
+# every pin edge facing the middle. the policy table packs its 512 data pins
+# on consecutive M4 tracks, and its words feed the queue and the output band.
+# at the south end, facing the root table, its data crossed the channel
+# northwards: the first routed lane was left with 4,807 router violations
+# there, and with the fan-out blockage below, global route overflowed 116
+# times. at the north end it routes without overflow, and the header ports
+# reach its address and enables across the lane.
 set halo $flow(macro_halo)
 set column_bottom 17.28
 set column_top 143.28
@@ -28,10 +31,10 @@ foreach inst [macro_instances] {
         "fakeram_256x64 *u_root*" { set place [list $margin $column_bottom MY] }
         "fakeram_256x128 *u_node*" { set place [list $margin [expr {$column_top - $sram_height}] MY] }
         "fakeram7_64x256 *u_policy*" {
-            set place [list $east $column_bottom R0]
-            set policy_box [list $east $column_bottom]
+            set place [list $east [expr {$column_top - $sram_height}] R0]
+            set policy_box [list $east [expr {$column_top - $sram_height}]]
         }
-        "fakeram_256x64 *u_func*" { set place [list $east [expr {$column_top - $sram_height}] R0] }
+        "fakeram_256x64 *u_func*" { set place [list $east $column_bottom R0] }
         default { error "unexpected macro $name ($master)" }
     }
     lassign $place x y orient
@@ -48,9 +51,7 @@ tapcell -distance $tech(tap_distance) -tapcell_master $tech(tap) -endcap_master 
 
 # no cell within 5.4 um of the halo in front of the policy table's read and
 # write data pins (its lower 32.4 um), where the router fans the 512 wires
-# out of consecutive M4 tracks. with cells up to the halo there, the first
-# routed lane was left with 4,807 violations, nearly all in the channel
-# between this edge and the root table. the blockage comes after the taps, which
+# out of consecutive M4 tracks. the blockage comes after the taps, which
 # would cut the rows at it, and stops short of the row-end caps.
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 lassign $policy_box policy_x policy_y
