@@ -264,7 +264,11 @@ arrangement stands.
 
 The top's height is two lane rows, a 30.24 um spine, two 25.11 um result strips and
 1.08 um margins, 391.50 um. Its width is 1.2 times that, 469.80 um. Four lanes and three
-10.8 um channels take 341.28 um, which leaves 63.18 um for each of the west and east strips.
+10.908 um channels take 341.60 um, which leaves 62.86 um for the west strip and 63.18 um for
+the east strip. The lanes stand on a 0.432 um grid (sites and the M3 and M5 tracks), so that
+their pins lie on the top's tracks, and the channel is widened from 10.8 um to the next step
+of that grid. Placement keeps logic out of the channels and the spine, except for a 5.4 um
+band at the spine's centre. Repeaters, taps and the clock tree may use them.
 
 Budgets
 -------

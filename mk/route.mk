@@ -23,7 +23,7 @@ lane-route: lane-grt
 # repairs on the extracted routed database
 lane-eco: lane-route
 	$(STAGE) $(LANE)/5_3_eco.hash $(LANE)/logs/5_3_eco.log "$(LANE)/5_3_eco.odb" \
-	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_2_route.hash" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_2_route.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/eco.tcl
 
 lane-final: lane-eco
@@ -54,7 +54,7 @@ top-route: top-grt
 
 top-eco: top-route
 	$(STAGE) $(TOP)/5_3_eco.hash $(TOP)/logs/5_3_eco.log "$(TOP)/5_3_eco.odb" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_2_route.hash" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_2_route.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/eco.tcl
 
 top-final: top-eco

@@ -24,13 +24,15 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_routed
 
 # repairs move few cells, and only their nets are routed again
-unset_dont_use [get_lib_cells $tech(hold_buffers)]
-global_route -start_incremental
-repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
-repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $flow(hold_margin) -setup_margin $route(setup_margin)
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+if {![info exists route(repair)] || $route(repair)} {
+    unset_dont_use [get_lib_cells $tech(hold_buffers)]
+    global_route -start_incremental
+    repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
+    repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+    repair_timing -hold -hold_margin $flow(hold_margin) -setup_margin $route(setup_margin)
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+}
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -18,27 +18,27 @@ dict for {clock chains} $flow(scan_clocks) {
     stitch_chain_heads $clock $chains $flow(sync_first_stages)
 }
 buffer_ports -inputs -outputs -buffer_cell $tech(buffer)
+
+# repeaters may stand in the channels and the spine, logic may not
+if {[info exists keepouts]} {
+    foreach keepout $keepouts {
+        odb::dbBlockage_destroy $keepout
+    }
+}
 estimate_parasitics -placement
 check_constraints
 report_stage 3_place_global
 
 repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
 repair_timing -setup -setup_margin $flow(setup_margin,place) -repair_tns 100
-
-# repeaters set over a lane lie up to 77 um from the nearest free row
-detailed_placement -max_displacement {1000 400}
+detailed_placement
 
 # one repair and legalization left up to 40 ps on the output skid's select
 # tree. a second pass on the legal placement recovers it by sizing and Vt.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin,place) -repair_tns 100
-detailed_placement -max_displacement {1000 400}
+detailed_placement
 optimize_mirroring
-if {[info exists keepouts]} {
-    foreach keepout $keepouts {
-        odb::dbBlockage_destroy $keepout
-    }
-}
 check_placement -verbose
 check_blocks $flow(macro_halo)
 global_connect

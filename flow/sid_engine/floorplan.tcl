@@ -11,7 +11,12 @@ set lane_height [expr {[$lane_master getHeight] / double($micron)}]
 set margin 1.08
 set result_strip 25.11
 set spine 30.24
-set channel 10.8
+# lanes stand on a 0.432 um grid (sites, and the M3 and M5 tracks) so that
+# each lane's pins lie on the top's tracks as on its own. on a 10.8 um
+# channel, lanes in three of the four columns were off the M5 tracks, and
+# detailed route found no access point on their pins (DRT-0073).
+set lane_grid 0.432
+set channel [expr {ceil(($lane_width + 10.8) / $lane_grid) * $lane_grid - $lane_width}]
 set core_height [expr {2 * $result_strip + $spine + 2 * $lane_height}]
 set height [expr {$core_height + 2 * $margin}]
 set width [expr {round(1.2 * $height / 0.054) * 0.054}]
@@ -47,7 +52,7 @@ set index 0
 foreach entry $lanes {
     lassign $entry name inst
     set column [expr {$index % 4}]
-    set x [expr {$margin + $side_strip + $column * ($lane_width + $channel)}]
+    set x [expr {round(($margin + $side_strip) / $lane_grid) * $lane_grid + $column * ($lane_width + $channel)}]
     if {$index < 4} {
         lassign [list $north_y R0] y orient
     } else {

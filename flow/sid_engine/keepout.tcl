@@ -3,8 +3,9 @@
 # and the spine, between the result strips that they join, and the router
 # could link cells of neighbouring channels only straight over the lanes.
 # the spine keeps a band of 20 rows at its centre for the broadcast
-# repeaters. the keepouts are removed after legalization, so that the taps
-# beneath them pass the placement check and the tree can use the channels.
+# repeaters. the keepouts hold for global placement only. kept through
+# repair and legalization, they pushed repeaters up to 100 um from their
+# nets and the top missed by 357 ps.
 set block [ord::get_db_block]
 set halo [expr {round($flow(macro_halo) * [$block getDbUnitsPerMicron])}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
