@@ -20,3 +20,7 @@ sid_lane_route_stopped,05016da,sid_lane,route,,,,,8094,,,"fillers before routing
 sid_engine_cts,b5b645f,sid_engine,cts,-0.056,-23.479,-0.049,,,5732.0,38875,"on lane views after global route (lane insertion 105 to 246 ps at SS); mean register arrival about 720 ps at SS, lane clk pins about 350 ps earlier; worst setup head_data to u_lane_3/hdr_valid (-56.1 ps), then out_ready into the output head select (-49.9 ps); hold at FF -49.3 ps on apb_pclk paths with their 150 ps uncertainty"
 sid_engine_grt_stopped,eb6f2e4,sid_engine,grt,,,,,,,,"global route on the top's tree, 30 rounds to remove overflow, still in its rounds after 45 minutes and stopped; a second start with 10 rounds a series ran four series in 45 minutes and was stopped too, so no congestion map was written"
 sid_lane_route,eb6f2e4,sid_lane,route,0.004,0.000,-0.006,0,4807,4161.3,26683,"four router passes; violations in the SRAM channel at x 20 to 40 um; whole sign-off FAIL: routing, drc, lvs, ir (VSS 0.70%), hold FF -5.9 ps, clock slew 64.3 ps at TT, 28 slew pins open; setup +4.3 ps; power 28.5 mW, an estimate"
+sid_lane_grt_policy_south,19e1bb7,sid_lane,grt,,,,116,,3921.8,24241,"policy table at the south end with the 5.4 um fan-out blockage and chains by clock net: 1,569 hold buffers after the tree (was about 3,500), tree -3.5 ps with its 30 ps margin; global route left 116 vertical overflows above the table after five rounds, so the table moved north"
+sid_lane_final,e73fac2,sid_lane,final,0.0318,0.000,-0.0007,0,1,3900.5,24117,"policy table north, fitted layer RC; tree +23.6 ps, global route +31.2 ps with 30 ps margins; 121 router violations after four passes, 1 after the ECO stage (399 nets rerouted); whole sign-off FAIL: routing 1 M4 spacing at the root and node tables, hold FF -0.7 ps on 1 endpoint, clock slew 63.8 ps at TT on 4 pins, 13 slew pins; DRC, LVS, IR (VDD 0.36%) pass; power 28.5 mW, an estimate; 1,540 hold buffers"
+sid_engine_grt,7bbae66,sid_engine,grt,-0.485,-139.747,-0.193,1451,,,,"placement with the channels and the spine kept out, clock rules dropped: ten rounds left 1,451 overflows (M2 740, M4 520); worst setup at global route -484.9 ps (north merge choice to the output skid); repair_design on the global route had not finished its first pass after 20 minutes, so the stage was rerun without repair"
+sid_engine_route_stopped,7bbae66,sid_engine,route,,,,,,,,"detailed route stopped at pin access: no access point for cfg_addr[0] of the lanes in columns 0 to 2 (DRT-0073), which stood off the top's M5 tracks; column 3 was on them"

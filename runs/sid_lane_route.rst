@@ -1,11 +1,11 @@
 sid_lane through routing and sign-off
 =====================================
 
-The lane was taken from placement through its clock tree, global route, detailed route and
-GDS with ``make lane-views`` (RTL of commit cffad97, flow of commits c5d0940 to eb6f2e4,
-OpenROAD 26Q2 on 8 and 9 threads), and judged by ``signoff run signoff/sid_lane.toml``
-whole, into build/signoff/sid_lane_run. Timing rests on the typical-only SRAM views, so
-every path through an SRAM is an estimate.
+The lane was rebuilt from floorplan to GDS with ``make lane-views`` (RTL of commit cffad97,
+flow of this commit, OpenROAD 26Q2 on 8 threads), and judged by
+``signoff run signoff/sid_lane.toml`` whole, into build/signoff/sid_lane_run2. Timing rests
+on the typical-only SRAM views, so every path through an SRAM is an estimate, as are power
+and IR drop.
 
 .. image:: sid_lane_final.png
 
@@ -18,83 +18,105 @@ every path through an SRAM is an estimate.
      - cells
      - rows used
    * - placement (30 ps margin)
-     - +31.7 ps
-     - -14.2 ps, not repaired
-     - 21,277
+     - +36.7 ps
+     - -12.6 ps, not repaired
+     - 21,136
      - 55.8%
    * - clock tree (30 ps margin)
-     - -3.0 ps
-     - +6.9 ps
-     - 26,236
-     - 65.6%
+     - +23.6 ps
+     - -8.4 ps
+     - 23,740
+     - 61.6%
    * - global route (30 ps margin)
-     - +7.7 ps
-     - +6.4 ps
-     - 26,683
-     - 66.4%
-   * - final, extracted, flow SDC
-     - +2.6 ps
-     - -4.9 ps
-     - 26,683
-     - 66.4%
+     - +31.2 ps
+     - -2.1 ps
+     - 24,072
+     - 62.1%
+   * - detailed route, extracted
+     - +11.7 ps
+     - -7.4 ps
+     - 24,072
+     - 62.1%
+   * - ECO stage, then final (flow SDC)
+     - +32.5 ps
+     - +0.3 ps
+     - 24,117
+     - 62.2%
    * - sign-off, func and shift
-     - +4.3 ps
-     - -5.9 ps (19 endpoints)
+     - +31.8 ps
+     - -0.7 ps (1 endpoint)
      -
      -
 
-Clock tree
-----------
+The first routed lane (commit c79e6e6) had 26,683 cells at 66.4% and 4,079 hold buffers, and
+its router left 4,807 violations. This one has 1,540 hold buffers, and its router left 121
+violations after four passes and one after the ECO stage.
 
-The first tree lost 190 ps on ``hdr_valid`` into the queue's gate enables, because the gates
-hang on the leaves of the ungated tree, about 170 ps before the mean register arrival from
-which the port budgets count. Every gate enable now comes from registers (RC-5 of the design
-review). The SRAM clock pins leave the net before the tree is built and are hung on the
-nearest leaf that clocks the gates, since the builder's own macro tree clocked them 90 ps
-after the registers that write them. Hold repair then added about 3,500 buffers, most of them
-on scan hops between registers of different gate groups, which arrive up to 85 ps apart.
+Changes from the first routed lane
+----------------------------------
 
-Routing
--------
+Scan chains now walk the flops of each clock net together (50 nets, 49 hops between them in
+place of about 5,600). Hold repair after the tree went from about 3,500 buffers to about
+1,550, and the lane stays 4 points lower in utilization.
 
-Global route with half of M2 and a third of M3 held back had not converged after 25 minutes.
-With a fifth and a tenth it ended without overflow (M3 at 61.7%, M6 at 4.5%). Detailed route
-left 8,356 violations after its second pass and 8,094 well into its third, at 25 minutes a
-pass, so it now stops after its fourth pass. That run left 4,807 violations: 1,608 end-of-line
-keep-out, 1,371 shorts, 1,007 spacing, mostly on M3 (2,372) and M4 (755). Almost all of them
-lie between x 20 and 40 um and y 20 and 80 um, the 22 um channel that the pin edges of the
-root and node tables and of the policy table all face, and that the placer filled with logic.
-The next floorplan has to widen that channel or turn the policy table's pins away from it, and
-keep logic out of it with a soft blockage.
+The policy table packs its 512 data pins on consecutive M4 tracks in the lower 32 um of its
+pin edge. At the south end of the east edge its data crossed the 25 um channel opposite the
+root table, where the first routed lane left nearly all its violations. With a 5.4 um
+placement blockage in front of those pins and the table still at the south end, global route
+overflowed 116 times above the table. At the north end, with the function table moved south,
+it has no overflow (M3 at 64%), and the router converged. The header ports reach the policy
+table's address and enables across the lane, which the tree and route repairs met.
+
+Each SRAM clock pin (25 fF) now has a buffer of its own on the leaf that it joins, where two
+pins on one leaf read 157 ps of slew. The tree is built obstruction-aware, since a leaf
+legalised off the policy table had stood 70 um from its registers. The core straps stop
+0.54 um from a table, in place of the whole halo, and the worst VSS drop went from 0.70% to
+0.32%. The router's clock rules are dropped before global route.
+
+The new ECO stage (flow/lib/eco.tcl) extracts the routed lane in a session of its own,
+repairs slew, setup with a 40 ps margin and hold to zero, legalizes the new cells with every
+other cell locked, clears the wires of every net whose pins changed and routes them again.
+It touched 399 nets. A first round with a 5 ps hold margin put an HB4 on the fan-out of
+``hdr_data[558]`` and took the policy table's address 84 ps past its setup time, because the
+resizer times new wires without extraction. Extraction in the same session had broken nets
+(``checkConnectivity break``), since it drops the router's patches.
 
 Sign-off
 --------
 
-The whole run ends in FAIL. Bench, gate-level simulation, equivalence, coverage, mutants,
-crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained and
-exceptions pass (the failures listed for those are the pending rows, now removed). Open:
+The whole run ends in FAIL with 20 checks passing, among them bench, gate-level simulation,
+equivalence, coverage, mutants, crossings, placement, macros, grid, power, corners,
+parasitics, sdc, constrained and exceptions. DRC, LVS and IR drop now pass on their own
+figures (VDD 0.36%, VSS 0.32%) and fail only because their pending rows were still
+listed, so the rows are removed. Open:
 
-* routing, drc and lvs: the router's violations above (92 shorts in the layout trace).
-* ir: VSS drops 0.70% against the lane's 0.5%, fed over its 29 M6 pin shapes.
-* slack: hold at FF -5.9 ps on 19 endpoints; setup passes at +4.3 ps.
-* clocks: clock-pin slew at TT of 64.3 ps on 12 of 5,664 pins, against 60 ps.
-* electrical: 28 pins over Liberty's slew limit (worst 401.6 ps at a table row's SE pin).
-* structure: ``res_data[683]``, the drop code's top bit, is constant, since the codes run
-  from 0 to 6. It is now listed under [[allow]], after this run.
-* record: no row can be written before the run passes.
+* routing: one M4 spacing violation where the root and node tables abut. The node table's
+  first read pin stands 0.05 um above the root table's edge, so the next floorplan leaves a
+  gap between them.
+* slack: hold at FF -0.7 ps on one endpoint (``finish_drop[0]`` to ``u_rewrite.drop_q[0]``).
+* clocks: clock-pin slew at TT 63.8 ps on 4 of 5,664 pins, against 60 ps.
+* electrical: 13 pins over the 320 ps slew limit at SS, worst 477.9 ps at
+  ``u_output.res_data[544]`` behind ``wire5389``, which also loads 24.7 fF against 23.04.
+* record: no row before the run passes.
 
 Power from the workload is 28.5 mW with each SRAM at 3 mW, an estimate.
 
-The stage margins were measured against this run with ``make stage-margins-lane``:
+Project checks on this lane:
 
 .. code-block:: text
 
    stage    WNS ps  margin  with it   below  result
-   place      31.7    30.0      1.7     2.6  PASS
-   cts        -3.0    30.0    -33.0    37.3  FAIL
-   grt         7.7    30.0    -22.3    26.6  PASS
+   place      36.7    30.0      6.7    25.1  PASS
+   cts        23.6    30.0     -6.4    38.2  FAIL
+   grt        31.2    30.0      1.2    30.6  FAIL
 
-``make layer-rc-lane`` stopped in scripts/fit_layer_rc.tcl (a pointer read where a number is
-expected, line 236), so the layer RC is still the platform's and the RC correlation was not
-measured. The scan shift simulation, the clock report and flat timing were not run on the
-final lane.
+   rc_correlation: FAIL, capacitance within 10% on 48.2% of the nets over 20 um, 90% needed;
+   wire delay within 10% on 27 of 200 paths; summed wire delay 0.77 of extracted
+
+   clock tree at 6_final, extracted: insertion at SS min 291.7, mean 325.4, max 383.7 ps,
+   skew 92.0 ps; SRAM clock pins 8 to 87 ps before the register mean
+
+The stage margins fail because the ECO stage raised sign-off's setup slack above the stages'
+margins. The RC correlation ran with flow/sid_lane/layer_rc.tcl, fitted to the first routed
+lane, and global route reads 23% less wire delay than extraction on nearly every path.
+

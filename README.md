@@ -9,33 +9,34 @@ partition and the top `sid_engine`.
 ![routed lane](runs/sid_lane_final.png)
 
 The design is **not signed off**, and the RTL is not frozen. The lane is routed and has a GDS
-and a whole sign-off run, which ends in FAIL on its routing violations, IR drop, a hold miss
-at FF and clock and data slews (runs/sid_lane_route.rst). The top is built through its clock
-tree, and its global route had not converged when it was stopped. Every open item stands in
-`signoff/pending`.
+and a whole sign-off run, which ends in FAIL on one routing violation, a hold miss of 0.7 ps
+at FF, clock-pin slew on 4 pins and data slew on 13 (runs/sid_lane_route.rst). The top is
+built through global route. Its detailed route stopped at pin access on lanes that stood off
+its M5 tracks, and the top is being rebuilt on a floorplan that aligns them. Every open item
+stands in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +4.3 ps; hold -5.9 ps at FF on 19 endpoints | `sid_lane_route` |
-| top timing at 1.0 GHz | as above | -56.1 ps setup and -49.3 ps hold at FF after its tree, not routed | `sid_engine_cts` |
+| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +31.8 ps; hold -0.7 ps at FF on 1 endpoint | `sid_lane_final` |
+| top timing at 1.0 GHz | as above | -484.9 ps setup and -192.8 ps hold at FF at global route, not routed | `sid_engine_grt` |
 | size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis, so `LANES` = 8 | `sid_engine_synth` |
-| SLVT share | at most 32% of cells | 0.8% in the final lane, 2.3% in the top after its tree | `sid_lane_route`, `sid_engine_cts` |
-| lane outline and utilization | about 1:2, 53% at the start | 77.22 x 154.44 um, 53.8% at floorplan, 66.4% final | `sid_lane_floorplan`, `sid_lane_route` |
-| top outline | about 1.2:1, channels at most 12 um | 469.80 x 391.50 um, 10.8 um channels | `sid_engine_floorplan` |
+| SLVT share | at most 32% of cells | 1.2% in the final lane, 2.3% in the top after its tree | `sid_lane_final`, `sid_engine_cts` |
+| lane outline and utilization | about 1:2, 53% at the start | 77.22 x 154.44 um, 53.8% at floorplan, 62.2% final | `sid_lane_floorplan`, `sid_lane_final` |
+| top outline | about 1.2:1, channels at most 12 um | 469.80 x 391.50 um, 10.908 um channels | `sid_engine_floorplan`, doc/plan.rst |
 | latency, one step | at most 12 cycles | 11 | bench `test=directed` |
 | latency, each further step | at most 4 cycles | 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 97.4% and 95.7%, lane 100%, run in CI | `runs/function.rst` |
-| mutants | 26 of 30 and 14 of 20 | top 29 and 20 after the RTL of commit cffad97 (a clock inversion in one queue gate group survives) | `runs/function.rst` |
-| routing and GDS | no violation | lane 4,807 router violations in one SRAM channel; top not routed | `sid_lane_route` |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane VSS 0.70%; top not run | `sid_lane_route` |
-| clock-pin slew | at most 60 ps at TT | lane 64.3 ps on 12 pins | `sid_lane_route` |
-| power | from the workload, 3 mW per SRAM | lane 28.5 mW, an estimate | `sid_lane_route` |
+| mutants | 26 of 30 and 14 of 20 | top 29 and 20, lane 29 and 19; the top's survivor (an inverted gate clock) is shown unobservable at the ports | `runs/function.rst` |
+| routing and GDS | no violation | lane 1 router violation (M4 spacing where two SRAMs abut); top stopped at pin access | `sid_lane_final`, `sid_engine_route_stopped` |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.36%, VSS 0.32%; top not run | `sid_lane_final` |
+| clock-pin slew | at most 60 ps at TT | lane 63.8 ps on 4 pins | `sid_lane_final` |
+| power | from the workload, 3 mW per SRAM | lane 28.5 mW, an estimate | `sid_lane_final` |
 | scan shift through every chain | every chain | placed lane and top pass | `runs/scan_shift.rst` |
-| stage margins | within 30 ps of sign-off WNS, never better | lane placement and global route pass, clock tree 37.3 ps below | `runs/sid_lane_route.rst` |
-| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | not measured: the fit script stops | |
+| stage margins | within 30 ps of sign-off WNS, never better | lane placement passes, clock tree 38.2 ps and global route 30.6 ps below | `runs/sid_lane_route.rst` |
+| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 48.2% of nets, 27 of 200 paths; wire delay at global route 0.77 of extracted | `runs/sid_lane_route.rst` |
 | flat timing across both levels | run on the final levels | not run: the top is not routed | |
 
 Each run's commit is in `runs/runs.csv`. Timing through the SRAMs rests on their typical-only
@@ -73,12 +74,17 @@ project's own checks (floorplan and scan targets, reset simulation, don't-use ce
 utilization, scan shift of the placed lane), each also on a bad input that must fail.
 
 Other targets: `make lane-gds` and `make lane-views` (the lane's GDS, netlist, SPEF, SDC, LEF
-and Liberty for each corner), `make top-final` and `make top-gds` (on the lane's views after
+and Liberty for each corner, through the ECO stage `lane-eco`), `make top-final` and `make top-gds` (on the lane's views after
 global route, `make lane-abstract`), `make scan-shift-lane`, `make scan-shift-top`,
 `make flat-timing`, `make clock-report-lane`, `make layer-rc-lane`, `make rc-correlation-lane`,
 `make stage-margins-lane`, `make power-sources` and `make checks`. The own checks that the
 sign-off command does not make are scan shift, the reset simulation, flat timing, Vt mix,
 utilization, clock skew and insertion, RC correlation and stage margins.
+
+Every `make` of the flow is run with the default `THREADS`, since the command of a stage,
+thread count included, is part of its hash. The thread count that a stage uses is set in
+each level's setup file. Two makes must not build the same level at once: a top target run
+while the lane is building is given `LANE_VIEW_TARGET=` so that it does not rebuild the lane.
 
 The sign-off command is run from the project's root, for example
 `signoff run signoff/sid_lane.toml --only lock,design,bench`. The lane's whole run fails
