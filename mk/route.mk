@@ -17,13 +17,13 @@ lane-grt: lane-cts
 
 lane-route: lane-grt
 	$(STAGE) $(LANE)/5_2_route.hash $(LANE)/logs/5_2_route.log "$(LANE)/5_2_route.odb" \
-	  "$(LANE_ROUTE_INPUTS) flow/lib/route.tcl flow/sid_lane/route.tcl $(LANE)/5_1_grt.hash" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/route.tcl flow/lib/fill.tcl flow/sid_lane/route.tcl $(LANE)/5_1_grt.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/route.tcl
 
 # repairs on the extracted routed database
 lane-eco: lane-route
 	$(STAGE) $(LANE)/5_3_eco.hash $(LANE)/logs/5_3_eco.log "$(LANE)/5_3_eco.odb" \
-	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_2_route.hash" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_2_route.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/eco.tcl
 
 lane-final: lane-eco
@@ -49,12 +49,12 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(STAGE) $(TOP)/5_2_route.hash $(TOP)/logs/5_2_route.log "$(TOP)/5_2_route.odb" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/route.tcl flow/sid_engine/route.tcl $(TOP)/5_1_grt.hash" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/route.tcl flow/lib/fill.tcl flow/sid_engine/route.tcl $(TOP)/5_1_grt.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/route.tcl
 
 top-eco: top-route
 	$(STAGE) $(TOP)/5_3_eco.hash $(TOP)/logs/5_3_eco.log "$(TOP)/5_3_eco.odb" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_2_route.hash" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_2_route.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/eco.tcl
 
 top-final: top-eco

@@ -127,7 +127,9 @@ database (``u_tables.g_row[1].row_q[63]``) and expects the check to fail.
 Not checked
 -----------
 
-No ``6_final`` database exists yet. The lane's ``4_cts`` database (the first tree, which was
+The routed lane (``make scan-shift-lane SCAN_STAGE=6_final``, chains stitched by clock net,
+1,540 hold buffers) passes in 62 s with Icarus: 8 chains of 708 flops, 256 bits checked on
+each, none wrong or unknown. The routed top does not exist yet. The lane's ``4_cts`` database (the first tree, which was
 not adopted) passes in 41 s, so the clock trace follows a built tree. The simulation has no
 delays, so shift timing and hold on the scan paths stay with timing analysis in shift mode.
 The lane database was placed again after the lane views that the top was built on were

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/fill.tcl
 source flow/$level/route.tcl
 source flow/$level/eco.tcl
 open_stage 5_2_route
@@ -96,17 +97,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1
 set violations [detailed_route_num_drvs]
 
-# fillers as after routing
-set fill_cells {}
-foreach vt $flow(vts) {
-    set suffix [dict get {LVT _L RVT _R SLVT _SL} $vt]
-    foreach cell $tech(fill) {
-        lappend fill_cells [regsub {_L$} $cell $suffix]
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+insert_fillers
 
 set handle [open $build/reports/5_3_eco.rpt w]
 puts $handle "stage 5_3_eco"

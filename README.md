@@ -12,7 +12,8 @@ The design is **not signed off**, and the RTL is not frozen. The lane is routed 
 and a whole sign-off run, which ends in FAIL on one routing violation, a hold miss of 0.7 ps
 at FF, clock-pin slew on 4 pins and data slew on 13 (runs/sid_lane_route.rst). The top is
 built through global route. Its detailed route stopped at pin access on lanes that stood off
-its M5 tracks, and the top is being rebuilt on a floorplan that aligns them. Every open item
+its M5 tracks. The floorplan now puts the lanes on those tracks, and the top has not yet been
+routed on it. Every open item
 stands in `signoff/pending`.
 
 ## Targets and results
@@ -34,7 +35,7 @@ stands in `signoff/pending`.
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.36%, VSS 0.32%; top not run | `sid_lane_final` |
 | clock-pin slew | at most 60 ps at TT | lane 63.8 ps on 4 pins | `sid_lane_final` |
 | power | from the workload, 3 mW per SRAM | lane 28.5 mW, an estimate | `sid_lane_final` |
-| scan shift through every chain | every chain | placed lane and top pass | `runs/scan_shift.rst` |
+| scan shift through every chain | every chain | final lane and placed top pass | `runs/scan_shift.rst` |
 | stage margins | within 30 ps of sign-off WNS, never better | lane placement passes, clock tree 38.2 ps and global route 30.6 ps below | `runs/sid_lane_route.rst` |
 | layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 48.2% of nets, 27 of 200 paths; wire delay at global route 0.77 of extracted | `runs/sid_lane_route.rst` |
 | flat timing across both levels | run on the final levels | not run: the top is not routed | |
