@@ -1,4 +1,4 @@
-# clock tree helpers shared by both levels
+# clock tree procedures shared by both levels
 
 # the tree builder puts macros on a tree of their own, which clocked the
 # SRAMs 90 ps after the registers that write them, against a hold time of
