@@ -228,9 +228,9 @@ strip along the die's north or south edge.
    * - spine
      - header broadcast and table bus
    * - north and south result strips
-     - the row's merge chain and its row buffer at the east end
+     - the row's merge chain and grant
    * - east strip
-     - choice between the rows and the output skid register beside the result pins
+     - both rows' buffers, the choice between the rows and the output skid register, in one bit slice a result pin
    * - channels between lanes
      - at most 12 um: repeaters, taps, fill, power and the clock trunk in the middle one
 
@@ -269,6 +269,12 @@ the east strip. The lanes stand on a 0.432 um grid (sites and the M3 and M5 trac
 their pins lie on the top's tracks, and the channel is widened from 10.8 um to the next step
 of that grid. Placement keeps logic out of the channels and the spine, except for a 5.4 um
 band at the spine's centre. Repeaters, taps and the clock tree may use them.
+
+The merge datapath is placed in bit slices before global placement. Each slice holds one
+bit's output and spare registers and the four row buffer registers in one row beside its
+``out_data`` pin, even bits in one column and odd bits in a second, 10.8 um further west.
+The slices are fixed during global placement only, so that the row and output selects
+gather between them.
 
 Budgets
 -------

@@ -20,17 +20,20 @@ lane-route: lane-grt
 	  "$(LANE_ROUTE_INPUTS) flow/lib/route.tcl flow/lib/fill.tcl flow/sid_lane/route.tcl $(LANE)/5_1_grt.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/route.tcl
 
-# repairs on the extracted routed database
+# repairs on the extracted routed database, in two rounds for the lane
 lane-eco: lane-route
 	$(STAGE) $(LANE)/5_3_eco.hash $(LANE)/logs/5_3_eco.log "$(LANE)/5_3_eco.odb" \
 	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_2_route.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/eco.tcl
+	$(STAGE) $(LANE)/5_4_eco.hash $(LANE)/logs/5_4_eco.log "$(LANE)/5_4_eco.odb" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_3_eco.hash" \
+	  env LEVEL=sid_lane ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD) flow/lib/eco.tcl
 
 lane-final: lane-eco
 	$(STAGE) $(LANE)/6_final.hash $(LANE)/logs/6_final.log \
 	  "$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef" \
-	  "$(LANE_ROUTE_INPUTS) flow/lib/final.tcl $(LANE)/5_3_eco.hash" \
-	  env LEVEL=sid_lane $(OPENROAD) flow/lib/final.tcl
+	  "$(LANE_ROUTE_INPUTS) flow/lib/final.tcl $(LANE)/5_4_eco.hash" \
+	  env LEVEL=sid_lane FINAL_FROM=5_4_eco $(OPENROAD) flow/lib/final.tcl
 
 lane-gds: lane-final
 	$(STAGE) $(LANE)/6_gds.hash $(LANE)/logs/6_gds.log "$(LANE)/6_final.gds" \

@@ -51,7 +51,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(STAGE) $(TOP)/3_place.hash $(TOP)/logs/3_place.log "$(TOP)/3_place.odb $(TOP)/3_place.def" \
-	  "$(TOP_FLOW_INPUTS) flow/lib/place_blocks.tcl flow/sid_engine/keepout.tcl $(TOP)/2_floorplan.hash" \
+	  "$(TOP_FLOW_INPUTS) flow/lib/place_blocks.tcl flow/sid_engine/keepout.tcl flow/sid_engine/datapath.tcl $(TOP)/2_floorplan.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/place_blocks.tcl
 
 top-check-floorplan:

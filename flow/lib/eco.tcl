@@ -1,19 +1,21 @@
 source flow/lib/common.tcl
 source flow/lib/fill.tcl
 source flow/$level/route.tcl
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+set stage [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
 source flow/$level/eco.tcl
-open_stage 5_2_route
+open_stage $from
 
 # timing on the routed wires, extracted as at the final stage. extraction
 # drops the router's patches and so breaks nets, so it runs in a session of
 # its own.
-set spef $build/5_3_eco_routed.spef
-exec env LEVEL=$level STAGE=5_2_route SPEF=$spef openroad -no_init -exit flow/lib/extract.tcl \
-    >& $build/logs/5_3_eco_extract.log
+set spef $build/${stage}_routed.spef
+exec env LEVEL=$level STAGE=$from SPEF=$spef openroad -no_init -exit flow/lib/extract.tcl \
+    >& $build/logs/${stage}_extract.log
 read_spef $spef
 reread_constraints
 read_spef $spef
-report_stage 5_3_eco_routed
+report_stage ${stage}_routed
 
 # cells and nets as routed, to find the nets that the repairs touch. the
 # resizer keeps a net's wire when it moves the net's pins, and a buffer that
@@ -41,11 +43,58 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-unset_dont_use [get_lib_cells $tech(hold_buffers)]
 global_route -start_incremental
+
+# clock sinks far from their driver
+# the obstruction-aware tree moved a few buffers off the SRAMs, and their
+# farthest flops, up to 80 um away, broke the clock-pin slew limit. such
+# sinks get a repeater of their own halfway between their centre and the
+# driver.
+if {[info exists eco(clock_reach)]} {
+    set micron [$block getDbUnitsPerMicron]
+    set reach [expr {round($eco(clock_reach) * $micron)}]
+    set repeaters 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [[$term getInst] getBBox]
+            }
+        }
+        if {$driver eq ""} continue
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set box [[$term getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($x - [$driver xMin]) + abs($y - [$driver yMin]) > $reach} {
+                lappend far [get_pins -of_objects [get_cells [[$term getInst] getName]] -filter "name == [[$term getMTerm] getName]"]
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {[llength $far] == 0} continue
+        set centre_x [expr {$sum_x / [llength $far]}]
+        set centre_y [expr {$sum_y / [llength $far]}]
+        set location [list [expr {($centre_x + [$driver xMin]) / 2.0 / $micron}] [expr {($centre_y + [$driver yMin]) / 2.0 / $micron}]]
+        insert_buffer -buffer_cell $eco(clock_buffer) -net [get_nets [$net getName]] -load_pins $far \
+            -location $location -buffer_name clock_reach_$repeaters -net_name clock_reach_net_$repeaters
+        puts "eco: clock repeater on [$net getName] for [llength $far] sinks"
+        incr repeaters
+    }
+    puts "eco: $repeaters clock repeaters"
+}
+
+# hold buffers are barred from the slew and setup repairs, which used one as
+# a 56 um repeater
 if {![info exists eco(repair)] || $eco(repair)} {
     repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+    unset_dont_use [get_lib_cells $tech(hold_buffers)]
     repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
 }
 
@@ -92,17 +141,17 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets touched, $removed routed nets cleared"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${stage}_congestion.rpt
 
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1
+detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1
 set violations [detailed_route_num_drvs]
 
 insert_fillers
 
-set handle [open $build/reports/5_3_eco.rpt w]
-puts $handle "stage 5_3_eco"
+set handle [open $build/reports/$stage.rpt w]
+puts $handle "stage $stage"
 puts $handle "nets touched [dict size $touched], routed nets cleared $removed"
 puts $handle "router violations $violations after iteration $eco(end_iteration)"
 close $handle
 puts "router violations $violations"
-write_stage 5_3_eco
+write_stage $stage

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-open_stage 5_3_eco
+open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_3_eco"}]
 
 check_supply_pins
 write_db $build/6_final.odb

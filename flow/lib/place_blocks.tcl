@@ -7,6 +7,9 @@ load_level_stage 2_floorplan
 if {[file exists flow/$level/keepout.tcl]} {
     source flow/$level/keepout.tcl
 }
+if {[file exists flow/$level/datapath.tcl]} {
+    source flow/$level/datapath.tcl
+}
 
 # placement is timing-driven only. the lanes' pin edges hold about 800 and
 # 710 pins on 77 um, and the routability loop, which can only inflate cells,
@@ -20,6 +23,11 @@ dict for {clock chains} $flow(scan_clocks) {
 buffer_ports -inputs -outputs -buffer_cell $tech(buffer)
 
 # repeaters may stand in the channels and the spine, logic may not
+if {[info exists datapath_cells]} {
+    foreach inst $datapath_cells {
+        $inst setPlacementStatus PLACED
+    }
+}
 if {[info exists keepouts]} {
     foreach keepout $keepouts {
         odb::dbBlockage_destroy $keepout

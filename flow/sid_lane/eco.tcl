@@ -2,6 +2,12 @@
 # fan-out of hdr_data[558] took the policy table's address 84 ps past its
 # setup time, since the repair times new wires without their extraction.
 # a margin of 15 ps asked for 1,747 hold buffers on the first routed lane.
-set eco(hold_margin) 0
+# the second round starts from the extracted wires of the first and keeps
+# 5 ps for the lane's paths in flat timing.
+set eco(hold_margin) [expr {$stage eq "5_4_eco" ? 5 : 0}]
 set eco(setup_margin) 40
 set eco(end_iteration) 10
+
+# clock sinks farther than this from their driver get a repeater
+set eco(clock_reach) 40
+set eco(clock_buffer) BUFx8_ASAP7_75t_L
