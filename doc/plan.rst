@@ -262,10 +262,14 @@ halos and row rounding the core is 11,530 um2, so the lane is 77.22 x 154.44 um 
 starts at 53.8%. The root and node column (126 um) fits its long edge, so the planned macro
 arrangement stands.
 
-The top's height is two lane rows, a 30.24 um spine, two 25.11 um result strips and
-1.08 um margins, 391.50 um. Its width is 1.2 times that, 469.80 um. Four lanes and three
-10.908 um channels take 341.60 um, which leaves 62.86 um for the west strip and 63.18 um for
-the east strip. The lanes stand on a 0.432 um grid (sites and the M3 and M5 tracks), so that
+The top's height is two lane rows, a 30.24 um spine, two 40.50 um result strips and
+1.08 um margins, 422.28 um. Each result strip carries its row's 704 merge wires beside the
+result wires of the lanes that it passes, and at 25.11 um global route left 5,245 overflows,
+nearly all of them horizontal in the strips over the two east columns. The width is the
+value nearest 1.2 times the height at which the centred bump grid covers the M9 straps of
+each rail, 513.00 um (1.21:1). Four lanes and three 10.908 um channels take 341.60 um, which
+leaves 84.46 um for the west strip and 84.78 um for the east strip. The lanes stand on a
+0.432 um grid (sites and the M3 and M5 tracks), so that
 their pins lie on the top's tracks, and the channel is widened from 10.8 um to the next step
 of that grid. Placement keeps logic out of the channels and the spine, except for a 5.4 um
 band at the spine's centre. Repeaters, taps and the clock tree may use them.
@@ -292,7 +296,7 @@ to the lane pins, with each SRAM counted at 3 mW.
 
 Each supply is fed from a bump array centred on the die. The VDD and VSS bumps each stand on
 a 43.2 um grid, twice the pitch of the M9 straps, and the two grids are offset by half a pitch
-in x and y, which gives 99 bumps a rail. Each bump is a 16 um square pad over one M9 strap of
+in x and y, which gives 120 VDD and 108 VSS bumps on the 513.00 x 422.28 um die. Each bump is a 16 um square pad over one M9 strap of
 its own rail, and the IR analysis feeds the rail at points 2 um apart along that strap under
 the pad. ``make power-sources`` writes these points from the top's database. A lane is fed at
 its M6 supply pins.

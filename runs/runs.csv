@@ -24,3 +24,5 @@ sid_lane_grt_policy_south,19e1bb7,sid_lane,grt,,,,116,,3921.8,24241,"policy tabl
 sid_lane_final,e73fac2,sid_lane,final,0.0318,0.000,-0.0007,0,1,3900.5,24117,"policy table north, fitted layer RC; tree +23.6 ps, global route +31.2 ps with 30 ps margins; 121 router violations after four passes, 1 after the ECO stage (399 nets rerouted); whole sign-off FAIL: routing 1 M4 spacing at the root and node tables, hold FF -0.7 ps on 1 endpoint, clock slew 63.8 ps at TT on 4 pins, 13 slew pins; DRC, LVS, IR (VDD 0.36%) pass; power 28.5 mW, an estimate; 1,540 hold buffers"
 sid_engine_grt,7bbae66,sid_engine,grt,-0.485,-139.747,-0.193,1451,,,,"placement with the channels and the spine kept out, clock rules dropped: ten rounds left 1,451 overflows (M2 740, M4 520); worst setup at global route -484.9 ps (north merge choice to the output skid); repair_design on the global route had not finished its first pass after 20 minutes, so the stage was rerun without repair"
 sid_engine_route_stopped,7bbae66,sid_engine,route,,,,,,,,"detailed route stopped at pin access: no access point for cfg_addr[0] of the lanes in columns 0 to 2 (DRT-0073), which stood off the top's M5 tracks; column 3 was on them"
+sid_engine_place_channels_closed,2732cd8,sid_engine,place,,,,,,,,"merge datapath in bit slices, channels kept closed to cells after global placement (not committed): repair left 8 setup endpoints at -6.3 ps, then legalization failed on 44 repeaters over the lanes, which had no legal site within 100 rows (DPL-0036)"
+sid_engine_grt_slices,2732cd8,sid_engine,grt,-0.415,-268.314,-0.015,5245,,5515.2,36343,"merge datapath in bit slices beside out_data, 25.11 um result strips: placement -38.1 ps (was -33.6), tree -79.5 ps on scan paths and -5.2 ps hold at FF (was -86.0 and -199.8); global route 5,245 overflows after ten rounds, nearly all horizontal in both result strips over the two east columns, worst setup -415.0 ps on a detoured lane scan_out wire"

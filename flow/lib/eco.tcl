@@ -48,8 +48,9 @@ global_route -start_incremental
 # clock sinks far from their driver
 # the obstruction-aware tree moved a few buffers off the SRAMs, and their
 # farthest flops, up to 80 um away, broke the clock-pin slew limit. such
-# sinks get a repeater of their own halfway between their centre and the
-# driver.
+# flops get a repeater of their own halfway between their centre and the
+# driver. buffers, gates and SRAMs are left alone: a repeater ahead of a
+# subtree moved 959 endpoints into hold violation.
 if {[info exists eco(clock_reach)]} {
     set micron [$block getDbUnitsPerMicron]
     set reach [expr {round($eco(clock_reach) * $micron)}]
@@ -68,6 +69,14 @@ if {[info exists eco(clock_reach)]} {
         set sum_y 0
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} continue
+            set master [[[$term getInst] getMaster] getName]
+            set register 0
+            foreach pattern $eco(clock_sinks) {
+                if {[string match $pattern $master]} {
+                    set register 1
+                }
+            }
+            if {!$register} continue
             set box [[$term getInst] getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -9,7 +9,10 @@ set lane_master [[ord::get_db] findMaster sid_lane]
 set lane_width [expr {[$lane_master getWidth] / double($micron)}]
 set lane_height [expr {[$lane_master getHeight] / double($micron)}]
 set margin 1.08
-set result_strip 25.11
+# each result strip carries its row's 704 merge wires on top of the last
+# lanes' own result wires. at 25.11 um global route left 5,245 overflows,
+# nearly all of them horizontal in the strips over the two east columns.
+set result_strip 40.5
 set spine 30.24
 # lanes stand on a 0.432 um grid (sites, and the M3 and M5 tracks) so that
 # each lane's pins lie on the top's tracks as on its own. on a 10.8 um
@@ -19,7 +22,11 @@ set lane_grid 0.432
 set channel [expr {ceil(($lane_width + 10.8) / $lane_grid) * $lane_grid - $lane_width}]
 set core_height [expr {2 * $result_strip + $spine + 2 * $lane_height}]
 set height [expr {$core_height + 2 * $margin}]
-set width [expr {round(1.2 * $height / 0.054) * 0.054}]
+# the bump grid is centred on the die, and its pads cover M9 straps of their
+# own rail only where the die's centre stands 18.9 um past a multiple of the
+# 21.6 um strap pitch, so the width is the nearest such value to 1.2 times
+# the height
+set width [expr {2 * (18.9 + round((0.6 * $height - 18.9) / 21.6) * 21.6)}]
 set side_strip [expr {round(($width - 2 * $margin - 4 * $lane_width - 3 * $channel) / 2 / 0.054) * 0.054}]
 if {$channel > 12.0 || $side_strip < 2 * $channel} {
     error "lanes do not fit: channel $channel um, side strips $side_strip um"

@@ -8,6 +8,11 @@ set eco(hold_margin) [expr {$stage eq "5_4_eco" ? 5 : 0}]
 set eco(setup_margin) 40
 set eco(end_iteration) 10
 
-# clock sinks farther than this from their driver get a repeater
-set eco(clock_reach) 40
+# flops farther than this from their clock driver get a repeater in the
+# first round. a repeater added in the second round is timed without its
+# extraction, and its four flops missed hold at FF by 1.5 ps.
+if {$stage eq "5_3_eco"} {
+    set eco(clock_reach) 40
+    set eco(clock_sinks) {SDFH* DFFH*}
+}
 set eco(clock_buffer) BUFx8_ASAP7_75t_L
