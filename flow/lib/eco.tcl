@@ -101,7 +101,9 @@ if {[info exists eco(clock_reach)]} {
 # hold buffers are barred from the slew and setup repairs, which used one as
 # a 56 um repeater
 if {![info exists eco(repair)] || $eco(repair)} {
-    repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
+    if {![info exists eco(repair_design)] || $eco(repair_design)} {
+        repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
+    }
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
     unset_dont_use [get_lib_cells $tech(hold_buffers)]
     repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)

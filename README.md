@@ -44,6 +44,15 @@ Each run's commit is in `runs/runs.csv`. Timing through the SRAMs rests on their
 views, so those figures and the power are estimates. Bench figures come from the sign-off
 command's bench runs on the RTL.
 
+## RTL freeze
+
+The RTL is frozen at commit b5b645f, the last change to `rtl/`. The runs of the first full
+pass at both levels asked for no further RTL change. The top's congestion and its worst
+paths lay in wiring and clock skew, which belong to its floorplan, placement and clock tree.
+A later change to `rtl/` needs a reason from a report,
+a review or a failing test, named in its commit, and the bench, coverage and mutant checks
+run again at both levels.
+
 ## Layout of the repository
 
 | folder | contents |
