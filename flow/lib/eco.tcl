@@ -48,9 +48,10 @@ global_route -start_incremental
 # clock sinks far from their driver
 # the obstruction-aware tree moved a few buffers off the SRAMs, and their
 # farthest flops, up to 80 um away, broke the clock-pin slew limit. such
-# flops get a repeater of their own halfway between their centre and the
-# driver. buffers, gates and SRAMs are left alone: a repeater ahead of a
-# subtree moved 959 endpoints into hold violation.
+# flops get a repeater of their own at their centre. placed halfway, the
+# repeater landed on the policy table, was legalized 53 um from its flops and
+# left them at 80.6 ps. buffers, gates and SRAMs are left alone: a repeater
+# ahead of a subtree moved 959 endpoints into hold violation.
 if {[info exists eco(clock_reach)]} {
     set micron [$block getDbUnitsPerMicron]
     set reach [expr {round($eco(clock_reach) * $micron)}]
@@ -87,9 +88,7 @@ if {[info exists eco(clock_reach)]} {
             }
         }
         if {[llength $far] == 0} continue
-        set centre_x [expr {$sum_x / [llength $far]}]
-        set centre_y [expr {$sum_y / [llength $far]}]
-        set location [list [expr {($centre_x + [$driver xMin]) / 2.0 / $micron}] [expr {($centre_y + [$driver yMin]) / 2.0 / $micron}]]
+        set location [list [expr {$sum_x / [llength $far] / double($micron)}] [expr {$sum_y / [llength $far] / double($micron)}]]
         insert_buffer -buffer_cell $eco(clock_buffer) -net [get_nets [$net getName]] -load_pins $far \
             -location $location -buffer_name clock_reach_$repeaters -net_name clock_reach_net_$repeaters
         puts "eco: clock repeater on [$net getName] for [llength $far] sinks"

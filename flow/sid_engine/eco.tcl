@@ -5,4 +5,4 @@ set eco(repair) 1
 set eco(repair_design) 0
 set eco(hold_margin) 0
 set eco(setup_margin) 0
-set eco(end_iteration) 6
+set eco(end_iteration) 3

@@ -2,8 +2,12 @@
 set route(adjustments) {M2 0.2 M3 0.1}
 set route(setup_margin) 0
 
-# the router stops after its fourth pass and sign-off judges what is left
-set route(end_iteration) 4
+# the first pass of the top's detailed route left 25,642 violations after
+# 55 minutes on 6 threads, and the second was on course for as long again.
+# the routing stages run on 10 threads and the router stops after its first
+# pass, so that the top reaches sign-off. the ECO stage continues from there.
+set_thread_count 10
+set route(end_iteration) 1
 
 # the first global route of the top was still removing overflow after 45
 # minutes, so it stops after ten rounds and leaves its congestion map
