@@ -120,3 +120,69 @@ The stage margins fail because the ECO stage raised sign-off's setup slack above
 margins. The RC correlation ran with flow/sid_lane/layer_rc.tcl, fitted to the first routed
 lane, and global route reads 23% less wire delay than extraction on nearly every path.
 
+ECO rounds
+----------
+
+The ECO stage now runs twice (``5_3_eco`` from the routed lane, ``5_4_eco`` from the first
+round's extraction), and the final database is written from the second. The second round
+keeps a 5 ps hold margin for the lane's paths in flat timing. Hold buffers are barred from
+the slew and setup repairs, since ``wire5389``, the worst slew pin of the sign-off run above,
+was an HB1xp67 that the slew repair had used as a 56 um repeater.
+
+The clock-pin slew came from ``clknet_4_7_0_clk_regs``, whose BUFx12 stood at (55.8, 65.1) um
+and drove four ``finish_steps`` flops at (69.6, 146.1) um. Flops over 40 um from their clock
+driver now get a BUFx8 of their own at their centre in the first round. Three tries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeaters
+     - result
+   * - on every clock net with a far sink, buffers and gates too (9 nets)
+     - a repeater ahead of a subtree moved its latency, and the second round found 959 hold
+       endpoints (-43.6 ps at SS), so the run was stopped
+   * - flops only, halfway to the driver, in both rounds
+     - the repeater landed on the policy table and was legalized 53 um from its flops, which
+       read 80.6 ps at TT; the second round's repeater, timed without extraction, left a hold
+       miss of 1.5 ps at FF
+   * - flops only, at their centre, first round only
+     - worst register clock-pin slew 49.4 ps at TT
+
+Last run (``make lane-views``, commit 0e5f51d): 24,159 cells at 62.3%, 1.2% SLVT, one router
+violation after each round, +29.7 ps setup at SS and +5.2 ps hold at FF on the flow SDC.
+
+.. code-block:: text
+
+   clock tree at 6_final, extracted, SS: insertion min 291.5, mean 325.4, max 402.9, skew 111.4
+   TT: worst slew at a register clock pin 49.4 ps at finish_steps[0]$_DFFE_PP_/CLK
+
+The skew at SS rose from 92.0 to 111.4 ps, with the latest register clock pin at
+402.9 ps (383.7 ps before), and the cause of that rise was not traced. Scan shift passes on this lane (8 chains of 708, Icarus).
+
+Its whole sign-off run (``signoff run signoff/sid_lane.toml``, into build/signoff/sid_lane_run)
+passes 25 checks, slack, electrical and clocks among them. It fails only on the pending row
+for clocks, which was still listed and is removed, and stays open on routing (the M4 spacing
+violation where the root and node tables abut) and on its record.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/SS 0.020105 ns, u_policy_table.u_ram/rd_out[210] to u_queue.g_slot[1].carrier_q[388]$_DFF_P_/D
+         hold/func/FF 0.006046 ns, u_loop.fixed_q[71]$_DFF_P_/QN to u_rewrite.header_q[591]$_DFF_P_/D
+   PASS  electrical   13 of 13 items passed
+   OPEN  routing      4 of 5 items passed
+   SIGNOFF FAIL sid_lane (not signed off): 25 passed; failed: clocks; open: routing, record
+
+Power is 28.5 mW and the worst IR drop 0.36%, estimates. The project's checks on this lane:
+
+.. code-block:: text
+
+   stage    WNS ps  margin  with it   below  result
+   place      36.7    30.0      6.7    13.4  PASS
+   cts        23.6    30.0     -6.4    26.5  PASS
+   grt        31.2    30.0      1.2    18.9  PASS
+
+   rc_correlation: FAIL, capacitance within 10% on 48.1% of the nets over 20 um, 90% needed;
+   47.0% of the paths found again at global route, 95% needed; wire delay within 10% on 16
+   of 200 paths; summed wire delay 0.769 of extracted
+
