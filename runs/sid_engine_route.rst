@@ -78,3 +78,20 @@ straps (``bump_sources: 99 pads cover no strap of their rail``).
      - -65.1 ps, -51.2 ps
      - 0
      - -225.7 ps, -67.5 ps
+
+Detailed route
+--------------
+
+Pin access found every lane pin on the aligned floorplan (no DRT-0073). The router's first
+pass on 6 threads took 55 minutes and left 25,642 violations, most of them on M2 to M4:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing        3    543      0    958      0   1221      0     41      0     46
+   Short                0   1878    103    786     19   1943     51    394     38    490
+   eolKeepOut           0   6315      0   1029      0   1714      0    176      0    103
+
+Its second pass was 40% through after 23 minutes, so the run was stopped. The routing
+stages of the top now run on 10 threads and the router stops after its second pass
+(``route(end_iteration)`` 1), which took the first pass to 31 minutes.

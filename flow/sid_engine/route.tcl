@@ -4,8 +4,9 @@ set route(setup_margin) 0
 
 # the first pass of the top's detailed route left 25,642 violations after
 # 55 minutes on 6 threads, and the second was on course for as long again.
-# the routing stages run on 10 threads and the router stops after its first
-# pass, so that the top reaches sign-off. the ECO stage continues from there.
+# the routing stages run on 10 threads and the router stops after its second
+# pass (7,206 violations), so that the top reaches sign-off. the ECO stage
+# continues from there.
 set_thread_count 10
 set route(end_iteration) 1
 

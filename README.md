@@ -20,12 +20,12 @@ stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +31.8 ps; hold -0.7 ps at FF on 1 endpoint | `sid_lane_final` |
+| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +20.1 ps, hold +6.0 ps at FF | `sid_lane_final_eco2` |
 | top timing at 1.0 GHz | as above | -484.9 ps setup and -192.8 ps hold at FF at global route, not routed | `sid_engine_grt` |
 | size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis, so `LANES` = 8 | `sid_engine_synth` |
-| SLVT share | at most 32% of cells | 1.2% in the final lane, 2.3% in the top after its tree | `sid_lane_final`, `sid_engine_cts` |
-| lane outline and utilization | about 1:2, 53% at the start | 77.22 x 154.44 um, 53.8% at floorplan, 62.2% final | `sid_lane_floorplan`, `sid_lane_final` |
-| top outline | about 1.2:1, channels at most 12 um | 469.80 x 391.50 um, 10.908 um channels | `sid_engine_floorplan`, doc/plan.rst |
+| SLVT share | at most 32% of cells | 1.2% in the final lane, 1.0% in the top after its tree | `sid_lane_final_eco2`, `sid_engine_grt_strips` |
+| lane outline and utilization | about 1:2, 53% at the start | 77.22 x 154.44 um, 53.8% at floorplan, 62.3% final | `sid_lane_floorplan`, `sid_lane_final_eco2` |
+| top outline | about 1.2:1, channels at most 12 um | 513.00 x 422.28 um (1.21:1), 10.908 um channels | `sid_engine_grt_strips`, doc/plan.rst |
 | latency, one step | at most 12 cycles | 11 | bench `test=directed` |
 | latency, each further step | at most 4 cycles | 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
@@ -33,11 +33,11 @@ stands in `signoff/pending`.
 | mutants | 26 of 30 and 14 of 20 | top 29 and 20, lane 29 and 19; the top's survivor (an inverted gate clock) is shown unobservable at the ports | `runs/function.rst` |
 | routing and GDS | no violation | lane 1 router violation (M4 spacing where two SRAMs abut); top stopped at pin access | `sid_lane_final`, `sid_engine_route_stopped` |
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.36%, VSS 0.32%; top not run | `sid_lane_final` |
-| clock-pin slew | at most 60 ps at TT | lane 63.8 ps on 4 pins | `sid_lane_final` |
-| power | from the workload, 3 mW per SRAM | lane 28.5 mW, an estimate | `sid_lane_final` |
+| clock-pin slew | at most 60 ps at TT | lane 49.4 ps | `sid_lane_final_eco2` |
+| power | from the workload, 3 mW per SRAM | lane 28.5 mW, an estimate | `sid_lane_final_eco2` |
 | scan shift through every chain | every chain | final lane and placed top pass | `runs/scan_shift.rst` |
-| stage margins | within 30 ps of sign-off WNS, never better | lane placement passes, clock tree 38.2 ps and global route 30.6 ps below | `runs/sid_lane_route.rst` |
-| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 48.2% of nets, 27 of 200 paths; wire delay at global route 0.77 of extracted | `runs/sid_lane_route.rst` |
+| stage margins | within 30 ps of sign-off WNS, never better | lane passes (13.4, 26.5 and 18.9 ps below sign-off's +20.1 ps) | `runs/sid_lane_route.rst` |
+| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 48.1% of nets, 16 of 200 paths; wire delay at global route 0.769 of extracted | `runs/sid_lane_route.rst` |
 | flat timing across both levels | run on the final levels | not run: the top is not routed | |
 
 Each run's commit is in `runs/runs.csv`. Timing through the SRAMs rests on their typical-only
