@@ -95,3 +95,59 @@ pass on 6 threads took 55 minutes and left 25,642 violations, most of them on M2
 Its second pass was 40% through after 23 minutes, so the run was stopped. The routing
 stages of the top now run on 10 threads and the router stops after its second pass
 (``route(end_iteration)`` 1), which took the first pass to 31 minutes.
+
+The two passes on 10 threads took 78 minutes and left 7,206 violations (eolKeepOut 3,426,
+Short 1,345, Metal Spacing 1,018). Counted by position, 5,038 of them lie in the two
+result strips between x 200 and 450 um and 1,627 in the band from y 200 to 250 um around the spine, so the strips, free of
+overflow at global route, are still too dense for the router over the east columns.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7206.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Short                0    656     35    233      4    374      2     28      1     12
+   eolKeepOut           0   2065      0    474      0    775      0     88      0     24
+
+
+Final database and checks
+-------------------------
+
+``make top-gds`` wrote the final database from the router's and merged the lanes' GDS.
+On the flow SDC and the views of the lane after global route, the final top reads -349.9 ps
+setup at SS and -74.0 ps hold at FF. The whole sign-off run has not yet been made on it. A
+partial run (``--only slack,clocks,electrical,routing,placement``, into
+build/signoff/sid_engine_partial) on the final lane views gave:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.34974 ns, u_merge.u_south.grant_q[1]$_SDFF_PN0_/QN to
+        u_merge.u_south.slot0_q[70]$_DFF_P_/D; 2562 of 18612 endpoints miss
+   fail hold/func/FF: -0.071574 ns, cmd_addr[6]$_DFF_P_/QN to u_apb.rdata_q[28]$_SDFF_PN0_/SI;
+        1417 of 18525 endpoints miss
+   fail slew/func/SS: 1027 pins over; worst wire30046/A 0.5285 ns (at most 0.32)
+   placement: 4 of 5 items passed, the fifth only the pending row, which is removed
+
+Its clocks and routing groups had not finished when these records were written.
+
+Flat timing (``make flat-timing``, both final netlists and extractions, one sta session a
+corner and mode):
+
+.. code-block:: text
+
+                     setup     setup     setup      hold      hold      hold
+   corner mode       lanes  crossing       top     lanes  crossing       top
+   SS     func        29.6    -254.2    -349.7      15.1     -20.5     -45.5
+   TT     func       171.0     -21.6    -129.6      13.3     -50.0     -48.6
+   FF     func           -         -         -       5.3     -65.4     -71.6
+
+Inside the lanes flat timing agrees with the lane alone (hold +5.3 ps at FF against +5.2 ps).
+Scan shift passes on all 16 chains of the final top (Verilator, two seeds). The clock report
+at SS gives a register mean of 592.9 ps and a skew of 152.8 ps, with the lanes' clk pins 187
+to 247 ps before the register mean, where the lane's insertion is 325 ps, and 158.8 ps of
+slew at ``u_merge.u_north.grant_old_q[0]``.
+
+The worst setup path runs from a grant register to a row buffer register, whose gated
+clock arrives 111 ps before the grant register's, and the hold misses sit on the input
+ports and the APB scan paths. Next: the gated branches balanced against the register tree,
+the top's ECO stage with timing repair on its extraction, and more room or fewer wires in
+the result strips over the east columns.

@@ -8,20 +8,22 @@ partition and the top `sid_engine`.
 
 ![routed lane](runs/sid_lane_final.png)
 
-The design is **not signed off**, and the RTL is not frozen. The lane is routed and has a GDS
-and a whole sign-off run, which ends in FAIL on one routing violation, a hold miss of 0.7 ps
-at FF, clock-pin slew on 4 pins and data slew on 13 (runs/sid_lane_route.rst). The top is
-built through global route. Its detailed route stopped at pin access on lanes that stood off
-its M5 tracks. The floorplan now puts the lanes on those tracks, and the top has not yet been
-routed on it. Every open item
-stands in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen (see below). The lane is routed and has
+a GDS and a whole sign-off run, which passes 25 checks, timing, clocks and slew among them,
+and stays open on one routing violation where two SRAMs abut and on its record
+(runs/sid_lane_route.rst). The top is routed to GDS on the aligned floorplan with 40.50 um
+result strips and its merge datapath in bit slices. Its router left 7,206 violations after
+two passes, its timing misses by about 350 ps, and its whole sign-off run has not yet been
+made (runs/sid_engine_route.rst). Every open item stands in `signoff/pending`.
+
+![routed top](runs/sid_engine_final.png)
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +20.1 ps, hold +6.0 ps at FF | `sid_lane_final_eco2` |
-| top timing at 1.0 GHz | as above | -484.9 ps setup and -192.8 ps hold at FF at global route, not routed | `sid_engine_grt` |
+| top timing at 1.0 GHz | as above | final, flow SDC on the lane views after global route: -349.9 ps setup, -74.0 ps hold at FF | `sid_engine_final` |
 | size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis, so `LANES` = 8 | `sid_engine_synth` |
 | SLVT share | at most 32% of cells | 1.2% in the final lane, 1.0% in the top after its tree | `sid_lane_final_eco2`, `sid_engine_grt_strips` |
 | lane outline and utilization | about 1:2, 53% at the start | 77.22 x 154.44 um, 53.8% at floorplan, 62.3% final | `sid_lane_floorplan`, `sid_lane_final_eco2` |
@@ -31,14 +33,14 @@ stands in `signoff/pending`.
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 97.4% and 95.7%, lane 100%, run in CI | `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 29 and 20, lane 29 and 19; the top's survivor (an inverted gate clock) is shown unobservable at the ports | `runs/function.rst` |
-| routing and GDS | no violation | lane 1 router violation (M4 spacing where two SRAMs abut); top stopped at pin access | `sid_lane_final`, `sid_engine_route_stopped` |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.36%, VSS 0.32%; top not run | `sid_lane_final` |
+| routing and GDS | no violation | lane 1 router violation (M4 spacing where two SRAMs abut); top 7,206 after two router passes, GDS written | `sid_lane_final_eco2`, `sid_engine_final` |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.36%; top not run | `sid_lane_final_eco2` |
 | clock-pin slew | at most 60 ps at TT | lane 49.4 ps | `sid_lane_final_eco2` |
 | power | from the workload, 3 mW per SRAM | lane 28.5 mW, an estimate | `sid_lane_final_eco2` |
-| scan shift through every chain | every chain | final lane and placed top pass | `runs/scan_shift.rst` |
+| scan shift through every chain | every chain | final lane (8 of 708) and final top (16 of 271 to 3,540) pass | `runs/scan_shift.rst`, `sid_engine_final` |
 | stage margins | within 30 ps of sign-off WNS, never better | lane passes (13.4, 26.5 and 18.9 ps below sign-off's +20.1 ps) | `runs/sid_lane_route.rst` |
 | layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 48.1% of nets, 16 of 200 paths; wire delay at global route 0.769 of extracted | `runs/sid_lane_route.rst` |
-| flat timing across both levels | run on the final levels | not run: the top is not routed | |
+| flat timing across both levels | run on the final levels | lanes +29.6 ps setup at SS, +5.3 ps hold at FF; crossings -254.2 and -65.4 ps; top -349.7 and -71.6 ps | `sid_engine_final`, `runs/sid_engine_route.rst` |
 
 Each run's commit is in `runs/runs.csv`. Timing through the SRAMs rests on their typical-only
 views, so those figures and the power are estimates. Bench figures come from the sign-off
@@ -84,8 +86,9 @@ project's own checks (floorplan and scan targets, reset simulation, don't-use ce
 utilization, scan shift of the placed lane), each also on a bad input that must fail.
 
 Other targets: `make lane-gds` and `make lane-views` (the lane's GDS, netlist, SPEF, SDC, LEF
-and Liberty for each corner, through the ECO stage `lane-eco`), `make top-final` and `make top-gds` (on the lane's views after
-global route, `make lane-abstract`), `make scan-shift-lane`, `make scan-shift-top`,
+and Liberty for each corner, through the two ECO rounds of `lane-eco`), `make top-final` and
+`make top-gds` (on the lane's views after global route, `make lane-abstract`, and from the
+router's database; `make top-eco` runs the top's ECO stage apart), `make scan-shift-lane`, `make scan-shift-top`,
 `make flat-timing`, `make clock-report-lane`, `make layer-rc-lane`, `make rc-correlation-lane`,
 `make stage-margins-lane`, `make power-sources` and `make checks`. The own checks that the
 sign-off command does not make are scan shift, the reset simulation, flat timing, Vt mix,
