@@ -136,3 +136,10 @@ The lane database was placed again after the lane views that the top was built o
 written, so the top run joins the top's netlist with the newer lane netlist. Both have 708
 flops in every lane chain, as the views record. A lockup latch would be passed as a stage that
 adds no cycle, but no chain holds one, so that case is untried.
+
+Final levels
+------------
+
+``make scan-shift-lane SCAN_STAGE=6_final`` passes on the lane after its two ECO rounds
+(8 chains of 708, Icarus, four-state). ``make scan-shift-top SCAN_STAGE=6_final`` passes on
+the routed top of commit 423ad63: 16 chains of 271 to 3,540 flops, Verilator from two seeds.
