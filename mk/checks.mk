@@ -12,11 +12,11 @@ LANE_UTIL_MAX ?= 60
 expect_failure = $(1) > $(2) 2>&1; test $$? -ne 0 && grep -q $(3) $(2); status=$$?; cat $(2); exit $$status
 
 .PHONY: checks checks-bad check-xcheck check-xcheck-bad check-dont-use check-dont-use-bad \
-  check-vt-mix check-vt-mix-bad check-utilization check-utilization-bad
+  check-vt-mix check-vt-mix-bad check-utilization check-utilization-bad check-gds-bad
 
 checks: check-xcheck check-dont-use check-vt-mix check-utilization
 
-checks-bad: check-xcheck-bad check-dont-use-bad check-vt-mix-bad check-utilization-bad
+checks-bad: check-xcheck-bad check-dont-use-bad check-vt-mix-bad check-utilization-bad check-gds-bad
 
 # reset simulation
 XCHECK = python3 scripts/reset_xcheck.py --top $(TOP_JSON) --lane $(LANE_JSON)
@@ -73,3 +73,12 @@ UTILIZATION_BAD = env UTIL_ODB=$(LANE)/$(LANE_UTIL_STAGE).odb UTIL_LEVEL=sid_lan
 check-utilization-bad:
 	@mkdir -p $(CHECKS)
 	@$(call expect_failure,$(UTILIZATION_BAD),$(CHECKS)/utilization_bad.log,'is outside the band')
+
+# the GDS stream with a block's LEF that is not there: the DEF reader would
+# place the block's flipped copies wrongly with only a warning
+GDS_BAD = python3 flow/lib/gds.py sid_engine tests/cases/gds/one_block.def $(CHECKS)/gds_bad.gds \
+  tests/cases/gds/absent.lef -- tests/cases/gds/absent.gds
+
+check-gds-bad:
+	@mkdir -p $(CHECKS)
+	@$(call expect_failure,$(GDS_BAD),$(CHECKS)/gds_bad.log,'missing inputs: .*absent.lef')

@@ -186,3 +186,14 @@ Power is 28.5 mW and the worst IR drop 0.36%, estimates. The project's checks on
    47.0% of the paths found again at global route, 95% needed; wire delay within 10% on 16
    of 200 paths; summed wire delay 0.769 of extracted
 
+
+The same lane was run whole once more with ``--record`` (``signoff run signoff/sid_lane.toml
+-j 4 --record``, into build/signoff/sid_lane_record), which wrote the lane's 19 main figures
+to runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sid_lane (not signed off): 26 passed; failed: record; open: routing
+         fail pending/*: nothing fails under the pending row sid_lane:record: remove the row
+
+The record row is removed from pending, so the lane stays open on routing alone.

@@ -2,15 +2,22 @@
 
 usage: gds.py LEVEL DEF OUT LEF... -- GDS...
 """
+import os
 import re
 import sys
 
-import klayout.db as db
-
 level, def_path, out_path = sys.argv[1:4]
 split = sys.argv.index("--")
-lefs = sys.argv[4:split]
-layouts = sys.argv[split + 1:]
+# the DEF reader takes a relative LEF path from the DEF's folder, and with a
+# block's LEF not found it placed the block's flipped copies one block height
+# too low, with only a warning: every path is made absolute and must exist
+lefs = [os.path.abspath(path) for path in sys.argv[4:split]]
+layouts = [os.path.abspath(path) for path in sys.argv[split + 1:]]
+missing = [path for path in [def_path, *lefs, *layouts] if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"missing inputs: {', '.join(missing)}")
+
+import klayout.db as db  # noqa: E402, after the check, which needs no kit
 platform = re.sub(r"/lef/.*", "", lefs[0])
 
 # the lef paths of the kit's technology file count from the DEF's folder, so
