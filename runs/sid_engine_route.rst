@@ -151,3 +151,118 @@ clock arrives 111 ps before the grant register's, and the hold misses sit on the
 ports and the APB scan paths. Next: the gated branches balanced against the register tree,
 the top's ECO stage with timing repair on its extraction, and more room or fewer wires in
 the result strips over the east columns.
+
+Whole sign-off run
+------------------
+
+The whole run on the final top of commit 918212a (``signoff run signoff/sid_engine.toml -j 10
+--record``, into build/signoff/sid_engine_run) took 2 hours 22 minutes, of which DRC took 2
+hours 16 minutes on 562 of the die's 2,808 windows. It wrote the top's 19 main figures to
+runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL sid_engine (not signed off): 8 passed; failed: gatesim, grid, antenna, corners,
+     parasitics, sdc, constrained, exceptions, record; open: equiv, rtl, structure, crossings,
+     macros, routing, power, ir, drc, lvs, slack, clocks, electrical, levels
+
+The nine failed checks fail only on their pending rows, which are removed. The open items:
+
+.. code-block:: text
+
+   slack       setup/func/SS -349.7 ps, grant_q[1] to u_merge.u_south.slot0_q[70], 2,562 of 18,612
+               setup/func/TT -129.6 ps (232 endpoints), setup/func/FF -14.3 ps (2)
+               output_setup/func/SS -178.6 ps, u_lane_6/scan_out[1] to scan_out[4] (15 of 756)
+               hold/func/SS -85.1 ps, in_data[51] to u_ingress.spare_q[51] (834 of 18,525)
+               hold/func/FF -71.6 ps, cmd_addr[6] to u_apb.rdata_q[28]/SI (1,417)
+   electrical  slew/func/SS 1,027 pins over 320 ps, worst wire30046/A 528.5 ps; TT 645, FF 639
+   clocks      port_skew/func/SS 83.4 ps (at most 50), head_valid_q at 514.5 ps, mean 597.9 ps,
+               398 of 2,006 port registers over; TT 69.6 ps and FF 60.1 ps (4 each)
+               slew/func/TT 154.9 ps at u_merge.u_north.grant_old_q[0]/CLK, 11 of 6,382 pins over 60 ps
+   routing     7,083 violations by the router's checker (Lef58EolKeepOut M2 2,065, M3 474, ...)
+   drc         11,079 judged markers and 329,406 in rules that stock blocks break too
+   lvs, drc    gds/cells: u_lane_4 to u_lane_7 not at their places in the GDS
+   macros      lef/sid_lane: 10 differences from the LEF that the layout was made with
+   structure   16 [[allow]] constant_output names that match no finding (out_data[683], ...)
+   crossings   412 crossings with no [[crossing]] entry
+   equiv       11 of 5,880 lane inputs differ from the synthesised netlist: u_lane_0 and u_lane_1 scan_in
+   rtl         19 of 5,880 lane inputs differ from the RTL: every lane's rst_n and the same scan_in
+   power, ir   error: power.macro_mw names fakeram_256x64, which is no macro of the top's layout
+   levels      sid_lane: the lane's own run says FAIL (its routing item is open)
+
+Causes, as read from the reports and the netlist:
+
+* gds/cells and most of the DRC markers: the GDS stream named the lane's LEF by a relative path,
+  which the DEF reader looks for in the DEF's folder. It did not find it, and placed the four
+  flipped lanes (FS) from an empty cell, one lane height too low, over the top's cells below
+  y 41.58 um (the markers lie at x 406 to 414 um, y 37 to 41 um). ``flow/lib/gds.py`` now makes
+  every path absolute and fails on a missing one; the regenerated GDS has the lanes at their
+  places (m0 at y 196.02 um).
+* macros: the top is built on the lane's views after global route (``LANE_VIEW_STAGE`` 5_1_grt),
+  whose obstructions span x 1.08 to 76.14 um. The final lane's span x 0.607 to 77.207 um, so
+  the top's wires may come up to 0.47 um nearer the lane edges than the final lane allows. The
+  next build of the top takes the final lane's views.
+* structure and crossings: the reserved result bits are tied low inside the lane, so the top
+  does not see them as constant, and the lane's views give those pins no clock arc, so the
+  crossing search takes them as asynchronous. The top's [[allow]] entry is removed and a
+  static [[crossing]] names those pins; the APB handshake, the resets and the command and
+  completion fields get their [[crossing]] entries.
+* power and ir: the generated power file listed the lane's SRAMs, which the top does not
+  place. ``scripts/bump_sources.py`` now lists only SRAMs placed at its level, so each lane
+  counts with its own run's power.
+* equiv: scan stitching by placement rewires some lane scan inputs. [[inserted]] now holds
+  the lanes' ``scan_in`` pins at 0 beside ``scan_en``, since with ``scan_en`` at 0 a lane
+  reads nothing from them.
+* rtl: with the lanes' scan inputs held at 0 as well, rtl passes, the lanes' ``rst_n``
+  included (``--only rtl``, into build/signoff/sid_engine_fix_rtl, 163 s). In the netlist,
+  synthesis merged the eight per-lane reset flops (``lane_rst_n``) with ``wake_q[0]``, whose
+  next state is the same (``core_rst_n``), so all lanes hang on one flop, where the RTL asks
+  for one flop per lane at its input edge. That is left for the next synthesis of the top.
+* slack, setup: on the worst path the grant register drives 222 loads through one BUFx24
+  whose farthest load is 248 ps away, then a long wire to the bit slice; its launch clock
+  arrives at 634 ps and the capture clock at 542 ps (SS).
+* clocks: the top's tree balances the gated branches coarsely, so the port registers spread
+  by 83 ps. Mean arrivals by clock gate at SS on the final extraction (the clock report's
+  arrival procedure, run once by hand, not by ``make clock-report``): the merge groups at 567
+  to 605 ps, the ingress and bridge groups at 632 to 657 ps, the ungated registers at 565 ps.
+
+ECO round on the routed top
+---------------------------
+
+``make top-eco`` (commit 3ba0a16, ``flow/sid_engine/eco.tcl``) ran one round on the
+extracted router database: repair_design, setup repair, hold repair with a 5 ps margin, then
+three router passes on 10 threads (1 hour 54 minutes for the router, on a machine shared
+with the whole sign-off run).
+
+.. code-block:: text
+
+   repair_design: 1,453 slew violations, 281 cells resized, 1,050 buffers in 1,263 nets
+   repair_timing -setup: 1,425 endpoints, WNS -238.8 to -61.3 ps (the resizer's own figures)
+   repair_timing -hold: 1,475 endpoints, 940 hold buffers, WNS -74.0 to -32.0 ps
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   router: 48,432 violations after the first pass, 7,927 after the second, 6,920 after the third
+
+The resizer had no parasitics for the nets that it changed and judged them on wire load
+models. Extracted at the final stage (flow SDC, the lane's views after global route), the
+round read -502.4 ps setup at SS, on the path from ``head_data[319]`` to ``u_lane_3``, whose
+last buffer drives 2,880 ps of slew into the lane pin, and 1,008.6 ps of slew at
+``place25164/A``; hold read -28.1 ps at SS and -30.0 ps at FF. Setup and slew are worse than
+on the router's database (-349.9 ps, 528.5 ps), so the final database stays the router's and
+this round is not in its path. The next round keeps the extraction for the nets it does not
+touch and gives the changed ones an estimate before it repairs.
+
+With these changes and the regenerated GDS, the checks were run again on the same final
+database (``--only``, so no sign-off; build/signoff/sid_engine_fix, sid_engine_fix_equiv and
+sid_engine_fix_rtl):
+
+.. code-block:: text
+
+   structure, crossings, equiv, rtl, power   pass (each fails only on its pending row, removed)
+   power        244.2 mW, each lane counted with the 28.47 mW of its own run (an estimate)
+   lvs          gds/cells passes; 389 shorts, VDD to VSS among them, where the router left
+                its shorts (1,345 Short markers at the end of detailed route)
+   ir           VDD passes; VSS 4.383% (at most 2.5%), 30.7 mV at wire30270 (299.0, 381.8 um),
+                on the north edge of the north lanes
+
+The static drop on VSS sits where the north lanes' top edge meets the north result strip.
+Its cause was not traced; VSS has 108 bumps against VDD's 120 on this die.

@@ -32,17 +32,54 @@ name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sid_lane/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace plain ones after floorplan, and chains are stitched after placement"
+reason = "scan flip-flops replace plain ones after floorplan, and chains are stitched after placement, which also rewires the lanes' scan inputs; with scan_en at 0 a lane reads nothing from them"
 
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits are ignored"
 
-[[allow]]
-what = "constant_output"
-names = ["out_data[683]", "out_data[689]", "out_data[690]", "out_data[691]", "out_data[692]", "out_data[693]", "out_data[694]", "out_data[695]", "out_data[696]", "out_data[697]", "out_data[698]", "out_data[699]", "out_data[700]", "out_data[701]", "out_data[702]", "out_data[703]"]
-reason = "reserved result bits, zero by the interface specification, and the top bit of the drop code, whose codes run from 0 to 6"
+# the reserved result bits (683 and 689 to 703) are tied low inside the lane,
+# which lists them as constant outputs at its own level. at the top they come
+# from the lanes' timing views, so the top's registers that carry them are not
+# constant here, and the views give those lane pins no clock arc.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["req", "ack"]
+reason = "the command request into clk and its acknowledge back into apb_pclk, each through a two-stage synchroniser (Architecture, Clocks, resets and test)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.hold"]
+reason = "the core reset, asserted asynchronously and released through its two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.hold"]
+reason = "the APB reset, asserted asynchronously and released through its two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["lanes_ready", "u_apb_reset.retime[1]"]
+reason = "each domain's synchronised reset reaches the other domain through a synchroniser of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cmd_addr", "cmd_lane", "cmd_part", "cmd_table", "cmd_wdata", "cmd_write"]
+reason = "command fields, held stable by the APB side from request to acknowledge and loaded by the bridge on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["result_data", "result_error"]
+reason = "completion data and error, held stable by the bridge until the acknowledge and loaded by the APB side on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane_*.res_data[683]", "u_lane_*.res_data[689]", "u_lane_*.res_data[690]", "u_lane_*.res_data[691]", "u_lane_*.res_data[692]", "u_lane_*.res_data[693]", "u_lane_*.res_data[694]", "u_lane_*.res_data[695]", "u_lane_*.res_data[696]", "u_lane_*.res_data[697]", "u_lane_*.res_data[698]", "u_lane_*.res_data[699]", "u_lane_*.res_data[700]", "u_lane_*.res_data[701]", "u_lane_*.res_data[702]", "u_lane_*.res_data[703]"]
+reason = "reserved result bits and the top bit of the drop code, tied low inside the lane (its own structure check lists them as constant outputs), so the lane's timing views give these pins no clock arc"
