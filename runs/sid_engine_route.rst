@@ -266,3 +266,29 @@ sid_engine_fix_rtl):
 
 The static drop on VSS sits where the north lanes' top edge meets the north result strip.
 Its cause was not traced; VSS has 108 bumps against VDD's 120 on this die.
+
+Stage margins and RC correlation of the top
+-------------------------------------------
+
+``make stage-margins-top`` against the whole run's -349.7 ps:
+
+.. code-block:: text
+
+   stage    WNS ps  margin  with it   below  result
+   place       2.1     0.0      2.1  -351.8  FAIL
+   cts       -65.1     0.0    -65.1  -284.6  FAIL
+   grt      -225.7     0.0   -225.7  -124.0  FAIL
+
+``make rc-correlation-top TOP_RC_LAYERS=`` (global route on the platform's RC, which the top's
+flow uses, against the final extraction):
+
+.. code-block:: text
+
+   capacitance, global route over extracted: median 0.907, 5% 0.743, 95% 1.503
+   capacitance within 10%: 4961 nets, 31.3% of those over 20 um (at least 90%)
+   worst setup paths at SS: 200, found again 200 (100.0%)
+   wire delay within 10%: 0 paths; summed 78,574.6 ps extracted, 58,150.0 ps at global route (0.740)
+
+Global route sees about three quarters of the wire delay on the worst paths, which is most of
+why the stages read better than sign-off. A fitted layer RC for the top (``make layer-rc-top``)
+was not made.
