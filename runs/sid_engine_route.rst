@@ -292,3 +292,28 @@ flow uses, against the final extraction):
 Global route sees about three quarters of the wire delay on the worst paths, which is most of
 why the stages read better than sign-off. A fitted layer RC for the top (``make layer-rc-top``)
 was not made.
+
+Second whole sign-off run
+-------------------------
+
+The same final database (its odb hash equal to the first run's), the regenerated GDS and
+the corrected configuration of commit f38fa8a were run whole again (``signoff run
+signoff/sid_engine.toml -j 13 --record``, into build/signoff/sid_engine_run2, 1 hour 58
+minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN sid_engine (not signed off): 20 passed; open: macros, routing, ir, drc, lvs,
+     slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   drc    1,208 judged markers in 448 of 2,236 windows, 228,511 in rules that stock blocks break too
+          M4.S.1 392, M4.AUX.3 327, M4.S.2 280, V4.S.1-2-3 123, M5.S.2 32, V5 15, V3 12, M6 12
+   ir     drop/VDD 1.7864% (12.5 mV at u_lane_2), drop/VSS 4.383% (30.7 mV at wire30270)
+   lvs    389 shorts; levels: the lane's run build/signoff/sid_lane_record says FAIL
+
+Slack, clocks, electrical and routing read as in the first run. The DRC markers fell from
+11,079 to 1,208 with the lanes in place; they lie on the spine band (y 206 to 215 um) and along
+the lanes' south edges (y 38 to 40 um). The VSS drop over the limit is confined to 204 cells
+in the three rows that touch a lane's halo (y 40.50, 225.18 and 381.78 um), read from the
+drop map of build/signoff/sid_engine_fix/ir/VSS.voltage.csv; the grid's vias there were not
+inspected. The record check is not applicable to a run that writes the record, and
+runs/signoff.csv gained the top's power (244.2 mW).

@@ -14,6 +14,7 @@ sid_engine,exceptions,14
 sid_engine,hold_slack_ns,-0.085114
 sid_engine,max_delays_ns,75.8377
 sid_engine,period_ns,1
+sid_engine,power_mw,244.207
 sid_engine,setup_slack_ns,-0.349738
 sid_engine,synth_cells,23260
 sid_engine,timed_endpoints,38742

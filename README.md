@@ -34,7 +34,7 @@ stands in `signoff/pending`.
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 97.4% and 95.7%, lane 100%, run in CI | `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 29 and 20, lane 29 and 19; the top's survivor (an inverted gate clock) is shown unobservable at the ports | `runs/function.rst` |
-| routing and GDS | no violation | lane 1 router violation (M4 spacing where two SRAMs abut); top 7,083 by the sign-off's router check, GDS written | `sid_lane_final_eco2`, `sid_engine_signoff` |
+| routing and GDS | no violation | lane 1 router violation (M4 spacing where two SRAMs abut); top 7,083 by the sign-off's router check, 1,208 DRC markers in the GDS | `sid_lane_final_eco2`, `sid_engine_signoff` |
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.36%; top VDD passes, VSS 4.383%; estimates | `sid_lane_final_eco2`, `sid_engine_signoff` |
 | clock-pin slew | at most 60 ps at TT | lane 49.4 ps; top 154.9 ps on 11 of 6,382 pins | `sid_lane_final_eco2`, `sid_engine_signoff` |
 | power | from the workload, 3 mW per SRAM | lane 28.5 mW; top 244.2 mW with each lane at its own run's 28.47 mW; estimates | `sid_lane_final_eco2`, `sid_engine_signoff` |
