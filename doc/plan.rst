@@ -306,4 +306,7 @@ read from its Liberty view. The top's tree clocks each lane's ``clk`` pin earlie
 amount, so lane and top flip-flops see the clock together.
 The top is placed and its tree built on views written from the lane after global route,
 which carry the lane's tree and repairs. Sign-off and flat timing use the views and the
-extraction of the final lane.
+extraction of the final lane. The final lane's LEF has wider obstructions (x 0.607 to
+77.207 um against 1.08 to 76.14 um), so sign-off's macros check finds the top made with
+another LEF than the hand-off one. The next build of the top is to start from the final
+lane's views (``LANE_VIEW_STAGE`` 6_final).
