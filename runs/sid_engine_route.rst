@@ -620,3 +620,38 @@ So the incremental global route does not take the nets that the setup repair mer
 removes a buffer. The change was not kept. Closing the incremental route after
 ``repair_design``, repairing timing on placement parasitics, and routing the whole top again
 (about 8 minutes), or repairing without buffer removal, are the ways left to try.
+
+Global route repair without buffer removal (sid_engine_grt_noremoval)
+----------------------------------------------------------------------
+
+Both stops came from the setup repair's first move, which removes buffers and merges their
+nets, and the incremental router then lost count of the merged nets' edges. The setup repair
+of the top's global route stage now runs with ``-skip_buffer_removal`` (sizing, Vt swap,
+buffering, pin swap and cloning are kept). On the slices build's tree the stage ran to its
+end in 33 minutes: global route 6 min 39 s with no overflow after 12 extra rounds, slew
+repair on 225 pins, setup repair and hold repair on the incremental route, and the final
+incremental route.
+
+.. code-block:: text
+
+   [INFO RSZ-0045] Inserted 69 buffers, 3 to split loads.
+   [INFO RSZ-0051] Resized 2246 instances: 619 up, 0 up match, 0 down, 1627 VT
+   [INFO RSZ-0049] Cloned 63 instances.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+
+=========================  ===============  ============
+figure at SS               before repair    after repair
+=========================  ===============  ============
+setup worst slack          -166.0 ps        -117.4 ps
+setup total slack          -137,727.8 ps    -31,545.8 ps
+hold worst slack           -129.2 ps        -107.2 ps
+hold worst slack at FF     -76.7 ps         -61.2 ps
+SLVT cells                 683              2,120
+=========================  ===============  ============
+
+The worst setup and hold endpoints are the same kind of path, the header inputs into the
+input skid (``u_ingress.spare_valid_q`` for setup, ``u_ingress.spare_q[42]`` for hold), so
+the hold repair found no room and inserted only five buffers. Both come from the derate on
+about 1 ns of clock insertion on each side of the port path, and neither repair can close
+them. The tree's insertion is the cause to remove.

@@ -28,7 +28,8 @@ if {![info exists route(repair)] || $route(repair)} {
     unset_dont_use [get_lib_cells $tech(hold_buffers)]
     global_route -start_incremental
     repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
-    repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+    set setup_options [expr {[info exists route(setup_options)] ? $route(setup_options) : {}}]
+    repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 {*}$setup_options
     repair_timing -hold -hold_margin $flow(hold_margin) -setup_margin $route(setup_margin)
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt

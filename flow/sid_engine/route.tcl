@@ -18,3 +18,9 @@ set route(congestion_iterations) 30
 # slew, capacitance, setup and hold are repaired on the global route with the
 # fitted layer RC, so that detailed route starts from a clean netlist
 set route(repair) 1
+
+# the setup repair on the incremental global route stopped with GRT-0228 (an
+# edge usage of 65535, a count below zero), and on placement parasitics with
+# GRT-0013 on a net that its first move, buffer removal, had merged away. the
+# setup repair here inserts, sizes, swaps and clones, and removes no buffer.
+set route(setup_options) -skip_buffer_removal
