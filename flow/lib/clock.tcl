@@ -129,3 +129,70 @@ proc clock_leaf_is_free {driver root_net} {
     }
     return 0
 }
+
+# the first net below a clock port that has more than one load, past the
+# repeaters of the port's wire
+proc clock_trunk_end {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while {1} {
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads $term
+            }
+        }
+        if {[llength $loads] != 1} {
+            return $net
+        }
+        set inst [[lindex $loads 0] getInst]
+        set output [$inst getFirstOutput]
+        if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$output getNet]
+    }
+}
+
+# a buffer at the centre of the pins, then one for each half of them by
+# position, down to pairs
+proc clock_branch {terms buffer} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set pins {}
+    set points {}
+    foreach term $terms {
+        lassign [$term getAvgXY] found x y
+        lappend pins [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        lappend points [list $term $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set name clkbranch_[incr ::clock_branches]
+    insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $micron}] \
+                       [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $micron}]]
+    if {[llength $terms] <= 2} {
+        return
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    clock_branch [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}] $buffer
+    clock_branch [lmap point [lrange $sorted $half end] {lindex $point 0}] $buffer
+}
+
+# hardened blocks carry their own tree, so their clock pins are reached as
+# early as the port's wire allows: they leave the net before the tree is
+# built and hang afterwards on a branch of their own from the end of the
+# port's wire.
+proc attach_block_clock_pins {detached port buffer} {
+    if {![llength $detached]} return
+    set net [clock_trunk_end $port]
+    set terms {}
+    foreach {term old_name} $detached {
+        $term connect $net
+        lappend terms $term
+    }
+    clock_branch $terms $buffer
+    puts "[llength $terms] block clock pins on a branch from [$net getName]"
+}

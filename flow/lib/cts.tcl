@@ -4,6 +4,10 @@ source flow/$level/clock.tcl
 open_stage 3_place 0
 
 set detached [detach_macro_clock_pins $clock(macro_masters) $clock(macro_pin)]
+set detached_blocks {}
+if {[info exists clock(block_masters)]} {
+    set detached_blocks [detach_macro_clock_pins $clock(block_masters) $clock(macro_pin)]
+}
 
 # tree on M4 to M6, estimated with the set-up's M5 clock wire
 # buffers that land on an SRAM are moved off it by the builder itself. left
@@ -12,6 +16,7 @@ set detached [detach_macro_clock_pins $clock(macro_masters) $clock(macro_pin)]
 clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
     {*}$clock(tree_options)
 attach_macro_clock_pins $detached $clock(port) $clock(macro_leaf_sinks)
+attach_block_clock_pins $detached_blocks $clock(port) $tech(clock_root_buffer)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -85,6 +85,80 @@ proc bound_clock_wires {} {
     estimate_parasitics -placement
 }
 
+# a net whose subtree holds a block pin, which only the lane branch has
+proc clock_reaches_block {net} {
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return 1
+        }
+        set output [$inst getFirstOutput]
+        if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            if {[clock_reaches_block [$output getNet]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# a late ungated leaf moves to the branch of its clock whose arrival, with
+# the wire to the leaf, comes nearest the median group, and never later
+# than the leaf's present input
+proc move_late_leaves {clock lane_offset lateness} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set offsets [clock_offsets $clock 0.0 $lane_offset]
+    set sorted [lsort -real [dict values $offsets]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set branches {}
+    foreach net [sta::find_all_clk_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set masters {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                lappend masters [[[$term getInst] getMaster] getName]
+            }
+        }
+        if {![llength $masters] || [llength [lsearch -all -not -glob $masters BUF*]]} continue
+        if {![clock_leaf_is_free [$driver getInst] $::clock(port)] || [clock_reaches_block $net]} continue
+        set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        if {$clock ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
+        set latency [clock_latency $pin]
+        if {$latency eq ""} continue
+        lassign [$driver getAvgXY] found x y
+        lappend branches [list $net $x $y $latency]
+    }
+    set moved 0
+    dict for {key offset} $offsets {
+        if {$offset < $median + $lateness || [is_block_pin $key]} continue
+        set pin [get_pins $key]
+        set term [sta::sta_to_db_pin $pin]
+        set inst [$term getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set arrival [clock_latency $pin]
+        set wanted [expr {$arrival - ($offset - $median)}]
+        lassign [$term getAvgXY] found x y
+        set best ""
+        set best_error 1e9
+        foreach branch $branches {
+            lassign $branch net bx by latency
+            set estimate [expr {$latency + $::clock(wire_delay) * (abs($bx - $x) + abs($by - $y)) / double($micron)}]
+            if {$estimate > $arrival - $lateness} continue
+            if {abs($estimate - $wanted) < $best_error} {
+                set best $net
+                set best_error [expr {abs($estimate - $wanted)}]
+            }
+        }
+        if {$best eq "" || $best eq [$term getNet]} continue
+        $term disconnect
+        $term connect $best
+        incr moved
+    }
+    puts [format "clock %s: %d late leaves moved, median group %.1f ps" $clock $moved [expr {$median * 1e12}]]
+}
+
 # groups of a clock by the clock input of their gate, of their leaf buffer
 # where none is gated, or of the lane. each group keeps its mean latency and
 # the pins of its path up to the root.
@@ -188,26 +262,28 @@ set clock_delays 0
 set clock_names [lmap each [all_clocks] {get_name $each}]
 
 # lane offsets
-# the builder places each lane's clk pin early by the lane's insertion delay
-# as its view gives it. the lanes' mean offset from the registers is read
-# here, before any wire changes, and kept. latencies are read at the slow
-# corner.
+# a lane's clk pin counts with the lane's own latency, midway between the
+# earliest and the latest of its registers as its view gives them at the
+# slow corner (207 and 375 ps), where latencies are read.
 set clock(balance_corner) SS
-foreach clock_name $clock_names {
-    set registers {}
-    set lanes {}
-    dict for {key latency} [clock_groups $clock_name] {
-        if {[is_block_pin $key]} {
-            lappend lanes $latency
-        } else {
-            lappend registers $latency
-        }
+set view [open [block_view sid_lane $clock(balance_corner)]]
+set text [read $view]
+close $view
+set pin_start [string first "pin(\"$clock(macro_pin)\")" $text]
+set pin_end [string first "pin(" $text [expr {$pin_start + 1}]]
+set pin_text [string range $text $pin_start [expr {$pin_end < 0 ? "end" : $pin_end}]]
+set lane_latency {}
+foreach side {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side]
+    if {$pin_start < 0 || ![regexp $pattern $pin_text -> value]} {
+        error "no $side clock tree path at $clock(macro_pin) in the $clock(balance_corner) view of sid_lane"
     }
-    set lane_offset($clock_name) 0.0
-    if {[llength $lanes]} {
-        set lane_offset($clock_name) [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes] - [tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    }
+    lappend lane_latency [expr {$value * 1e-12}]
 }
+foreach clock_name $clock_names {
+    set lane_offset($clock_name) [expr {-([lindex $lane_latency 0] + [lindex $lane_latency 1]) / 2}]
+}
+puts [format "lane latency %.1f ps" [expr {-$lane_offset(clk) * 1e12}]]
 
 # long wires
 # the builder hangs the ungated registers of the result strips on leaf
@@ -218,8 +294,21 @@ foreach clock_name $clock_names {
 set clock(max_wire) 60
 set clock(leaf_buffer) BUFx8_ASAP7_75t_L
 bound_clock_wires
-detailed_placement
-bound_clock_wires
+
+# late leaves
+# the builder drove the north strip's ungated leaves beside the clk port
+# from the west end of the spine, by a repeated wire of about 600 um, and
+# they came 200 ps after the median group. leaves 60 ps or more after the
+# median move to a nearer branch, and the wires are bounded again.
+set clock(wire_delay) 0.9e-12
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach clock_name $clock_names {
+        move_late_leaves $clock_name $lane_offset($clock_name) 60e-12
+    }
+    estimate_parasitics -placement
+    detailed_placement
+    bound_clock_wires
+}
 
 # groups to one arrival
 # the builder balances each gated subtree against the ungated registers by
