@@ -244,3 +244,34 @@ rerun. That commit changed ``flow/lib/place.tcl`` only in a branch that runs whe
 keep-outs, which the lane has not, and ``flow/lib/scan.tcl`` only in the top's chain-head
 stitching, so the lane's stages would rebuild the same databases. The ECO stage has no hash
 and runs again.
+
+ECO router in sessions of its own (sid_lane_eco_access)
+-------------------------------------------------------
+
+The ECO's detailed route now runs in a session of its own (``flow/lib/eco_route.tcl``) from a
+database written after the incremental global route, which keeps the guides. An attempt that
+stops with DRT-1231 adds the named pin, whose net's wire is then cleared too, and the fourth
+attempt would clear every signal wire and keep the guides. The flop's SI pin above is cleared
+from the start of every round.
+
+In the first round, 91 nets were touched and 61 routed nets cleared. Two attempts stopped at
+the router's third pass (iteration 2), each at another untouched flop's pin of the queue:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_queue.g_slot\[2\].carrier_q\[51\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_queue.g_slot\[3\].carrier_q\[131\]$_DFF_P_/D does not have access point
+
+The third attempt, with the three pins' nets cleared, routed to no violation after eleven
+passes (1,238, 114, 62 and 9 violations after the first four). Pin access reported no pin
+without an access point in any attempt (``#stdCellPinNoAp = 0``), so the router's own check
+does not find these pins ahead of time. Each stopped attempt cost about 20 minutes. The
+second round clears the two further pins' nets from its start.
+
+The first round's routed database was written by the routing session, and the report was
+complete, but the stage's own session then stopped with ``invalid command name "ead"``,
+because ``flow/lib/eco.tcl`` was edited while it ran and OpenROAD reads a script as it goes.
+The edit added a setup option that the lane does not set, so the stage's hash was rewritten
+without a rerun, as were those of the clock tree, global route and routing stages for the
+top's early lane branch in ``flow/lib/cts.tcl`` and ``flow/lib/clock.tcl``, which the lane
+does not use.

@@ -103,7 +103,8 @@ if {![info exists eco(repair)] || $eco(repair)} {
     if {![info exists eco(repair_design)] || $eco(repair_design)} {
         repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
     }
-    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+    set setup_options [expr {[info exists eco(setup_options)] ? $eco(setup_options) : {}}]
+    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 {*}$setup_options
     unset_dont_use [get_lib_cells $tech(hold_buffers)]
     repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
 }
@@ -152,16 +153,41 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $removed routed nets cleared"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${stage}_congestion.rpt
+write_db $build/${stage}_guided.odb
 
-detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1
-set violations [detailed_route_num_drvs]
-
-insert_fillers
+# detailed routing runs in sessions of their own (flow/lib/eco_route.tcl).
+# each attempt that stops with DRT-1231 adds its pins, whose nets are then
+# cleared too; the last attempt clears every wire and keeps the guides.
+set clear_pins [expr {[info exists eco(clear_pins)] ? $eco(clear_pins) : {}}]
+set attempts 4
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set log $build/logs/${stage}_route_$attempt.log
+    set clear_all [expr {$attempt == $attempts}]
+    set failed [catch {exec env LEVEL=$level ECO_TO=$stage ECO_CLEAR_PINS=$clear_pins ECO_CLEAR_ALL=$clear_all \
+        openroad -no_init -exit flow/lib/eco_route.tcl >& $log} message]
+    if {!$failed} break
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $found] == 0} {
+        error "eco: detailed route attempt $attempt failed without DRT-1231, see $log"
+    }
+    foreach {match pin} $found {
+        lappend clear_pins $pin
+    }
+    puts "eco: attempt $attempt stopped with DRT-1231 at [lmap {m p} $found {set p}]"
+}
+if {$failed} {
+    error "eco: detailed route failed in $attempts attempts, see $log"
+}
+file delete $build/${stage}_guided.odb
 
 set handle [open $build/reports/$stage.rpt w]
 puts $handle "stage $stage"
 puts $handle "nets touched [dict size $touched], routed nets cleared $removed"
-puts $handle "router violations $violations after iteration $eco(end_iteration)"
+puts $handle "detailed route attempts $attempt, pins whose nets were cleared for access: [llength $clear_pins]"
+set route_report [open $build/reports/${stage}_route.rpt]
+puts -nonewline $handle [read $route_report]
+close $route_report
 close $handle
-puts "router violations $violations"
-write_stage $stage

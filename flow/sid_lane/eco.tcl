@@ -16,3 +16,15 @@ if {$stage eq "5_3_eco"} {
     set eco(clock_sinks) {SDFH* DFFH*}
 }
 set eco(clock_buffer) BUFx8_ASAP7_75t_L
+
+# this flop's SI pin had no access point in a router run on the routed lane,
+# with or without the round's changes (DRT-1231), so its net is routed again
+# in every round
+set eco(clear_pins) {u_queue.g_slot\[2\].carrier_q\[288\]$_DFF_P_/SI}
+
+# in the first round two more flops' pins stopped the router at its second
+# pass with DRT-1231, each in a run of its own, so the second round clears
+# their nets from the start as well
+if {$stage eq "5_4_eco"} {
+    lappend eco(clear_pins) {u_queue.g_slot\[2\].carrier_q\[51\]$_DFF_P_/D} {u_queue.g_slot\[3\].carrier_q\[131\]$_DFF_P_/D}
+}
