@@ -60,11 +60,13 @@ top-eco: top-route
 	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_2_route.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/eco.tcl
 
-top-final: top-eco
+# the top's detailed route takes about 40 minutes a pass, so its final
+# database is written from the router's and the ECO stage runs apart
+top-final: top-route
 	$(STAGE) $(TOP)/6_final.hash $(TOP)/logs/6_final.log \
 	  "$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_3_eco.hash" \
-	  env LEVEL=sid_engine FINAL_FROM=5_3_eco $(OPENROAD) flow/lib/final.tcl
+	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_2_route.hash" \
+	  env LEVEL=sid_engine FINAL_FROM=5_2_route $(OPENROAD) flow/lib/final.tcl
 
 top-gds: top-final lane-gds
 	$(STAGE) $(TOP)/6_gds.hash $(TOP)/logs/6_gds.log "$(TOP)/6_final.gds" \

@@ -39,4 +39,5 @@ sid_engine_heads,f9d4d87,sid_engine,grt,-0.243,-119.399,-0.065,143,,,,"chain hea
 sid_engine_slices,feea9f0,sid_engine,grt,-0.166,-137.728,-0.077,0,,,,"row buffers in the output slices, on the old final lane views: placed +3.1 ps (chain +48.4 ps, out_data +4.8 ps, 31 SLVT); tree 379 delay buffers, -108.9 ps setup and -110.7/-68.3 ps hold at SS/FF after repair (header inputs, about 1 ns of insertion); global route without overflow in 12 extra rounds, -166.0 ps before repair; repair_design done in under three minutes; repair_timing on the incremental global route stopped with GRT-0228 (edge usage 65535, limit 3300)"
 sid_engine_grt_noremoval,8013dd6,sid_engine,grt,-0.117,-31.546,-0.107,0,,6066.2,44067,"setup repair on the incremental global route without buffer removal: the stage finishes (33 min); -166.0 -> -117.4 ps setup, hold -107.2 ps at SS and -61.2 ps at FF, worst on the header inputs into the input skid, where about 1 ns of insertion under 5% derate on both sides leaves no window; 5 hold buffers"
 sid_engine_early_lanes,9f7ceeb,sid_engine,cts,-0.076,-0.283,-0.059,,,5653.4,40314,"lanes off the builder's net and on an early branch from the port wire, lane latency from the view's clock tree paths, late leaves moved: mean register arrival 968.7 -> 643.5 ps at SS, 142 delay buffers (was 415), setup -108.9 -> -75.6 ps (total -33,367 -> -283 ps), hold -110.7 -> -59.0 ps at SS and -68.3 -> -44.1 ps at FF after repair"
-sid_lane_eco_access,9f7ceeb,sid_lane,eco,,,,,0,,,"first ECO round with the router in sessions of its own: two attempts stopped with DRT-1231 at untouched queue flops' pins (carrier_q[51]/D, carrier_q[131]/D) in the third pass, the third with those nets cleared routed to 0 violations after 11 passes; 91 nets touched"
+sid_lane_eco_access,e8f1c6f,sid_lane,eco,,,,,0,,,"first ECO round with the router in sessions of its own: two attempts stopped with DRT-1231 at untouched queue flops' pins (carrier_q[51]/D, carrier_q[131]/D) in the third pass, the third with those nets cleared routed to 0 violations after 11 passes; 91 nets touched"
+sid_lane_final_access,e8f1c6f,sid_lane,final,-0.035,-0.213,0.005,,0,3880.3,23935,"both ECO rounds routed to 0 violations with the blocked pins' nets cleared; setup -34.8 ps at SS on 8 policy-table inputs from hdr_valid, whose clock arrives 150 ps ahead of the register mean; hold +15.6 ps SS, +5.2 ps FF"

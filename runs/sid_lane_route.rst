@@ -275,3 +275,19 @@ The edit added a setup option that the lane does not set, so the stage's hash wa
 without a rerun, as were those of the clock tree, global route and routing stages for the
 top's early lane branch in ``flow/lib/cts.tcl`` and ``flow/lib/clock.tcl``, which the lane
 does not use.
+
+The second round then routed to no violation in its first attempt, with the three pins' nets
+cleared from its start (103 nets touched, 54 routed nets cleared). Its final database read:
+
+.. code-block:: text
+
+   setup worst slack -34.8 ps, tns -213.2 ps at SS
+   hold worst slack 15.6 ps, tns 0.0 ps at SS
+   hold worst slack 5.2 ps, tns 0.0 ps at FF
+
+All eight failing endpoints are the policy table's address, chip enable and write enable,
+driven from hdr_valid (input delay 600 ps) through six cells. The table's clock pin is reached
+at 195 ps at SS, 150 ps ahead of the registers' mean (346.6 ps), on its own macro leaf. Its
+read data had 111.6 ps to spare at SS and its inputs 54.8 ps of hold at FF, so the second round
+now puts two BUFx4 delay buffers at that clock pin (``eco(clock_delays)``, about 50 ps at SS)
+ahead of its repairs.

@@ -97,6 +97,24 @@ if {[info exists eco(clock_reach)]} {
     puts "eco: $repeaters clock repeaters"
 }
 
+# macro clock delays
+# a macro whose inputs come from the ports gets its clock later by a chain of
+# delay buffers at its clock pin, where its outputs have the slack
+if {[info exists eco(clock_delays)]} {
+    set micron [$block getDbUnitsPerMicron]
+    set delays 0
+    foreach {pin count} $eco(clock_delays) {
+        set term [sta::sta_to_db_pin [get_pins $pin]]
+        lassign [$term getAvgXY] found x y
+        for {set k 0} {$k < $count} {incr k} {
+            set name eco_clock_delay_[incr delays]
+            insert_buffer -buffer_cell $eco(delay_buffer) -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+        }
+    }
+    puts "eco: $delays clock delay buffers"
+}
+
 # hold buffers are barred from the slew and setup repairs, which used one as
 # a 56 um repeater
 if {![info exists eco(repair)] || $eco(repair)} {

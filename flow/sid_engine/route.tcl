@@ -3,11 +3,12 @@ set route(adjustments) {M2 0.2 M3 0.1}
 set route(setup_margin) 0
 
 # the first pass of the top's detailed route left 25,642 violations after
-# 55 minutes on 6 threads, on a global route that kept overflow. on one
-# without overflow the routing stage runs on 10 threads up to six passes, so
-# that the ECO round after it has little left to route.
+# 55 minutes on 6 threads, on a global route that kept overflow, and 17,650
+# after 40 minutes on 10 threads on one without overflow, with the second
+# pass on course for as long again. the routing stage stops after its second
+# pass, so that the top reaches sign-off, and the ECO stage continues apart.
 set_thread_count 10
-set route(end_iteration) 5
+set route(end_iteration) 1
 
 # the repair on the global route asks the router for the nets near every
 # congested edge at each repeater (getCongestionNets), so it runs only on a

@@ -28,3 +28,13 @@ set eco(clear_pins) {u_queue.g_slot\[2\].carrier_q\[288\]$_DFF_P_/SI}
 if {$stage eq "5_4_eco"} {
     lappend eco(clear_pins) {u_queue.g_slot\[2\].carrier_q\[51\]$_DFF_P_/D} {u_queue.g_slot\[3\].carrier_q\[131\]$_DFF_P_/D}
 }
+
+# the policy table's address, enable and write enable come from hdr_valid,
+# and with its clock 150 ps ahead of the registers they missed setup by up to
+# 34.8 ps at SS after the first round, while its read data had 111 ps to
+# spare and its inputs 54.8 ps of hold at FF. two delay buffers at its clock
+# pin move it about 50 ps later.
+if {$stage eq "5_4_eco"} {
+    set eco(clock_delays) {u_policy_table.u_ram/clk 2}
+    set eco(delay_buffer) BUFx4_ASAP7_75t_L
+}
