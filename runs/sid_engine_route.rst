@@ -655,3 +655,30 @@ input skid (``u_ingress.spare_valid_q`` for setup, ``u_ingress.spare_q[42]`` for
 the hold repair found no room and inserted only five buffers. Both come from the derate on
 about 1 ns of clock insertion on each side of the port path, and neither repair can close
 them. The tree's insertion is the cause to remove.
+
+Routing on the early-lane tree (sid_engine_route_early)
+-------------------------------------------------------
+
+The global route stage on the early-lane tree (``runs/sid_engine_cts.rst``) ran in 9 min 8 s of
+global route with no overflow, repaired slew on 195 pins, and ended the setup repair at
+-87.6 ps with 5 endpoints left, and the hold repair with 720 buffers:
+
+.. code-block:: text
+
+   setup worst slack -87.7 ps, tns -20098.6 ps at SS
+   hold worst slack 7.2 ps, tns 0.0 ps at SS
+   hold worst slack -5.6 ps, tns -96.8 ps at FF
+
+The worst setup path runs from ``in_valid`` into ``u_ingress.spare_valid_q``. The pin stands
+at the west edge at y 410.8 um, and the input skid's control flops sit at x 72.5 um, y 206.3
+um, so the input crosses about 276 um of wire (three repeaters, one of them 106.7 ps) before
+four cells of control logic, against the 350 ps that the header budget leaves inside. The
+reference register for the port budgets is ``u_merge.u_north.slot1_q[311]``, at 728.6 ps late
+against the capture flop's 626.7 ps early. Placing the skid's control flops at the ``in_valid``
+pin, or the pin at the middle of the header bus, is the fix. It needs a new placement, which
+this pass did not run.
+
+The detailed route ran with up to six passes first. The first pass took 44 minutes on 10
+threads and left 17,650 violations (25,642 on the earlier top, whose global route kept
+overflow), and the second ran at about 4 minutes for each tenth, so the run was stopped and
+the routing stage set back to two passes.

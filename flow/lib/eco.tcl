@@ -115,6 +115,15 @@ if {[info exists eco(clock_delays)]} {
     puts "eco: $delays clock delay buffers"
 }
 
+# clock drivers
+# a clock buffer whose loads miss the clock-pin slew limit is replaced by a
+# stronger one of the same footprint class
+if {[info exists eco(clock_cells)]} {
+    foreach {name master} $eco(clock_cells) {
+        replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+    }
+}
+
 # hold buffers are barred from the slew and setup repairs, which used one as
 # a 56 um repeater
 if {![info exists eco(repair)] || $eco(repair)} {

@@ -38,3 +38,11 @@ if {$stage eq "5_4_eco"} {
     set eco(clock_delays) {u_policy_table.u_ram/clk 2}
     set eco(delay_buffer) BUFx4_ASAP7_75t_L
 }
+
+# the first round's clock repeater for the flops above the policy table hangs
+# 76 um from clkbuf_4_7_0_clk_regs, and the wire left finish_steps[0], 22 um
+# from that buffer, at 62.7 ps of clock-pin slew at TT. the buffer is made
+# stronger in the second round.
+if {$stage eq "5_4_eco"} {
+    set eco(clock_cells) {clkbuf_4_7_0_clk_regs BUFx16f_ASAP7_75t_L}
+}
