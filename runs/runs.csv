@@ -41,3 +41,5 @@ sid_engine_grt_noremoval,8013dd6,sid_engine,grt,-0.117,-31.546,-0.107,0,,6066.2,
 sid_engine_early_lanes,9f7ceeb,sid_engine,cts,-0.076,-0.283,-0.059,,,5653.4,40314,"lanes off the builder's net and on an early branch from the port wire, lane latency from the view's clock tree paths, late leaves moved: mean register arrival 968.7 -> 643.5 ps at SS, 142 delay buffers (was 415), setup -108.9 -> -75.6 ps (total -33,367 -> -283 ps), hold -110.7 -> -59.0 ps at SS and -68.3 -> -44.1 ps at FF after repair"
 sid_lane_eco_access,e8f1c6f,sid_lane,eco,,,,,0,,,"first ECO round with the router in sessions of its own: two attempts stopped with DRT-1231 at untouched queue flops' pins (carrier_q[51]/D, carrier_q[131]/D) in the third pass, the third with those nets cleared routed to 0 violations after 11 passes; 91 nets touched"
 sid_lane_final_access,e8f1c6f,sid_lane,final,-0.035,-0.213,0.005,,0,3880.3,23935,"both ECO rounds routed to 0 violations with the blocked pins' nets cleared; setup -34.8 ps at SS on 8 policy-table inputs from hdr_valid, whose clock arrives 150 ps ahead of the register mean; hold +15.6 ps SS, +5.2 ps FF"
+sid_lane_final,c6a8752,sid_lane,final,0.028,0.000,0.005,,0,3880.6,23937,"second ECO round with two delay buffers at the policy table's clock and a BUFx16f for clkbuf_4_7_0_clk_regs: 0 router violations, +28.2 ps setup at SS, +15.6 ps hold at SS, +5.0 ps at FF"
+sid_lane_signoff,c6a8752,sid_lane,signoff,0.025,,0.006,,0,3880.6,23937,"SIGNOFF PASS: 28 passed; setup +25.5 ps, hold +6.1 ps, power 28.4 mW; own checks: scan shift, Vt mix and utilization pass, RC correlation (49.2%, 24 of 200 paths) and stage margins (tree and global route 61.8 and 82.2 ps below) fail"

@@ -291,3 +291,41 @@ at 195 ps at SS, 150 ps ahead of the registers' mean (346.6 ps), on its own macr
 read data had 111.6 ps to spare at SS and its inputs 54.8 ps of hold at FF, so the second round
 now puts two BUFx4 delay buffers at that clock pin (``eco(clock_delays)``, about 50 ps at SS)
 ahead of its repairs.
+
+With the two delay buffers at the policy table's clock pin, the second round's final database
+read +28.2 ps setup at SS and +5.0 ps hold at FF, with no router violation. Sign-off then
+failed only on one register's clock-pin slew at TT, 62.7 ps at ``finish_steps[0]`` against
+60 ps. Its clock net ``clknet_4_7_0_clk_regs`` carries the first round's repeater for the
+flops over the policy table, 76 um from its driver ``clkbuf_4_7_0_clk_regs``, while the flop
+stands 22 um from it. The second round now replaces that driver by a BUFx16f. The next sign-off
+run passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS sid_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.025451 hold_slack_ns=0.006097 power_mw=28.449 cell_area_um2=3880.6
+
+The project's own checks on this final lane:
+
+====================================  =========================================================
+check                                 result
+====================================  =========================================================
+scan shift (``make signoff-scan-lane``) passes
+clock report at SS                    mean insertion 323.5 ps, skew 103.4 ps, worst register
+                                      clock-pin slew 61.3 ps at ``finish_steps[0]`` (TT passes
+                                      at sign-off); the policy table is clocked 49.2 ps before
+                                      the register mean
+Vt mix                                SLVT 0.90% (at most 32%)
+utilization at placement              56.3% outside macros and halos (band 50% to 60%)
+RC correlation                        fails: 49.2% of nets over 20 um within 10% (90% needed),
+                                      24 of 200 paths, global-route wire delay 0.804 of
+                                      extracted
+stage margins                         fails: placement +2.9 ps with its margin (22.6 ps below
+                                      sign-off's +25.5 ps) passes; tree -36.3 ps and global
+                                      route -56.7 ps are 61.8 and 82.2 ps below
+====================================  =========================================================
+
+The tree and global-route stages both end on the policy table's hdr_valid inputs (-6.3 and
+-26.7 ps), which the second ECO round fixed by clocking the table later. Those stages never
+saw that delay, so their margins cannot correlate with sign-off until the table's clock is
+set in the lane's tree stage, which needs a rebuild of the lane from its tree.
