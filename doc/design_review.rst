@@ -121,7 +121,7 @@ it. A row whose last column says open has no closing run yet.
      - One M4 spacing violation where the node table's lowest read pin stands 0.048 um above the root table's obstruction, which M4 must clear by 0.072 um
      - minor
      - the root table moves down by the shortfall, rounded up to whole M4 tracks, derived by query in the lane floorplan
-     - ``sid_lane_route_gap``: no violation at the junction after routing (23 elsewhere); open: the ECO router stops at a flop's pin (DRT-1231), so no final lane and no sign-off run yet
+     - ``sid_lane_route_gap``: no violation at the junction; ``sid_lane_signoff``: the rebuilt lane signed off, after the ECO router was run in sessions of its own that clear the nets of pins it finds without access
    * - CL-3
      - One grant flop per merge row drove the 704 selects of its lane (222 loads on one buffer, -349.7 ps at SS), and the row's OR was one reduction, so the strips over the east columns carried every lane's result as well as the merged bus (5,038 of 7,206 router violations)
      - serious
@@ -136,42 +136,52 @@ it. A row whose last column says open has no closing run yet.
      - Port-register skew 83.4 ps at SS against 50 ps, clock-pin slew 154.9 ps at TT against 60 ps, and the row buffers clocked 92 to 111 ps before the grant register
      - serious
      - clock gates at the centre of their sinks and gated subtrees balanced to the ungated registers; the tree stage reports skew and insertion
-     - tree stage on the placed strips top: port skew 23.5 ps, clock-pin slew 44.9 ps at SS (``runs/sid_engine_route.rst``); open: a routed top
+     - tree stage on the placed strips top: port skew 23.5 ps, clock-pin slew 44.9 ps at SS (``runs/sid_engine_route.rst``); ``sid_engine_early_lanes``: the lanes on an early branch, register insertion 969 to 644 ps at SS (``runs/sid_engine_cts.rst``); ``sid_engine_signoff_early``: sign-off ``clocks`` passes
    * - CL-6
      - The top's global route ran no repair, so detailed route started with 1,027 slew pins, and the post-route ECO judged the nets it changed on wire load models
      - serious
      - a fitted layer RC for the top, repair of slew, capacitance and hold at the tree and global-route stages on it, and an ECO with an estimate for its changed nets only
-     - open: the fitted RC is in (``runs/rc_correlation.rst``); the repair at global route stalls while global route leaves overflow, and two ways of estimating the ECO's changed nets failed on the lane
+     - the fitted RC is in (``runs/rc_correlation.rst``); ``sid_engine_grt_noremoval``: global route without overflow and its repair run to their end once the setup repair removes no buffer; the routed top keeps 4 slew pins over the limit (was 1,027); open: the ECO's changed nets still have no estimate, so its setup repair only sizes
    * - CL-7
      - ``scan_out[4]`` missed its functional output budget by 178.6 ps, driven from ``u_lane_6`` across the die
      - minor
      - each chain ends in the top flop nearest its ``scan_out`` pin
-     - ``sid_engine_place_chain``: ``scan_out`` +264.4 ps placed; open: sign-off ``output_setup``
+     - ``sid_engine_place_chain``: ``scan_out`` +264.4 ps placed; ``sid_engine_signoff_early``: no ``scan_out`` path among the misses; see CL-13
    * - CL-8
      - VSS drop 4.383% against 2.5%, all 204 cells over the limit in the rows that touch a lane halo
      - serious
      - the grid is fixed where those rows lose their straps
-     - ``runs/sid_engine_ir.rst``: 2.253% on the grid rebuilt on the signed-off database; open: sign-off ``ir``
+     - ``sid_engine_signoff_early``: sign-off ``ir`` passes, VSS 2.26% and VDD 1.78%
    * - CL-9
      - The top was built on the lane's global-route views, whose obstructions differ from the final LEF in 10 places
      - serious
      - the top takes the final lane's views (``LANE_VIEW_STAGE`` 6_final by default)
-     - open: top sign-off ``macros`` on a top routed on the final lane's views
+     - open: ``sid_engine_signoff_early`` was built on the earlier final lane's views, whose obstructions end at x 77.207 um where the signed-off lane's end at 77.213 um
    * - CL-10
      - Router violations, DRC markers and LVS shorts at the top (7,083, 1,208 and 389)
      - serious
      - by class, after CL-3 to CL-9
-     - open
+     - open: ``sid_engine_route_early`` left 4,744 router violations after two passes and 360 LVS shorts
    * - CL-11
      - No stage margin at the top held sign-off WNS within 30 ps (+2.1, -65.1 and -225.7 ps against -349.7 ps)
      - serious
      - a written setup margin for placement, tree and global route, derived from measured figures on the fitted RC
-     - open: ``make stage-margins-top`` on the final run
+     - open: the lane fails at tree and global route (``sid_lane_signoff``), the top after ``sid_engine_signoff_early``
    * - CL-12
      - No single command rebuilt both levels and ran every sign-off check
      - serious
      - ``make signoff`` builds the lane, its views and the top to GDS and views and runs the sign-off command and the project's own checks on both levels
      - open: a ``make signoff`` run from a clean checkout (not yet run)
+   * - CL-13
+     - The chain-tail stitching leaves each ``scan_out`` port's old net, still named ``scan_out[N]``, on the tail flop's SI, so the written netlist drives 15 ports twice and a chain closes a loop
+     - serious
+     - the stitch renames the old net when it moves the port
+     - open: found by sign-off ``structure`` and the scan shift check on ``sid_engine_signoff_early``; needs a new placement
+   * - CL-14
+     - The tree counts a lane's clk pin with the midpoint of its view's clock tree paths (290.9 ps), while the lane's registers average 323.5 ps, so lane results reach the merge rows 70 to 90 ps late (-89.9 ps)
+     - serious
+     - the lane's offset follows its register mean, biased to its result registers
+     - open: ``sid_engine_signoff_early``
 
 Hand-off review
 ---------------
@@ -192,7 +202,7 @@ repository held after the first full pass.
      - Global-route capacitance within 10% of extracted on 48.1% of the lane's nets over 20 um and 31.3% of the top's (90% required); path wire delay within 10% on 16 and 0 of 200 paths; the lane's own fit reaches only 49.8% on its fitting data
      - serious
      - the error broken down per net (``make rc-breakdown-lane`` and ``rc-breakdown-top``); the capacitance per micron varies with coupling, so the fit is robust and the top keeps the platform's resistance
-     - ``runs/rc_correlation.rst`` (55.5% at the top, 71.9% in the lane on their own data); open: the final run
+     - ``runs/rc_correlation.rst`` (55.5% at the top, 71.9% in the lane on their own data); open: 49.2% and 54.7% on the signed-off lane and the routed early-lane top
    * - HO-2
      - Stage margins are measured on the lane only
      - serious

@@ -210,10 +210,10 @@ clock pin. The SDC names as reference pin the register whose clock arrives neare
 mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``). The chip's tree must
 therefore clock the parser's and the rewrite stage's registers together with that mean,
 which lies later than the ``clk`` pin by the insertion delay below. These arrivals were
-measured by ``make clock-report-top`` on the final database of run ``sid_engine_final``. The
-tree is now finished by ``flow/sid_engine/tree.tcl``, which raised the mean register arrival
-at SS by about 87 ps on the placed top of the strips run (``runs/sid_engine_route.rst``), so
-the figures below will move with the next routed top.
+measured by ``make clock-report-top`` on the final database of run ``sid_engine_route_early``,
+whose tree feeds the lanes from an early branch (``runs/sid_engine_cts.rst``). The lanes' clk
+pins are reached 233 to 260 ps before the register mean at SS. Skew is that of the ungated
+registers, the widest group.
 
 .. list-table::
    :header-rows: 1
@@ -224,28 +224,28 @@ the figures below will move with the next routed top.
      - skew (ps)
    * - ``clk``
      - SS
-     - 592.9
-     - 152.8
+     - 637.4
+     - 124.5
    * - ``clk``
      - TT
-     - 457.8
-     - 127.6
+     - 479.4
+     - 96.7
    * - ``clk``
      - FF
-     - 381.1
-     - 111.2
+     - 389.7
+     - 89.7
    * - ``apb_pclk``
      - SS
-     - 321.0
-     - 88.9
+     - 299.3
+     - 18.7
    * - ``apb_pclk``
      - TT
-     - 250.7
-     - 78.0
+     - 227.1
+     - 15.7
    * - ``apb_pclk``
      - FF
-     - 211.0
-     - 72.7
+     - 186.6
+     - 13.4
 
 The functional budgets are set in ``constraints/sid_engine/func.sdc``. Minimum delays are 0
 on all ports. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.

@@ -331,10 +331,15 @@ Stage margins
 
 Each stage's repair works to a setup margin, so that its worst slack with that margin lies
 within 30 ps of sign-off's and never above it. A margin is the stage's measured optimism,
-the difference between its worst slack and sign-off's on the same build. The lane keeps 30 ps at placement, tree and global route, and on its final build the stages,
-with the margin taken off, read 13.4 to 26.5 ps below sign-off's +20.1 ps
-(``runs/sid_lane_route.rst``). The top's margins stay at 0 until a top on the fitted RC and
-the balanced tree has been routed and extracted. The last routed top read +2.1, -65.1 and
--225.7 ps at placement, tree and global route against -349.7 ps at sign-off, but most of
-that gap was the grant fan-out and the tree's skew, both since rebuilt, so those figures do
-not carry over.
+the difference between its worst slack and sign-off's on the same build. The lane keeps 30 ps
+at placement, tree and global route. On the earlier final lane the stages, with the margin
+taken off, read 13.4 to 26.5 ps below sign-off's +20.1 ps. On the signed-off lane
+(``sid_lane_signoff``, +25.5 ps) placement still reads 22.6 ps below, but the tree and global
+route read 61.8 and 82.2 ps below. Both end on the policy table's ``hdr_valid`` inputs, which
+only the second ECO round fixed, by clocking the table about 50 ps later. The margins hold
+again once that delay is set in the lane's tree stage.
+
+The top's margins stay at 0. On the early-lane tree the top read -75.6 ps after its tree and
+-87.7 ps at global route, on the header input ``in_valid``, and the routed top's sign-off
+figure is in ``runs/sid_engine_route.rst``. The top's stage figures will correlate only once
+that input path is placed short, since every stage reads the same port path.

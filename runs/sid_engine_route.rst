@@ -682,3 +682,43 @@ The detailed route ran with up to six passes first. The first pass took 44 minut
 threads and left 17,650 violations (25,642 on the earlier top, whose global route kept
 overflow), and the second ran at about 4 minutes for each tenth, so the run was stopped and
 the routing stage set back to two passes.
+
+The routing stage with two passes left 4,744 violations (7,083 on the earlier top). The final
+database read -91.8 ps setup at SS, and -30.7 ps and -29.0 ps hold at SS and FF, and went to
+GDS and a whole sign-off run with the ECO stage left out (``sid_engine_signoff_early``). The
+top was built on the views of the earlier final lane, and sign-off read the signed-off lane's
+views and GDS.
+
+====================  ==============================================  ==============================================
+check                 earlier top (``sid_engine_signoff``)            this top (``sid_engine_signoff_early``)
+====================  ==============================================  ==============================================
+setup at SS           -349.7 ps, 2,562 endpoints                      -89.9 ps, 1,065 endpoints
+hold at SS / FF       -85.1 / -71.6 ps                                -25.9 / -26.6 ps
+clocks                port skew 83.4 ps, clock-pin slew 154.9 ps      passes
+slew over 320 ps      1,027 pins                                      4 pins
+IR drop VDD / VSS     1.786% / 4.383%                                 1.78% / 2.26%, passes
+LVS shorts            389                                             360
+structure             passes                                          fails on 15 ``scan_out`` nets
+macros                10 LEF differences (views after global route)   10 differences (x 77.207 against 77.213 um)
+====================  ==============================================  ==============================================
+
+The worst setup paths now run from the lanes' result registers into the merge rows
+(``u_lane_4/res_data[614]`` to ``u_merge.u_south.slot0_q[614]``). The tree counts a lane clk
+pin with 290.9 ps, the midpoint of the view's clock tree paths, but the lane's registers
+average 323.5 ps at SS and its result registers come later still, so they launch about 70 to
+90 ps after the top's register mean (637.4 ps). Flat timing (``make flat-timing``) agrees:
+crossings -101.5 ps setup at SS, lanes +41.6 ps. The lane's offset should follow the lane's
+register mean, biased to its result registers, at the cost of the header paths into the lanes,
+which had 100 ps or more to spare.
+
+The hold misses are header inputs into ``head_data`` (``in_data[126]``), the port paths that
+the derate on about 640 ps of insertion leaves short, and the 4 slew pins are a repeater of the
+clk port's wire and one data buffer.
+
+The structure check fails on 15 ``scan_out`` nets with drivers that can fight. The chain-tail
+stitching moves each ``scan_out`` port onto the tail flop's QN net and leaves the port's old
+net, still named ``scan_out[N]``, on the tail's SI. The netlist writer then prints the old net
+under the port's name, beside the output buffer's ``assign``, so the written netlist joins two
+drivers. The project's scan shift check stops on the same fault (``the chain closes a loop at
+scan_out[0]31115``). Renaming the old net at the stitch is the fix, and it needs a new
+placement.

@@ -6,21 +6,20 @@ identical lanes (`sid_lane`, four SRAMs each), and merges the 704-bit results on
 bus. Tables are written over APB. The design is built in ASAP7 as two levels, the lane
 partition and the top `sid_engine`, on one flow library.
 
-![routed top, run sid_engine_final](runs/sid_engine_final.png)
+![routed top, run sid_engine_route_early](runs/sid_engine_final.png)
 
-The design is **not signed off**, and no release has been made.
+The design is **not signed off**, and no release has been made. The lane partition is
+signed off (`SIGNOFF PASS`, run `sid_lane_signoff`); the top is not.
 
-- Closed: function at both levels (bench, coverage and mutants), the lane's timing, clocks,
-  slew and IR drop, and the lane's GDS and views.
-- Open at the lane: one M4 spacing violation at the root and node tables' junction in its
-  final database. The floorplan now keeps a gap there, and the rebuilt lane routes without it,
-  but its ECO router stops at one flop's pin (DRT-1231), so the final database is still the
-  earlier one (`runs/sid_lane_route.rst`).
-- Open at the top: the merge was rewritten as a chain, the tree is balanced by a script of its
-  own, and the VSS grid at the lane halos is fixed, but no top has been routed on these yet. The last whole top sign-off run
-  (`sid_engine_signoff`) stands at -349.7 ps, with router, DRC and LVS faults
-  (`runs/sid_engine_route.rst`).
-- Open at both levels: layer RC correlation and the top's stage margins.
+- Closed: function at both levels (bench, coverage and mutants); the lane, whose rebuilt final
+  database passes every sign-off check (setup +25.5 ps, hold +6.1 ps); at the top, the clock
+  tree (port skew and clock-pin slew), static IR drop on the fixed grid, placement, power grid,
+  crossings and constraints at sign-off.
+- Open at the top (`sid_engine_signoff_early`): setup -89.9 ps from the lanes' result
+  registers into the merge rows and hold -25.9 ps on header inputs, 4 slew pins, 4,744 router
+  violations with their DRC markers and 360 LVS shorts, 15 `scan_out` nets that the netlist
+  writes with two drivers, and the lane LEF that the top was built on (`runs/sid_engine_route.rst`).
+- Open at both levels: layer RC correlation and stage margins.
 
 Every open item stands in `signoff/pending` with its best figure and cause.
 
@@ -32,25 +31,24 @@ sign-off command's bench runs on the RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +20.1 ps, hold +6.0 ps at FF | `sid_lane_final_eco2` |
-| top timing at 1.0 GHz, sign-off | as above | setup -349.7 ps at SS, hold -85.1 ps at SS and -71.6 ps at FF | `sid_engine_signoff` |
-| top timing, latest build | as above | placed +3.1 ps at SS with the row buffers in the output slices (the chain into them +48.4 ps); -46.7 ps with them where the chains end | `sid_engine_slices`, `sid_engine_heads` |
+| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +25.5 ps, hold +6.1 ps | `sid_lane_signoff` |
+| top timing at 1.0 GHz, sign-off | as above | setup -89.9 ps at SS (1,065 endpoints), hold -25.9 ps at SS and -26.6 ps at FF | `sid_engine_signoff_early` |
 | size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis; the top synthesis has 26,170 cells with the merge chain (23,268 before) | `sid_engine_synth`, `runs/function.rst` |
-| SLVT share | at most 32% of cells | lane 1.2%; top 0.1% placed | `sid_lane_final_eco2`, `sid_engine_slices` |
-| lane outline and utilization | about 1:2, 53% at the start; at most 11,926 um2 | 77.22 x 154.44 um (11,926 um2), 53.8% at floorplan, 62.3% final | `sid_lane_floorplan`, `sid_lane_final_eco2` |
+| SLVT share | at most 32% of cells | lane 0.9%, top 3.2% | `sid_lane_final`, `sid_engine_route_early` |
+| lane outline and utilization | about 1:2, 53% at the start; at most 11,926 um2 | 77.22 x 154.44 um (11,926 um2), 56.3% placed, 61.9% final | `sid_lane_signoff` |
 | top outline | about 1.2:1, channels at most 12 um; at most 216,630 um2 | 513.00 x 422.28 um (216,630 um2, 1.21:1), 10.908 um channels | `sid_engine_grt_strips` |
 | latency | 12 cycles, 4 a further step | 11 and 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 97.4% and 95.9%, lane 100% | `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 29 and 20, lane 29 and 19 | `runs/function.rst` |
-| routing and GDS | no violation | lane 1 (M4 spacing at the tables' junction); top 7,083 router violations, 1,208 DRC markers, 389 LVS shorts | `sid_lane_final_eco2`, `sid_engine_signoff` |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.36%; top VSS 4.383% at sign-off, 2.253% on the fixed grid (rebuilt on the signed-off database, not yet a sign-off figure) | `sid_lane_final_eco2`, `sid_engine_signoff`, `runs/sid_engine_ir.rst` |
-| clock-pin slew and port skew | 60 ps at TT, 50 ps | lane 49.4 ps; top 154.9 ps and 83.4 ps at sign-off; the balanced tree holds 117 groups within -11.1 and +17.2 ps before routing | `sid_lane_final_eco2`, `sid_engine_signoff`, `sid_engine_tree` |
-| power | from the workload, 3 mW per SRAM | lane 28.5 mW, top 244.2 mW | `sid_lane_final_eco2`, `sid_engine_signoff` |
-| scan shift through every chain | every chain | final lane (8 of 708) and final top (16 of 271 to 3,540) pass | `runs/scan_shift.rst` |
-| stage margins | within 30 ps of sign-off WNS, never better | lane passes (13.4, 26.5 and 18.9 ps below +20.1 ps); top fails (+2.1, -65.1, -225.7 ps against -349.7 ps) | `runs/sid_lane_route.rst`, `runs/sid_engine_route.rst` |
-| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 48.1% of nets, 16 of 200 paths; top 31.3%, 0 of 200; the robust fit reaches 55.5% at the top and 71.9% in the lane on their own data | `runs/sid_lane_route.rst`, `runs/rc_correlation.rst` |
-| flat timing across both levels | run on the final levels | lanes +29.6 ps setup, +5.3 ps hold; crossings -254.2 and -65.4 ps | `sid_engine_final` |
+| routing and GDS | no violation | lane none; top 4,744 router violations after two passes, 360 LVS shorts | `sid_lane_signoff`, `sid_engine_signoff_early` |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane passes; top passes on the fixed grid | `sid_lane_signoff`, `sid_engine_signoff_early` |
+| clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top register insertion 637.4 ps at SS (was 969 ps placed) | `sid_lane_signoff`, `sid_engine_signoff_early`, `runs/sid_engine_cts.rst` |
+| power | from the workload, 3 mW per SRAM | lane 28.4 mW | `sid_lane_signoff` |
+| scan shift through every chain | every chain | final lane passes | `sid_lane_signoff` |
+| stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes | `sid_lane_signoff` |
+| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 49.2% of nets, 24 of 200 paths; top 54.7%, 27 of 200 | `sid_lane_signoff`, `sid_engine_route_early` |
+| flat timing across both levels | run on the final levels | lanes +41.6 ps setup at SS; crossings -101.5 ps | `sid_engine_route_early` |
 
 ## RTL freeze
 
@@ -111,7 +109,8 @@ Every `make` of the flow is run with the default `THREADS`, since the command of
 thread count included, is part of its hash. The thread count that a stage uses is set in
 each level's setup file. Two makes must not build the same level at once: a top target run
 while the lane is building is given `LANE_VIEW_TARGET=` so that it does not rebuild the lane.
+A running stage's scripts must not be edited, since OpenROAD reads a script as it runs it.
 
 The sign-off command is run from the project's root, for example
-`signoff run signoff/sid_lane.toml --only lock,design,bench`. Both levels' whole runs fail
-today on the items in `signoff/pending`; their main figures are in `runs/signoff.csv`.
+`signoff run signoff/sid_lane.toml --only lock,design,bench`. The lane's whole run passes; the
+top's fails on the items in `signoff/pending`. Their main figures are in `runs/signoff.csv`.
