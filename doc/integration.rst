@@ -314,8 +314,8 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift
 (``constraints/sid_engine/shift.sdc``) they are held at 1, both clocks run at 10 ns, and all
 ports have 5,000 ps on either side.
 
-The last whole sign-off run missed these budgets and limits. Its figures predate the current
-build and will be replaced.
+The last whole sign-off run of the top (``sid_engine_signoff_early``) missed these budgets
+and limits. Clock skew, clock-pin slew and static IR drop passed in that run.
 
 .. list-table::
    :header-rows: 1
@@ -325,34 +325,26 @@ build and will be replaced.
      - measured
      - limit
      - run
-   * - setup at SS, worst path from a merge grant register to a south row buffer register
-     - -349.7 ps, 2,562 endpoints
+   * - setup at SS, worst path from a lane's result register into a merge row
+     - -89.9 ps, 1,065 endpoints
      - 0
-     - ``sid_engine_signoff``
-   * - output setup at SS, ``scan_out[4]`` driven from ``u_lane_6``
-     - -178.6 ps
+     - ``sid_engine_signoff_early``
+   * - hold at SS, ``in_data[126]`` into ``head_data[126]``
+     - -25.9 ps, 69 endpoints
      - 0
-     - ``sid_engine_signoff``
-   * - hold at SS, ``in_data[51]`` into the input skid register
-     - -85.1 ps, 834 endpoints
+     - ``sid_engine_signoff_early``
+   * - hold at FF, the same header inputs
+     - -26.6 ps, 220 endpoints
      - 0
-     - ``sid_engine_signoff``
-   * - hold at FF, on APB scan paths
-     - -71.6 ps, 1,417 endpoints
-     - 0
-     - ``sid_engine_signoff``
-   * - skew between port registers at SS
-     - 83.4 ps
-     - 50 ps
-     - ``sid_engine_signoff``
-   * - slew at register clock pins at TT
-     - 154.9 ps on 11 pins
-     - 60 ps
-     - ``sid_engine_signoff``
+     - ``sid_engine_signoff_early``
+   * - slew at SS
+     - 364.6 ps on a repeater of the clk port's wire, 4 pins over
+     - 320 ps
+     - ``sid_engine_signoff_early``
    * - flat timing of paths between lanes and top, setup at SS and hold at FF
-     - -254.2 ps and -65.4 ps
+     - -101.5 ps and +27.3 ps
      - 0
-     - ``sid_engine_final``
+     - ``sid_engine_route_early``
 
 Resets
 ------
@@ -816,6 +808,20 @@ Both levels miss it on all runs so far.
      - 200 of 200
      - 0 of 200
      - 0.740
+   * - ``sid_lane``, ``sid_lane_signoff``
+     - fitted on ``sid_lane_route``
+     - 49.2% (2,080 nets)
+     - 0.931 (0.735, 1.329)
+     - 200 of 200
+     - 24 of 200
+     - 0.804
+   * - ``sid_engine``, ``sid_engine_route_early``
+     - robust fit
+     - 54.7% (8,145 of 14,884 nets)
+     - 1.027 (0.843, 1.609)
+     - 200 of 200
+     - 27 of 200
+     - 0.807
 
 At both levels global route sees about three quarters of the extracted wire delay on the worst
 paths. In the lane only 94 of the 200 worst paths could be timed again at global route. Of the
@@ -832,7 +838,11 @@ all three stages. The top's are still 0.
 The lane's stage figures come from the stages of run ``sid_lane_final`` and are judged
 against two sign-off runs. The first sign-off WNS is +31.8 ps (run ``sid_lane_final``, folder
 ``sid_lane_run2``), and the second +20.1 ps after the two ECO rounds (run
-``sid_lane_final_eco2``, folder ``sid_lane_run``).
+``sid_lane_final_eco2``, folder ``sid_lane_run``). On the signed-off lane (run
+``sid_lane_signoff``, +25.5 ps) placement reads +32.9 ps, 22.6 ps below with its margin, and
+passes, while the tree (-6.3 ps) and global route (-26.7 ps) read 61.8 and 82.2 ps below and
+fail. Both end on the policy table's ``hdr_valid`` inputs, which only the second ECO round
+fixed by clocking the table later.
 
 .. list-table::
    :header-rows: 1

@@ -44,3 +44,4 @@ sid_lane_final_access,e8f1c6f,sid_lane,final,-0.035,-0.213,0.005,,0,3880.3,23935
 sid_lane_final,c6a8752,sid_lane,final,0.028,0.000,0.005,,0,3880.6,23937,"second ECO round with two delay buffers at the policy table's clock and a BUFx16f for clkbuf_4_7_0_clk_regs: 0 router violations, +28.2 ps setup at SS, +15.6 ps hold at SS, +5.0 ps at FF"
 sid_lane_signoff,c6a8752,sid_lane,signoff,0.025,,0.006,,0,3880.6,23937,"SIGNOFF PASS: 28 passed; setup +25.5 ps, hold +6.1 ps, power 28.4 mW; own checks: scan shift, Vt mix and utilization pass, RC correlation (49.2%, 24 of 200 paths) and stage margins (tree and global route 61.8 and 82.2 ps below) fail"
 sid_engine_route_early,73d489d,sid_engine,final,-0.092,-22.777,-0.031,,4744,5762.5,41234,"early-lane tree through global route (no overflow, -87.7 ps after repair) and two router passes (17,650 then 4,744 violations, 44 minutes a pass on 10 threads); final -91.8 ps setup at SS, hold -30.7 ps at SS and -29.0 ps at FF; RC correlation 54.7% of nets, 27 of 200 paths; flat timing crossings -101.5 ps; scan shift fails on a chain loop at scan_out[0]"
+sid_engine_signoff_early,73d489d,sid_engine,signoff,-0.090,,-0.027,,4548,5762.5,41234,"whole sign-off on the routed early-lane top, lane views and GDS of sid_lane_signoff: SIGNOFF FAIL; clocks, IR drop (VDD 1.78%, VSS 2.26%), grid, placement, crossings, constraints and function pass; setup -89.9 ps (lane results into merge rows), hold -25.9 ps SS and -26.6 ps FF (header inputs), 4 slew pins, 4,548 routing markers, 1,244 DRC markers, 360 LVS shorts, 15 scan_out nets with two drivers, LEF obstructions 6 nm apart; power 246.3 mW; stage margins 93.0, 14.3 and 2.2 ps better than sign-off"

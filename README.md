@@ -17,7 +17,7 @@ signed off (`SIGNOFF PASS`, run `sid_lane_signoff`); the top is not.
   crossings and constraints at sign-off.
 - Open at the top (`sid_engine_signoff_early`): setup -89.9 ps from the lanes' result
   registers into the merge rows and hold -25.9 ps on header inputs, 4 slew pins, 4,744 router
-  violations with their DRC markers and 360 LVS shorts, 15 `scan_out` nets that the netlist
+  violations with 1,244 DRC markers and 360 LVS shorts, 15 `scan_out` nets that the netlist
   writes with two drivers, and the lane LEF that the top was built on (`runs/sid_engine_route.rst`).
 - Open at both levels: layer RC correlation and stage margins.
 
@@ -41,12 +41,12 @@ sign-off command's bench runs on the RTL.
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 97.4% and 95.9%, lane 100% | `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 29 and 20, lane 29 and 19 | `runs/function.rst` |
-| routing and GDS | no violation | lane none; top 4,744 router violations after two passes, 360 LVS shorts | `sid_lane_signoff`, `sid_engine_signoff_early` |
+| routing and GDS | no violation | lane none; top 4,744 router violations after two passes, 1,244 DRC markers, 360 LVS shorts | `sid_lane_signoff`, `sid_engine_signoff_early` |
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane passes; top passes on the fixed grid | `sid_lane_signoff`, `sid_engine_signoff_early` |
 | clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top register insertion 637.4 ps at SS (was 969 ps placed) | `sid_lane_signoff`, `sid_engine_signoff_early`, `runs/sid_engine_cts.rst` |
-| power | from the workload, 3 mW per SRAM | lane 28.4 mW | `sid_lane_signoff` |
-| scan shift through every chain | every chain | final lane passes | `sid_lane_signoff` |
-| stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes | `sid_lane_signoff` |
+| power | from the workload, 3 mW per SRAM | lane 28.4 mW, top 246.3 mW | `sid_lane_signoff`, `sid_engine_signoff_early` |
+| scan shift through every chain | every chain | final lane passes; the top fails, chain 0 closes a loop at `scan_out[0]` | `sid_lane_signoff`, `sid_engine_route_early` |
+| stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes; top fails, its stages 93.0, 14.3 and 2.2 ps better than -89.9 ps with no margin set | `sid_lane_signoff`, `sid_engine_signoff_early` |
 | layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 49.2% of nets, 24 of 200 paths; top 54.7%, 27 of 200 | `sid_lane_signoff`, `sid_engine_route_early` |
 | flat timing across both levels | run on the final levels | lanes +41.6 ps setup at SS; crossings -101.5 ps | `sid_engine_route_early` |
 
