@@ -872,10 +872,10 @@ fixed by clocking the table later.
      - 30.6, fail
      - 18.9, pass
 
-The top's stage figures come from run ``sid_engine_grt_strips`` and are judged against the
-sign-off WNS of -349.7 ps (folder ``sid_engine_run``, the same figure as in run
-``sid_engine_signoff``). With no margin the stage WNS is also the figure that is judged. A
-negative figure below sign-off means that the stage read better than sign-off.
+The top's stage figures come from the stages of run ``sid_engine_route_early`` and are
+judged against its sign-off WNS of -89.9 ps (run ``sid_engine_signoff_early``). With no margin
+the stage WNS is also the figure that is judged. A negative figure below sign-off means that
+the stage read better than sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -883,26 +883,25 @@ negative figure below sign-off means that the stage read better than sign-off.
    * - stage
      - margin (ps)
      - stage WNS at SS (ps)
-     - below -349.7 ps (ps)
+     - below -89.9 ps (ps)
      - result
    * - placement
      - 0
-     - +2.1
-     - -351.8
+     - +3.1
+     - -93.0
      - fail
    * - clock tree
      - 0
-     - -65.1
-     - -284.6
+     - -75.6
+     - -14.3
      - fail
    * - global route
      - 0
-     - -225.7
-     - -124.0
+     - -87.7
+     - -2.2
      - fail
 
-The top's stages were timed on the platform's layer RC, which gives the low wire delay above.
-Written margins for the top, derived on its fitted RC, are open.
+Margins of at least 93.0, 14.3 and 2.2 ps would hold these stages, and are not yet written.
 
 Figures from earlier runs
 -------------------------

@@ -339,7 +339,8 @@ route read 61.8 and 82.2 ps below. Both end on the policy table's ``hdr_valid`` 
 only the second ECO round fixed, by clocking the table about 50 ps later. The margins hold
 again once that delay is set in the lane's tree stage.
 
-The top's margins stay at 0. On the early-lane tree the top read -75.6 ps after its tree and
--87.7 ps at global route, on the header input ``in_valid``, and the routed top's sign-off
-figure is in ``runs/sid_engine_route.rst``. The top's stage figures will correlate only once
-that input path is placed short, since every stage reads the same port path.
+The top's margins are still 0. On the routed early-lane top (``sid_engine_signoff_early``,
+-89.9 ps) placement, tree and global route read +3.1, -75.6 and -87.7 ps, that is 93.0, 14.3
+and 2.2 ps better than sign-off, so the written margins must lie at 93 to 123 ps, 14.3 to
+44.3 ps and 2.2 to 32.2 ps. Placement reads so much better because the lanes' result paths,
+the worst at sign-off, depend on the tree's lane offset, which placement does not see.
