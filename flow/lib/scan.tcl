@@ -392,9 +392,18 @@ proc stitch_chain_heads {clock chains last_patterns} {
         # tail
         lassign [dict get $tails $chain] tail_x tail_y tail_name tail
         set out_port [$block findBTerm "scan_out\[$chain\]"]
-        set last [scan_link $tail [$out_port getNet]]
+        set old_net [$out_port getNet]
+        set last [scan_link $tail $old_net]
         $out_port disconnect
         $out_port connect $last
+        # the port's old net now ends on the tail's SI. it keeps no port's
+        # name, or the netlist writer prints it under the port and joins two
+        # drivers on scan_out
+        if {[$old_net getName] eq [$out_port getName]} {
+            if {![$old_net rename "scan_tail_in_$chain"]} {
+                error "scan chain $chain: cannot rename [$old_net getName]"
+            }
+        }
         puts "scan chain $chain: [expr {[llength $strip] + 1}] $clock flops at the head, $tail_name at the tail, $total($chain) in all"
     }
 }

@@ -34,6 +34,8 @@ set flow(place_options) {}
 # one repair and legalization left up to 40 ps on the output skid's select
 # tree. a second pass on the legal placement recovers it by sizing and Vt.
 set flow(place_repair_passes) 2
-set flow(setup_margin,place) 0
-set flow(setup_margin,cts) 0
-set flow(hold_margin) 10
+# setup margins of the stages are derived in the plan. hold fell by about
+# 30 ps from global route to the routed top, on the header inputs.
+set flow(setup_margin,place) 40
+set flow(setup_margin,cts) 20
+set flow(hold_margin) 30

@@ -262,9 +262,16 @@ set clock_delays 0
 set clock_names [lmap each [all_clocks] {get_name $each}]
 
 # lane offsets
-# a lane's clk pin counts with the lane's own latency, midway between the
-# earliest and the latest of its registers as its view gives them at the
-# slow corner (207 and 375 ps), where latencies are read.
+# a lane's clk pin counts with the latency of the lane's result registers,
+# which launch the lane's longest paths at the top, into the merge rows.
+# the view gives the earliest and the latest of the lane's registers at the
+# slow corner (207 and 375 ps), where latencies are read, and the result
+# registers come next to the latest. with the midpoint (290.9 ps), lane
+# results reached the merge rows 70 to 90 ps after the top's register mean
+# and set the routed top's worst setup path (-89.9 ps at SS), while the
+# header paths into the lanes, which the later count takes from, had 100 ps
+# or more to spare.
+set clock(lane_latency_share) 1.0
 set clock(balance_corner) SS
 set view [open [block_view sid_lane $clock(balance_corner)]]
 set text [read $view]
@@ -281,7 +288,7 @@ foreach side {min max} {
     lappend lane_latency [expr {$value * 1e-12}]
 }
 foreach clock_name $clock_names {
-    set lane_offset($clock_name) [expr {-([lindex $lane_latency 0] + [lindex $lane_latency 1]) / 2}]
+    set lane_offset($clock_name) [expr {-([lindex $lane_latency 0] + $clock(lane_latency_share) * ([lindex $lane_latency 1] - [lindex $lane_latency 0]))}]
 }
 puts [format "lane latency %.1f ps" [expr {-$lane_offset(clk) * 1e12}]]
 
@@ -339,6 +346,11 @@ foreach clock_name $clock_names {
     }
 }
 puts "clock tree: $clock_leaves leaf buffers and $clock_delays delay buffers added"
+
+# long wires, once more
+# legalizing the delay buffers moved repeaters too, and one wire of the
+# routed tree ran 90 um between two of them, with 364.6 ps of slew at SS.
+bound_clock_wires
 
 # port budgets follow the new mean arrival
 reread_constraints
