@@ -86,15 +86,16 @@ tapcell -distance $tech(tap_distance) -tapcell_master $tech(tap) -endcap_master 
 # header bits on the west edge and result bits on the east edge, in bit
 # order from south to north, on the horizontal layers. each bus stands in a
 # band centred on the spine, which keeps the skid registers and the select
-# trees of their muxes short. in_valid and in_ready stand at the centre of
-# the header band, beside the input skid's control registers: at the north
-# end of the edge, 276 um of wire from those registers, in_valid missed its
-# input budget by 87.7 ps at global route. the reset's bound to in_ready,
-# one and a half periods, leaves room for the wire from the core reset
-# synchronizer at the north edge. out_valid and out_ready sit at the north
-# end of the east edge, the nearest point to that synchronizer. APB in the
-# north-west corner over its slave, clock and reset at the centre of the
-# north edge, test pins east of them.
+# trees of their muxes short. in_valid stands at the centre of the header
+# band, beside the input skid's control registers. at the north end of the
+# edge, 276 um of wire from those registers, it missed its input budget by
+# 87.7 ps at global route. in_ready, out_valid and out_ready sit at the north
+# end of each edge, the nearest point to the core reset synchronizer, whose
+# asynchronous level forces in_ready and out_valid low within the same
+# budget as their registers. at the header band's centre, rst_n to in_ready
+# missed by 96.2 ps at placement. APB in the north-west corner over its
+# slave, clock and reset at the centre of the north edge, test pins east of
+# them.
 set spine_centre [expr {$south_y + $lane_height + $spine / 2}]
 set header_band 100.0
 set result_band 110.0
@@ -102,9 +103,10 @@ set header_pins [port_names {in_data*}]
 set header_half [expr {[llength $header_pins] / 2}]
 place_side_pins [lrange $header_pins 0 [expr {$header_half - 1}]] west {M4 M6} \
     [expr {$spine_centre - $header_band}] [expr {$spine_centre - 1.5}]
-place_side_pins {in_valid in_ready} west {M4 M6} [expr {$spine_centre - 1.0}] [expr {$spine_centre + 1.0}]
+place_side_pins {in_valid} west {M4 M6} [expr {$spine_centre - 1.0}] [expr {$spine_centre + 1.0}]
 place_side_pins [lrange $header_pins $header_half end] west {M4 M6} \
     [expr {$spine_centre + 1.5}] [expr {$spine_centre + $header_band}]
+place_side_pins {in_ready} west {M4 M6} [expr {$height - 12.0}] [expr {$height - 10.0}]
 place_side_pins [port_names {out_data*}] east {M4 M6} \
     [expr {$spine_centre - $result_band}] [expr {$spine_centre + $result_band}]
 place_side_pins {out_valid out_ready} east {M4 M6} [expr {$height - 12.0}] [expr {$height - 10.0}]
