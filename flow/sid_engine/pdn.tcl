@@ -3,11 +3,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard cells in the strips, spine and channels, as in the lane
+# standard cells in the strips, spine and channels
+# every M5 strap is a wall of M2 to M5 via stacks, one at each rail. the
+# strips' long horizontal wires cross about 95 of them, and after two router
+# passes a quarter of the M3 and M4 violations stood in the 0.6 um of each
+# 5.4 um pitch that the strap pair takes. the top's cells draw little (their
+# worst VSS drop was 1.5% against the lanes' 2.3%), so the straps are half
+# as dense as in the lane.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
