@@ -413,12 +413,19 @@ die. There is no power switch and no second domain.
      -
      - 0.54
      - 0
-   * - both
+   * - ``sid_lane``
      - M5
      - straps
      - 0.12
      - 0.072
      - 5.4
+     - 0.3
+   * - ``sid_engine``
+     - M5
+     - straps
+     - 0.12
+     - 0.072
+     - 10.8
      - 0.3
    * - both
      - M6

@@ -4,11 +4,11 @@ set route(setup_margin) 15
 
 # the first pass of the top's detailed route left 25,642 violations after
 # 55 minutes on 6 threads, on a global route that kept overflow, and 17,650
-# after 40 minutes on 10 threads on one without overflow, with the second
-# pass on course for as long again. the routing stage stops after its second
-# pass, so that the top reaches sign-off, and the ECO stage continues apart.
+# after 40 minutes on 10 threads on one without overflow. the second pass
+# took as long again and left 4,744, all in the strips and the spine. a third
+# pass reroutes only the regions that still hold violations.
 set_thread_count 10
-set route(end_iteration) 1
+set route(end_iteration) 2
 
 # the repair on the global route asks the router for the nets near every
 # congested edge at each repeater (getCongestionNets), so it runs only on a
