@@ -72,6 +72,86 @@ proc separate_registers {} {
     }
 }
 
+# a clock wire cannot cross a lane, where only M7 runs, so a hop between two
+# channels goes around the lane through the nearest band, with a repeater at
+# each corner
+proc block_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc segment_hits_block {boxes x1 y1 x2 y2} {
+    foreach box $boxes {
+        lassign $box lx ly hx hy
+        if {min($x1, $x2) < $hx && max($x1, $x2) > $lx && min($y1, $y2) < $hy && max($y1, $y2) > $ly} {
+            return $box
+        }
+    }
+    return ""
+}
+
+proc hop_blocked {boxes ax ay bx by} {
+    set first [expr {[segment_hits_block $boxes $ax $ay $bx $ay] ne "" || [segment_hits_block $boxes $bx $ay $bx $by] ne ""}]
+    set second [expr {[segment_hits_block $boxes $ax $ay $ax $by] ne "" || [segment_hits_block $boxes $ax $by $bx $by] ne ""}]
+    return [expr {$first && $second}]
+}
+
+proc route_clock_hops {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set boxes [block_boxes]
+    set halo [expr {round($::flow(macro_halo) * $micron) + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set hops {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found dx dy
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+            lassign [$term getAvgXY] found sx sy
+            if {[hop_blocked $boxes $dx $dy $sx $sy]} {
+                lappend hops [list $term $dx $dy $sx $sy]
+            }
+        }
+    }
+    foreach hop $hops {
+        lassign $hop term dx dy sx sy
+        set lane [segment_hits_block $boxes $dx $dy $sx $dy]
+        if {$lane eq ""} {
+            set lane [segment_hits_block $boxes $dx $sy $sx $sy]
+        }
+        lassign $lane lx ly hx hy
+        set below [expr {$ly - $halo}]
+        set above [expr {$hy + $halo}]
+        set band [expr {abs($dy - $below) + abs($sy - $below) <= abs($dy - $above) + abs($sy - $above) ? $below : $above}]
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        set name clkhop_[incr ::clock_hops]
+        insert_buffer -buffer_cell $::clock(hop_buffer) -load_pins $pin -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {double($sx) / $micron}] [expr {double($band) / $micron}]]
+        set corner ""
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set corner [get_pins "[[$other getInst] getName]/A"]
+            }
+        }
+        set name clkhop_[incr ::clock_hops]
+        insert_buffer -buffer_cell $::clock(hop_buffer) -load_pins $corner -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {double($dx) / $micron}] [expr {double($band) / $micron}]]
+    }
+    puts "clock hops across a lane: [llength $hops] routed around it"
+    return [llength $hops]
+}
+
 # repeaters on long clock wires stay LVT like the rest of the tree
 proc bound_clock_wires {} {
     global tech
@@ -79,6 +159,10 @@ proc bound_clock_wires {} {
     set_dont_use $fast
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length $::clock(max_wire)
+    if {[route_clock_hops]} {
+        estimate_parasitics -placement
+        repair_clock_nets -max_wire_length $::clock(max_wire)
+    }
     unset_dont_use $fast
     set_dont_use [get_lib_cells -quiet $tech(dont_use)]
     separate_registers
@@ -259,6 +343,8 @@ proc clock_delay {head count} {
 
 set clock_leaves 0
 set clock_delays 0
+set clock_hops 0
+set clock(hop_buffer) BUFx12f_ASAP7_75t_L
 set clock_names [lmap each [all_clocks] {get_name $each}]
 
 # lane offsets
@@ -348,8 +434,11 @@ foreach clock_name $clock_names {
 puts "clock tree: $clock_leaves leaf buffers and $clock_delays delay buffers added"
 
 # long wires, once more
-# legalizing the delay buffers moved repeaters too, and one wire of the
-# routed tree ran 90 um between two of them, with 364.6 ps of slew at SS.
+# repeaters that the bound placed over a lane were legalized into the
+# channels on either side, and the wire between them went round the lane.
+# one such wire of the routed top ran 90 um between its repeaters, with
+# 364.6 ps of slew at SS, and clocked a grant copy 200 ps late at global
+# route. every bound now routes such hops round the lane.
 bound_clock_wires
 
 # port budgets follow the new mean arrival
