@@ -73,8 +73,9 @@ proc separate_registers {} {
 }
 
 # a clock wire cannot cross a lane, where only M7 runs, so a hop between two
-# channels goes around the lane through the nearest band, with a repeater at
-# each corner
+# channels beside one lane goes round it through the nearest band, with a
+# repeater at each corner. hops from a band across a lane row go through a
+# channel, which the router finds.
 proc block_boxes {} {
     set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -119,17 +120,17 @@ proc route_clock_hops {} {
         foreach term [$net getITerms] {
             if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
             lassign [$term getAvgXY] found sx sy
-            if {[hop_blocked $boxes $dx $dy $sx $sy]} {
-                lappend hops [list $term $dx $dy $sx $sy]
+            if {![hop_blocked $boxes $dx $dy $sx $sy]} continue
+            set lane [segment_hits_block $boxes $dx $dy $sx $dy]
+            if {$lane eq ""} continue
+            lassign $lane lx ly hx hy
+            if {$dy > $ly && $dy < $hy && $sy > $ly && $sy < $hy} {
+                lappend hops [list $term $dx $dy $sx $sy $lane]
             }
         }
     }
     foreach hop $hops {
-        lassign $hop term dx dy sx sy
-        set lane [segment_hits_block $boxes $dx $dy $sx $dy]
-        if {$lane eq ""} {
-            set lane [segment_hits_block $boxes $dx $sy $sx $sy]
-        }
+        lassign $hop term dx dy sx sy lane
         lassign $lane lx ly hx hy
         set below [expr {$ly - $halo}]
         set above [expr {$hy + $halo}]
@@ -159,9 +160,12 @@ proc bound_clock_wires {} {
     set_dont_use $fast
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length $::clock(max_wire)
+    detailed_placement
     if {[route_clock_hops]} {
+        detailed_placement
         estimate_parasitics -placement
         repair_clock_nets -max_wire_length $::clock(max_wire)
+        detailed_placement
     }
     unset_dont_use $fast
     set_dont_use [get_lib_cells -quiet $tech(dont_use)]
