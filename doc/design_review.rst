@@ -156,17 +156,17 @@ it. A row whose last column says open has no closing run yet.
      - The top was built on the lane's global-route views, whose obstructions differ from the final LEF in 10 places
      - serious
      - the top takes the final lane's views (``LANE_VIEW_STAGE`` 6_final by default)
-     - open: ``sid_engine_signoff_early`` was built on the earlier final lane's views, whose obstructions end at x 77.207 um where the signed-off lane's end at 77.213 um
+     - ``sid_engine_signoff_rebuild``: the top rebuilt on the signed-off lane's views, sign-off ``macros`` passes
    * - CL-10
      - Router violations, DRC markers and LVS shorts at the top (7,083, 1,208 and 389)
      - serious
      - by class, after CL-3 to CL-9
-     - open: ``sid_engine_route_early`` left 4,744 router violations after two passes and 360 LVS shorts
+     - open: ``sid_engine_rebuild`` left 2,884 router violations after three passes, and ``sid_engine_signoff_rebuild`` traced 271 LVS shorts
    * - CL-11
      - No stage margin at the top held sign-off WNS within 30 ps (+2.1, -65.1 and -225.7 ps against -349.7 ps)
      - serious
      - a written setup margin for placement, tree and global route, derived from measured figures on the fitted RC
-     - open: the lane fails at tree and global route (``sid_lane_signoff``), the top after ``sid_engine_signoff_early``
+     - open: the lane fails at tree and global route (``sid_lane_signoff``); the top with margins of 40, 20 and 15 ps reads 43.8, 5.7 and 6.6 ps better than sign-off (``sid_engine_signoff_rebuild``), and the margins derived from that, 95, 35 and 30 ps, are not yet run
    * - CL-12
      - No single command rebuilt both levels and ran every sign-off check
      - serious
@@ -175,13 +175,28 @@ it. A row whose last column says open has no closing run yet.
    * - CL-13
      - The chain-tail stitching leaves each ``scan_out`` port's old net, still named ``scan_out[N]``, on the tail flop's SI, so the written netlist drives 15 ports twice and a chain closes a loop
      - serious
-     - the stitch renames the old net when it moves the port
-     - open: found by sign-off ``structure`` and the scan shift check on ``sid_engine_signoff_early``; needs a new placement
+     - the stitch renames the old net (``scan_tail_in_N``) when it moves the port
+     - ``sid_engine_signoff_rebuild``: sign-off ``structure`` passes; scan shift passes on all 16 chains of the placed and the final top (``sid_engine_rebuild``)
    * - CL-14
      - The tree counts a lane's clk pin with the midpoint of its view's clock tree paths (290.9 ps), while the lane's registers average 323.5 ps, so lane results reach the merge rows 70 to 90 ps late (-89.9 ps)
      - serious
-     - the lane's offset follows its register mean, biased to its result registers
-     - open: ``sid_engine_signoff_early``
+     - the lane's offset is the view's latest clock tree path (369.0 ps), next to which the result registers lie
+     - tree stage of ``sid_engine_rebuild``: lane clk pins 354.5 to 356.3 ps before the register mean at SS (was 233 to 260); ``sid_engine_signoff_rebuild``: no lane result path among the worst setup paths; open: flat timing moved the crossing miss to the header broadcast into the far lane (-86.7 ps at SS)
+   * - CL-15
+     - ``in_valid`` stood at the north end of the west edge, 276 um of wire from the input skid's control registers, and missed its input budget by 87.7 ps at global route
+     - serious
+     - ``in_valid`` stands at the centre of the header band; ``in_ready`` stays at the north end, since its reset path shares its register's budget and missed by 96.2 ps from the band's centre at placement
+     - ``sid_engine_rebuild``: ``in_valid`` into ``u_ingress.spare_valid_q`` +70.7 ps at SS on the final database (was -87.7 ps at global route)
+   * - CL-16
+     - A quarter of the top's M3 and M4 router violations stood under the M5 strap pairs, whose M2 to M5 via stacks wall off those layers' tracks along each strap
+     - serious
+     - the top's M5 straps at twice the lane's pitch (10.8 um); the top's cells draw little current
+     - ``sid_engine_rebuild``: 3,945 router violations after two passes (4,744 before) and 2,884 after three, 385 of them on a supply net (997 before); IR drop still passes (VDD 1.80%, VSS 2.26%, the top's cells 2.14%); open: 458 M3 and M4 violations still stand under the strap pairs
+   * - CL-17
+     - Clock repeaters that the wire bound placed over a lane were legalized into the channels on either side, so the wire between them went round the lane: 364.6 ps of slew at SS against 320 ps on the routed top, and a grant copy clocked 200 ps late at global route in the next build
+     - serious
+     - every bound of the tree's clock wires routes a hop between two channels round the lane, through the nearest band, with a repeater at each corner
+     - ``sid_engine_grt_hops``: no hop round a lane at the end of the tree (four in ``sid_engine_rebuild``, whose sign-off still shows ``wire31364/A`` at 330.3 ps); open: a routed top with the fix
 
 Hand-off review
 ---------------

@@ -107,7 +107,7 @@ Pins
 ----
 
 The block has 1,467 signal ports. Positions and layers are read from the final DEF of run
-``sid_engine_final``, and the current floorplan script places them the same way. Bus bits
+``sid_engine_rebuild``, and the current floorplan script places them the same way. Bus bits
 stand in bit order from south to north, or from west to east on the north edge. The pins of
 a group alternate between its two layers in the order listed, which puts the even header and
 result bits on M4.
@@ -124,12 +124,17 @@ result bits on M4.
    * - ``in_data[639:0]``
      - west
      - M4, M6
-     - y 111.276 to 310.992
-     - band centred on the spine
-   * - ``in_valid``, ``in_ready``
+     - y 111.276 to 209.488 and 212.796 to 310.992
+     - band centred on the spine, split at ``in_valid``
+   * - ``in_valid``
      - west
-     - M4, M6
-     - y 410.796, 411.792
+     - M4
+     - y 211.164
+     - at the centre of the header band, beside the input skid's control registers
+   * - ``in_ready``
+     - west
+     - M4
+     - y 411.276
      -
    * - ``out_data[703:0]``
      - east
@@ -210,10 +215,10 @@ clock pin. The SDC names as reference pin the register whose clock arrives neare
 mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``). The chip's tree must
 therefore clock the parser's and the rewrite stage's registers together with that mean,
 which lies later than the ``clk`` pin by the insertion delay below. These arrivals were
-measured by ``make clock-report-top`` on the final database of run ``sid_engine_route_early``,
+measured by ``make clock-report-top`` on the final database of run ``sid_engine_rebuild``,
 whose tree feeds the lanes from an early branch (``runs/sid_engine_cts.rst``). The lanes' clk
-pins are reached 233 to 260 ps before the register mean at SS. Skew is that of the ungated
-registers, the widest group.
+pins are reached 322 to 350 ps before the register mean at SS. Skew is that of all registers
+of the clock, set by the ungated group.
 
 .. list-table::
    :header-rows: 1
@@ -224,28 +229,28 @@ registers, the widest group.
      - skew (ps)
    * - ``clk``
      - SS
-     - 637.4
-     - 124.5
+     - 675.9
+     - 135.8
    * - ``clk``
      - TT
-     - 479.4
-     - 96.7
+     - 510.3
+     - 114.2
    * - ``clk``
      - FF
-     - 389.7
-     - 89.7
+     - 415.3
+     - 103.1
    * - ``apb_pclk``
      - SS
-     - 299.3
-     - 18.7
+     - 312.5
+     - 20.6
    * - ``apb_pclk``
      - TT
-     - 227.1
-     - 15.7
+     - 236.6
+     - 14.8
    * - ``apb_pclk``
      - FF
-     - 186.6
-     - 13.4
+     - 193.7
+     - 10.6
 
 The functional budgets are set in ``constraints/sid_engine/func.sdc``. Minimum delays are 0
 on all ports. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
@@ -314,7 +319,7 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift
 (``constraints/sid_engine/shift.sdc``) they are held at 1, both clocks run at 10 ns, and all
 ports have 5,000 ps on either side.
 
-The last whole sign-off run of the top (``sid_engine_signoff_early``) missed these budgets
+The last whole sign-off run of the top (``sid_engine_signoff_rebuild``) missed these budgets
 and limits. Clock skew, clock-pin slew and static IR drop passed in that run.
 
 .. list-table::
@@ -325,26 +330,26 @@ and limits. Clock skew, clock-pin slew and static IR drop passed in that run.
      - measured
      - limit
      - run
-   * - setup at SS, worst path from a lane's result register into a merge row
-     - -89.9 ps, 1,065 endpoints
+   * - setup at SS, worst path from a grant copy into a merge row
+     - -67.2 ps, 384 endpoints
      - 0
-     - ``sid_engine_signoff_early``
-   * - hold at SS, ``in_data[126]`` into ``head_data[126]``
-     - -25.9 ps, 69 endpoints
+     - ``sid_engine_signoff_rebuild``
+   * - hold at SS, ``in_data[0]`` into ``u_ingress.spare_q[0]``
+     - -94.3 ps, 321 endpoints
      - 0
-     - ``sid_engine_signoff_early``
+     - ``sid_engine_signoff_rebuild``
    * - hold at FF, the same header inputs
-     - -26.6 ps, 220 endpoints
+     - -61.7 ps, 616 endpoints
      - 0
-     - ``sid_engine_signoff_early``
+     - ``sid_engine_signoff_rebuild``
    * - slew at SS
-     - 364.6 ps on a repeater of the clk port's wire, 4 pins over
+     - 337.8 ps on a data buffer and 330.3 ps on a clock repeater, 8 pins over
      - 320 ps
-     - ``sid_engine_signoff_early``
+     - ``sid_engine_signoff_rebuild``
    * - flat timing of paths between lanes and top, setup at SS and hold at FF
-     - -101.5 ps and +27.3 ps
+     - -86.7 ps and +36.0 ps
      - 0
-     - ``sid_engine_route_early``
+     - ``sid_engine_rebuild``
 
 Resets
 ------
@@ -822,13 +827,13 @@ Both levels miss it on all runs so far.
      - 200 of 200
      - 24 of 200
      - 0.804
-   * - ``sid_engine``, ``sid_engine_route_early``
+   * - ``sid_engine``, ``sid_engine_rebuild``
      - robust fit
-     - 54.7% (8,145 of 14,884 nets)
-     - 1.027 (0.843, 1.609)
+     - 54.0% (8,203 of 15,188 nets)
+     - 1.031 (0.852, 1.648)
      - 200 of 200
-     - 27 of 200
-     - 0.807
+     - 51 of 200
+     - 0.838
 
 At both levels global route sees about three quarters of the extracted wire delay on the worst
 paths. In the lane only 94 of the 200 worst paths could be timed again at global route. Of the
@@ -879,10 +884,9 @@ fixed by clocking the table later.
      - 30.6, fail
      - 18.9, pass
 
-The top's stage figures come from the stages of run ``sid_engine_route_early`` and are
-judged against its sign-off WNS of -89.9 ps (run ``sid_engine_signoff_early``). With no margin
-the stage WNS is also the figure that is judged. A negative figure below sign-off means that
-the stage read better than sign-off.
+The top's stage figures come from the stages of run ``sid_engine_rebuild`` and are judged
+against its sign-off WNS of -67.2 ps (run ``sid_engine_signoff_rebuild``). A negative figure
+below sign-off means that the stage read better than sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -890,25 +894,30 @@ the stage read better than sign-off.
    * - stage
      - margin (ps)
      - stage WNS at SS (ps)
-     - below -89.9 ps (ps)
+     - with the margin (ps)
+     - below -67.2 ps (ps)
      - result
    * - placement
-     - 0
-     - +3.1
-     - -93.0
+     - 40
+     - +16.6
+     - -23.4
+     - -43.8
      - fail
    * - clock tree
-     - 0
-     - -75.6
-     - -14.3
+     - 20
+     - -41.5
+     - -61.5
+     - -5.7
      - fail
    * - global route
-     - 0
-     - -87.7
-     - -2.2
+     - 15
+     - -45.6
+     - -60.6
+     - -6.6
      - fail
 
-Margins of at least 93.0, 14.3 and 2.2 ps would hold these stages, and are not yet written.
+The flow now carries margins of 95, 35 and 30 ps, derived from these figures in the plan's
+section on stage margins. They have not been run.
 
 Figures from earlier runs
 -------------------------

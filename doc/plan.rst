@@ -339,8 +339,14 @@ route read 61.8 and 82.2 ps below. Both end on the policy table's ``hdr_valid`` 
 only the second ECO round fixed, by clocking the table about 50 ps later. The margins hold
 again once that delay is set in the lane's tree stage.
 
-The top's margins are still 0. On the routed early-lane top (``sid_engine_signoff_early``,
--89.9 ps) placement, tree and global route read +3.1, -75.6 and -87.7 ps, that is 93.0, 14.3
-and 2.2 ps better than sign-off, so the written margins must lie at 93 to 123 ps, 14.3 to
-44.3 ps and 2.2 to 32.2 ps. Placement reads so much better because the lanes' result paths,
-the worst at sign-off, depend on the tree's lane offset, which placement does not see.
+The top's margins are 95 ps at placement, 35 ps at the tree and 30 ps at global route. The
+rebuilt top (``sid_engine_signoff_rebuild``, -67.2 ps) was made with margins of 40, 20 and
+15 ps, set ahead of it from the routed early-lane top. Its placement, tree and global route read
++16.6, -41.5 and -45.6 ps, that is 83.8, 25.7 and 21.6 ps better than sign-off, so each
+margin must lie at 83.8 to 113.8 ps, 25.7 to 55.7 ps and 21.6 to 51.6 ps. The written ones
+sit about a third of the way into each range, because a larger margin also makes each stage
+repair harder and so moves sign-off's figure. Placement reads so much better because it sees
+neither the tree's skew between the grant copies and the merge rows' gated clock (112 ps on
+the worst path) nor the derate on about 680 ps of insertion. The hold margin of the tree and
+global route is 30 ps, since hold on the header inputs fell by about 30 ps from global route
+to the routed top.

@@ -45,3 +45,6 @@ sid_lane_final,c6a8752,sid_lane,final,0.028,0.000,0.005,,0,3880.6,23937,"second 
 sid_lane_signoff,c6a8752,sid_lane,signoff,0.025,,0.006,,0,3880.6,23937,"SIGNOFF PASS: 28 passed; setup +25.5 ps, hold +6.1 ps, power 28.4 mW; own checks: scan shift, Vt mix and utilization pass, RC correlation (49.2%, 24 of 200 paths) and stage margins (tree and global route 61.8 and 82.2 ps below) fail"
 sid_engine_route_early,73d489d,sid_engine,final,-0.092,-22.777,-0.031,,4744,5762.5,41234,"early-lane tree through global route (no overflow, -87.7 ps after repair) and two router passes (17,650 then 4,744 violations, 44 minutes a pass on 10 threads); final -91.8 ps setup at SS, hold -30.7 ps at SS and -29.0 ps at FF; RC correlation 54.7% of nets, 27 of 200 paths; flat timing crossings -101.5 ps; scan shift fails on a chain loop at scan_out[0]"
 sid_engine_signoff_early,73d489d,sid_engine,signoff,-0.090,,-0.027,,4548,5762.5,41234,"whole sign-off on the routed early-lane top, lane views and GDS of sid_lane_signoff: SIGNOFF FAIL; clocks, IR drop (VDD 1.78%, VSS 2.26%), grid, placement, crossings, constraints and function pass; setup -89.9 ps (lane results into merge rows), hold -25.9 ps SS and -26.6 ps FF (header inputs), 4 slew pins, 4,548 routing markers, 1,244 DRC markers, 360 LVS shorts, 15 scan_out nets with two drivers, LEF obstructions 6 nm apart; power 246.3 mW; stage margins 93.0, 14.3 and 2.2 ps better than sign-off"
+sid_engine_rebuild,d58b24d,sid_engine,final,-0.067,-5.588,-0.094,0,2884,6453.5,46951,"rebuilt from synthesis on the signed-off lane's views: placement +16.6 ps (margin 40), tree -41.5 ps, global route no overflow after 17 extra rounds, -45.6 ps setup and -81.2 ps hold after repair; three router passes (19,372, 3,945, 2,884 violations, 75 min on 10 threads); final -67.2 ps setup, -94.3 ps hold at SS, -61.9 ps at FF; scan shift passes on 16 chains; RC correlation 54.0% of nets, 51 of 200 paths; flat timing crossings -86.7 ps (header into the far lane)"
+sid_engine_grt_hops,7536459,sid_engine,grt,-0.062,-12.776,-0.013,0,,,,"side build from the placement of sid_engine_rebuild through global route only: no clock hop round a lane left at the end of the tree (four before), grant copy to merge row -84.6 ps before repair (-185.7 ps), 488 HB1xp67 on the spare entry's header inputs, hold -2.4 ps at SS and -12.8 ps at FF (-81.2 and -51.8 ps), setup -62.2 ps on in_data into head_data"
+sid_engine_signoff_rebuild,68769ab,sid_engine,signoff,-0.067,,-0.094,,2757,6453.5,46951,"whole sign-off on sid_engine_rebuild (built at d58b24d; 68769ab changes only the tree script), lane views and GDS of sid_lane_signoff: SIGNOFF FAIL; 22 passed, structure and macros fail only on their stale pending rows, open: setup -67.2 ps (grant copies into merge rows, 384 endpoints), hold -94.3 ps SS and -61.7 ps FF (header inputs into the spare entry), 8 slew pins at SS, 2,757 routing markers, 616 DRC markers, 271 LVS shorts; IR drop VDD 1.80%, VSS 2.26%; power 247.3 mW; stage margins 43.8, 5.7 and 6.6 ps better than sign-off with margins 40, 20 and 15 ps; 70 min with -j 12"

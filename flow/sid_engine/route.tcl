@@ -1,6 +1,6 @@
 # a fifth of M2 and a tenth of M3 are kept for pin access, as in the lane
 set route(adjustments) {M2 0.2 M3 0.1}
-set route(setup_margin) 15
+set route(setup_margin) 30
 
 # the first pass of the top's detailed route left 25,642 violations after
 # 55 minutes on 6 threads, on a global route that kept overflow, and 17,650

@@ -36,6 +36,6 @@ set flow(place_options) {}
 set flow(place_repair_passes) 2
 # setup margins of the stages are derived in the plan. hold fell by about
 # 30 ps from global route to the routed top, on the header inputs.
-set flow(setup_margin,place) 40
-set flow(setup_margin,cts) 20
+set flow(setup_margin,place) 95
+set flow(setup_margin,cts) 35
 set flow(hold_margin) 30
