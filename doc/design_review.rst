@@ -217,17 +217,17 @@ repository held after the first full pass.
      - Global-route capacitance within 10% of extracted on 48.1% of the lane's nets over 20 um and 31.3% of the top's (90% required); path wire delay within 10% on 16 and 0 of 200 paths; the lane's own fit reaches only 49.8% on its fitting data
      - serious
      - the error broken down per net (``make rc-breakdown-lane`` and ``rc-breakdown-top``); the capacitance per micron varies with coupling, so the fit is robust and the top keeps the platform's resistance
-     - ``runs/rc_correlation.rst`` (55.5% at the top, 71.9% in the lane on their own data); open: 49.2% and 54.7% on the signed-off lane and the routed early-lane top
+     - ``runs/rc_correlation.rst`` (55.5% at the top, 71.9% in the lane on their own data); open: 49.2% and 54.0% on the signed-off lane and the rebuilt top (``sid_engine_rebuild``)
    * - HO-2
      - Stage margins are measured on the lane only
      - serious
      - written margins for placement, tree and global route at both levels, derived in the plan
-     - open: ``make stage-margins-lane`` and ``stage-margins-top`` on the final run
+     - ``sid_lane_signoff`` and ``sid_engine_signoff_rebuild`` measured; open: both fail, and the top's margins derived from its figures are not yet run
    * - HO-3
      - Hand-off views exist for the lane only
      - serious
      - ``make views`` writes GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC of each level
-     - open: the top's views are written by no run yet
+     - ``make -o top-gds top-views`` on the final database of ``sid_engine_rebuild``; open: that top is not signed off
    * - HO-4
      - No integration note for the team that places ``sid_engine``
      - serious

@@ -48,3 +48,4 @@ sid_engine_signoff_early,73d489d,sid_engine,signoff,-0.090,,-0.027,,4548,5762.5,
 sid_engine_rebuild,d58b24d,sid_engine,final,-0.067,-5.588,-0.094,0,2884,6453.5,46951,"rebuilt from synthesis on the signed-off lane's views: placement +16.6 ps (margin 40), tree -41.5 ps, global route no overflow after 17 extra rounds, -45.6 ps setup and -81.2 ps hold after repair; three router passes (19,372, 3,945, 2,884 violations, 75 min on 10 threads); final -67.2 ps setup, -94.3 ps hold at SS, -61.9 ps at FF; scan shift passes on 16 chains; RC correlation 54.0% of nets, 51 of 200 paths; flat timing crossings -86.7 ps (header into the far lane)"
 sid_engine_grt_hops,7536459,sid_engine,grt,-0.062,-12.776,-0.013,0,,,,"side build from the placement of sid_engine_rebuild through global route only: no clock hop round a lane left at the end of the tree (four before), grant copy to merge row -84.6 ps before repair (-185.7 ps), 488 HB1xp67 on the spare entry's header inputs, hold -2.4 ps at SS and -12.8 ps at FF (-81.2 and -51.8 ps), setup -62.2 ps on in_data into head_data"
 sid_engine_signoff_rebuild,68769ab,sid_engine,signoff,-0.067,,-0.094,,2757,6453.5,46951,"whole sign-off on sid_engine_rebuild (built at d58b24d; 68769ab changes only the tree script), lane views and GDS of sid_lane_signoff: SIGNOFF FAIL; 22 passed, structure and macros fail only on their stale pending rows, open: setup -67.2 ps (grant copies into merge rows, 384 endpoints), hold -94.3 ps SS and -61.7 ps FF (header inputs into the spare entry), 8 slew pins at SS, 2,757 routing markers, 616 DRC markers, 271 LVS shorts; IR drop VDD 1.80%, VSS 2.26%; power 247.3 mW; stage margins 43.8, 5.7 and 6.6 ps better than sign-off with margins 40, 20 and 15 ps; 70 min with -j 12"
+sid_engine_eco_continue,55d60ea,sid_engine,eco,-0.067,,,,8762,,,"top ECO stage run by hand on the routed top of sid_engine_rebuild: extraction -67.2 ps as at sign-off, sizing unchanged, 270 hold buffers (RSZ-0064); its router's first pass reran the whole die and left 8,762 violations (2,884 going in) after 31 minutes, and the run was stopped in the second pass, writing nothing"

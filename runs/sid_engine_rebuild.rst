@@ -179,10 +179,33 @@ The stage margins are now written as 95, 35 and 30 ps from these figures (``doc/
 and have not been run. The top's views were written from this final database
 (``make -o top-gds top-views``, build/sid_engine/views).
 
+Top ECO on the routed top (sid_engine_eco_continue)
+---------------------------------------------------
+
+The top's ECO stage (``flow/lib/eco.tcl`` with ``flow/sid_engine/eco.tcl``) was started by hand
+on the routed top of ``sid_engine_rebuild``, outside make, to learn whether further router
+passes would bring the 2,884 violations down. Its extraction agreed with sign-off (-67.2 ps
+setup at SS). Sizing alone left setup as it was (772 cells resized, RSZ-0062), and the hold
+repair inserted 270 buffers and stopped again on the header inputs (RSZ-0064). The script
+reported 1,859 nets touched and no routed wire cleared, which was not examined further.
+
+The router in its own session then ran a full first pass over the die, as on an unrouted
+block, and rerouted every region:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8762.
+   [INFO DRT-0267] cpu time = 04:36:50, elapsed time = 00:30:58
+
+It raised the count from 2,884 to 8,762 in 31 minutes, so the run was stopped during its
+second pass and nothing was written. Starting the router again on a routed database is no way
+to continue its passes here, since ``detailed_route`` has no option to start at a later pass.
+The route stage's own pass count, or fewer violations going in, is what can bring the count
+down.
+
 Not done
 --------
 
-The top's ECO stage was not run, so no router pass beyond the third and no repair on the
-extracted top was made. The hop and padding fixes of ``sid_engine_grt_hops`` and the new
+No router pass beyond the third and no repair on the extracted top reached a database. The hop and padding fixes of ``sid_engine_grt_hops`` and the new
 margins have not been routed. Neither the lane's tree-stage clock delay for the policy table
 nor ``make signoff`` from a clean checkout was run.
