@@ -38,7 +38,7 @@ lane-place: lane-floorplan
 
 lane-cts: lane-place
 	$(STAGE) $(LANE)/4_cts.hash $(LANE)/logs/4_cts.log "$(LANE)/4_cts.odb" \
-	  "flow/lib/common.tcl flow/lib/cts.tcl flow/lib/clock.tcl flow/sid_lane/clock.tcl flow/sid_lane/setup.tcl flow/sid_lane/layer_rc.tcl $(LANE_SDC) $(LANE)/3_place.hash" \
+	  "flow/lib/common.tcl flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/hold.tcl flow/sid_lane/clock.tcl flow/sid_lane/setup.tcl flow/sid_lane/layer_rc.tcl $(LANE_SDC) $(LANE)/3_place.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/cts.tcl
 
 lane-report: lane-place

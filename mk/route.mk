@@ -12,7 +12,7 @@ TOP_ROUTE_INPUTS = flow/lib/common.tcl flow/sid_engine/setup.tcl flow/sid_engine
 
 lane-grt: lane-cts
 	$(STAGE) $(LANE)/5_1_grt.hash $(LANE)/logs/5_1_grt.log "$(LANE)/5_1_grt.odb" \
-	  "$(LANE_ROUTE_INPUTS) flow/lib/grt.tcl flow/sid_lane/route.tcl $(LANE)/4_cts.hash" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/grt.tcl flow/lib/hold.tcl flow/sid_lane/route.tcl $(LANE)/4_cts.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/grt.tcl
 
 lane-route: lane-grt
@@ -42,12 +42,12 @@ lane-gds: lane-final
 
 top-cts: top-place
 	$(STAGE) $(TOP)/4_cts.hash $(TOP)/logs/4_cts.log "$(TOP)/4_cts.odb" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/cts.tcl flow/lib/clock.tcl flow/sid_engine/clock.tcl flow/sid_engine/tree.tcl $(TOP)/3_place.hash" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/hold.tcl flow/sid_engine/clock.tcl flow/sid_engine/tree.tcl $(TOP)/3_place.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/cts.tcl
 
 top-grt: top-cts
 	$(STAGE) $(TOP)/5_1_grt.hash $(TOP)/logs/5_1_grt.log "$(TOP)/5_1_grt.odb" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/grt.tcl flow/sid_engine/route.tcl $(TOP)/4_cts.hash" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/grt.tcl flow/lib/hold.tcl flow/sid_engine/route.tcl $(TOP)/4_cts.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/grt.tcl
 
 top-route: top-grt

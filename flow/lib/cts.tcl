@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/hold.tcl
 source flow/$level/clock.tcl
 open_stage 3_place 0
 
@@ -32,6 +33,7 @@ report_stage 4_cts_tree
 # hold buffers are barred until this point
 unset_dont_use [get_lib_cells $tech(hold_buffers)]
 repair_design -slew_margin $tech(slew_margin) -cap_margin $tech(cap_margin)
+pad_named_hold_endpoints $flow(setup_margin,cts)
 repair_timing -hold -hold_margin $flow(hold_margin) -setup_margin $flow(setup_margin,cts)
 repair_timing -setup -setup_margin $flow(setup_margin,cts) -repair_tns 100
 detailed_placement

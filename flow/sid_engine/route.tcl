@@ -25,10 +25,3 @@ set route(repair) 1
 # setup repair here inserts, sizes, swaps and clones, and removes no buffer.
 set route(setup_options) -skip_buffer_removal
 
-# the hold repair stopped on the header inputs into the spare entry
-# (RSZ-0064, one buffer inserted) and left them at -81.2 ps. the window of
-# those paths is about 60 ps at the worst bit, between the header budget
-# and the derated clock of the port reference, so they get the smallest
-# delay cell, one a pass, while setup keeps its margin.
-set route(hold_pads) {u_ingress.spare_q*/D}
-set route(hold_pad_cell) HB1xp67_ASAP7_75t_L

@@ -39,3 +39,14 @@ set flow(place_repair_passes) 2
 set flow(setup_margin,place) 95
 set flow(setup_margin,cts) 35
 set flow(hold_margin) 30
+
+# the hold repair stopped on the header inputs into the spare entry
+# (RSZ-0064, one buffer inserted) and left them at -81.2 ps. the window of
+# those paths is about 60 ps at the worst bit, between the header budget
+# and the derated clock of the port reference. where it did insert, its
+# delay cell sat on the wire that the header register shares, which added
+# 142 ps to that register's setup path. the spare entry's inputs therefore
+# get the smallest delay cell on a branch of their own, one a pass, ahead
+# of the hold repair of the tree and global route stages.
+set flow(hold_pads) {u_ingress.spare_q*/D}
+set flow(hold_pad_cell) HB1xp67_ASAP7_75t_L
