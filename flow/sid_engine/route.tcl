@@ -6,9 +6,14 @@ set route(setup_margin) 30
 # 55 minutes on 6 threads, on a global route that kept overflow, and 17,650
 # after 40 minutes on 10 threads on one without overflow. the second pass
 # took as long again and left 4,744, all in the strips and the spine. a third
-# pass reroutes only the regions that still hold violations.
-set_thread_count 10
-set route(end_iteration) 2
+# pass reroutes only the regions that still hold violations: on the rebuilt
+# top the three passes left 19,372, 3,945 and 2,884 in 30, 35 and 10 minutes
+# on 10 threads. the router cannot take up its passes again on a routed
+# database (a later detailed_route starts over with its first pass), so the
+# stage runs five more passes on the regions that still hold violations, on
+# 14 threads with nothing else running beside it.
+set_thread_count 14
+set route(end_iteration) 7
 
 # the repair on the global route asks the router for the nets near every
 # congested edge at each repeater (getCongestionNets), so it runs only on a
