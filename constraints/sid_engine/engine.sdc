@@ -13,6 +13,14 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 5 [all_outputs]
 
+# transition limit at every pin, the kit's own. the lanes' views give their
+# pins none, and their setup and hold checks are scalars, taken at the
+# transition that the lane was written with. without a limit, a broadcast of
+# head_data into the far lane reached its pin with 674 ps of transition on the
+# routed top: the view read it as met by 65.7 ps, and flat timing, which
+# delays the lane's input cells by that transition, as missed by 86.7 ps.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_pclk]
