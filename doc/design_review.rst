@@ -197,6 +197,16 @@ it. A row whose last column says open has no closing run yet.
      - serious
      - every bound of the tree's clock wires routes a hop between two channels round the lane, through the nearest band, with a repeater at each corner
      - ``sid_engine_grt_hops``: no hop round a lane at the end of the tree (four in ``sid_engine_rebuild``, whose sign-off still shows ``wire31364/A`` at 330.3 ps); open: a routed top with the fix
+   * - CL-18
+     - The hold repair buffers a path from its start, so the delay that the spare entry's header inputs needed sat on the input wire that ``head_data`` shares: an HB4xp67 of 142 ps on that register's setup path, -87.0 ps at SS in ``sid_engine_grt_hops``
+     - serious
+     - the spare entry's inputs are padded with HB1xp67 on a branch of their own ahead of the hold repair, at the tree and global route stages; the repair then finds them met and leaves the shared wire alone
+     - ``sid_engine_rebuild2`` (open until its sign-off)
+   * - CL-19
+     - The lane's views give their pins no transition limit and scalar setup and hold checks, so neither the flow nor sign-off limited the transition at a lane pin: 2,376 lane pins over 320 ps on the routed top of ``sid_engine_rebuild`` (``test_mode`` at 1,267 ps), and ``head_data`` into ``u_lane_3`` at 674 ps, read as met by 65.7 ps through the view and missed by 86.7 ps in flat timing
+     - critical
+     - the top's constraints set the kit's 320 ps limit on every pin of the design, so the repairs buffer those nets and sign-off checks them; the views' checks stay scalars, taken at no input transition, so flat timing remains the check of the crossings
+     - ``sid_engine_rebuild2`` (open until its sign-off and flat timing)
 
 Hand-off review
 ---------------

@@ -47,6 +47,10 @@ set flow(hold_margin) 30
 # delay cell sat on the wire that the header register shares, which added
 # 142 ps to that register's setup path. the spare entry's inputs therefore
 # get the smallest delay cell on a branch of their own, one a pass, ahead
-# of the hold repair of the tree and global route stages.
-set flow(hold_pads) {u_ingress.spare_q*/D}
+# of the hold repair of the tree and global route stages. the header
+# register itself then needed up to 83 ps more, with 93 ps of setup over its
+# margin (head_data[25] after the tree), and the repair's delay cell does not
+# fit there (RSZ-0064 left 637 of its bits short by up to 101.4 ps), so it is
+# padded the same way.
+set flow(hold_pads) {u_ingress.spare_q*/D head_data*/D}
 set flow(hold_pad_cell) HB1xp67_ASAP7_75t_L
