@@ -161,12 +161,12 @@ it. A row whose last column says open has no closing run yet.
      - Router violations, DRC markers and LVS shorts at the top (7,083, 1,208 and 389)
      - serious
      - by class, after CL-3 to CL-9
-     - open: ``sid_engine_rebuild`` left 2,884 router violations after three passes, and ``sid_engine_signoff_rebuild`` traced 271 LVS shorts
+     - ``sid_engine_rebuild2``: eight router passes leave no violation (2,884 after three in ``sid_engine_rebuild``); ``sid_engine_signoff_rebuild2``: sign-off ``routing``, ``drc`` (448 windows) and ``lvs`` pass apart from their stale pending rows, which are removed
    * - CL-11
      - No stage margin at the top held sign-off WNS within 30 ps (+2.1, -65.1 and -225.7 ps against -349.7 ps)
      - serious
      - a written setup margin for placement, tree and global route, derived from measured figures on the fitted RC
-     - open: the lane fails at tree and global route (``sid_lane_signoff``); the top with margins of 40, 20 and 15 ps reads 43.8, 5.7 and 6.6 ps better than sign-off (``sid_engine_signoff_rebuild``), and the margins derived from that, 95, 35 and 30 ps, are not yet run
+     - open: the lane fails at tree and global route (``sid_lane_signoff``); the top with margins of 40, 20 and 15 ps read 43.8, 5.7 and 6.6 ps better than sign-off (``sid_engine_signoff_rebuild``), and with the 95, 35 and 30 ps derived from that, placement 3.5 ps better and the tree and global route 48.4 and 40.9 ps below (``sid_engine_signoff_rebuild2``)
    * - CL-12
      - No single command rebuilt both levels and ran every sign-off check
      - serious
@@ -181,7 +181,7 @@ it. A row whose last column says open has no closing run yet.
      - The tree counts a lane's clk pin with the midpoint of its view's clock tree paths (290.9 ps), while the lane's registers average 323.5 ps, so lane results reach the merge rows 70 to 90 ps late (-89.9 ps)
      - serious
      - the lane's offset is the view's latest clock tree path (369.0 ps), next to which the result registers lie
-     - tree stage of ``sid_engine_rebuild``: lane clk pins 354.5 to 356.3 ps before the register mean at SS (was 233 to 260); ``sid_engine_signoff_rebuild``: no lane result path among the worst setup paths; open: flat timing moved the crossing miss to the header broadcast into the far lane (-86.7 ps at SS)
+     - tree stage of ``sid_engine_rebuild``: lane clk pins 354.5 to 356.3 ps before the register mean at SS (was 233 to 260); ``sid_engine_signoff_rebuild``: no lane result path among the worst setup paths; flat timing then moved the crossing miss to the header broadcast into the far lane (-86.7 ps at SS), whose cause is CL-19; open: a lane result into a merge row at -29.3 ps in flat timing (``sid_engine_rebuild2``)
    * - CL-15
      - ``in_valid`` stood at the north end of the west edge, 276 um of wire from the input skid's control registers, and missed its input budget by 87.7 ps at global route
      - serious
@@ -191,22 +191,22 @@ it. A row whose last column says open has no closing run yet.
      - A quarter of the top's M3 and M4 router violations stood under the M5 strap pairs, whose M2 to M5 via stacks wall off those layers' tracks along each strap
      - serious
      - the top's M5 straps at twice the lane's pitch (10.8 um); the top's cells draw little current
-     - ``sid_engine_rebuild``: 3,945 router violations after two passes (4,744 before) and 2,884 after three, 385 of them on a supply net (997 before); IR drop still passes (VDD 1.80%, VSS 2.26%, the top's cells 2.14%); open: 458 M3 and M4 violations still stand under the strap pairs
+     - ``sid_engine_rebuild``: 3,945 router violations after two passes (4,744 before) and 2,884 after three, 385 of them on a supply net (997 before); IR drop still passes (VDD 1.80%, VSS 2.26%, the top's cells 2.14%); ``sid_engine_rebuild2``: the later router passes leave none, under the strap pairs or elsewhere
    * - CL-17
      - Clock repeaters that the wire bound placed over a lane were legalized into the channels on either side, so the wire between them went round the lane: 364.6 ps of slew at SS against 320 ps on the routed top, and a grant copy clocked 200 ps late at global route in the next build
      - serious
      - every bound of the tree's clock wires routes a hop between two channels round the lane, through the nearest band, with a repeater at each corner
-     - ``sid_engine_grt_hops``: no hop round a lane at the end of the tree (four in ``sid_engine_rebuild``, whose sign-off still shows ``wire31364/A`` at 330.3 ps); open: a routed top with the fix
+     - ``sid_engine_grt_hops`` and ``sid_engine_rebuild2``: no hop round a lane at the end of the tree (four in ``sid_engine_rebuild``); ``sid_engine_signoff_rebuild2``: no clock pin among the slew misses (``wire31364/A`` at 330.3 ps before), sign-off ``clocks`` passes
    * - CL-18
      - The hold repair buffers a path from its start, so the delay that the spare entry's header inputs needed sat on the input wire that ``head_data`` shares: an HB4xp67 of 142 ps on that register's setup path, -87.0 ps at SS in ``sid_engine_grt_hops``
      - serious
      - the spare entry's inputs are padded with HB1xp67 on a branch of their own ahead of the hold repair, at the tree and global route stages; the repair then finds them met and leaves the shared wire alone
-     - ``sid_engine_rebuild2`` (open until its sign-off)
+     - ``sid_engine_signoff_rebuild2``: the spare entry meets hold (-94.3 ps before); open: the header register itself at -31.0 ps at SS, because the tree delays its gated clock to the latest group while its port budget counts from the register mean
    * - CL-19
      - The lane's views give their pins no transition limit and scalar setup and hold checks, so neither the flow nor sign-off limited the transition at a lane pin: 2,376 lane pins over 320 ps on the routed top of ``sid_engine_rebuild`` (``test_mode`` at 1,267 ps), and ``head_data`` into ``u_lane_3`` at 674 ps, read as met by 65.7 ps through the view and missed by 86.7 ps in flat timing
      - critical
      - the top's constraints set the kit's 320 ps limit on every pin of the design, so the repairs buffer those nets and sign-off checks them; the views' checks stay scalars, taken at no input transition, so flat timing remains the check of the crossings
-     - ``sid_engine_rebuild2`` (open until its sign-off and flat timing)
+     - ``sid_engine_signoff_rebuild2``: no lane pin over the limit and sign-off checks them; flat timing on ``sid_engine_rebuild2``: crossings -29.3 ps at SS (-86.7 ps before), the header broadcast met; open: the views' scalar checks remain optimistic by the delay that a pin's transition adds inside the lane
 
 Hand-off review
 ---------------
@@ -227,17 +227,17 @@ repository held after the first full pass.
      - Global-route capacitance within 10% of extracted on 48.1% of the lane's nets over 20 um and 31.3% of the top's (90% required); path wire delay within 10% on 16 and 0 of 200 paths; the lane's own fit reaches only 49.8% on its fitting data
      - serious
      - the error broken down per net (``make rc-breakdown-lane`` and ``rc-breakdown-top``); the capacitance per micron varies with coupling, so the fit is robust and the top keeps the platform's resistance
-     - ``runs/rc_correlation.rst`` (55.5% at the top, 71.9% in the lane on their own data); open: 49.2% and 54.0% on the signed-off lane and the rebuilt top (``sid_engine_rebuild``)
+     - ``runs/rc_correlation.rst`` (55.5% at the top, 71.9% in the lane on their own data); open: 49.2% on the signed-off lane, 55.2% of nets and 74 of 200 paths on the rebuilt top (``sid_engine_rebuild2``)
    * - HO-2
      - Stage margins are measured on the lane only
      - serious
      - written margins for placement, tree and global route at both levels, derived in the plan
-     - ``sid_lane_signoff`` and ``sid_engine_signoff_rebuild`` measured; open: both fail, and the top's margins derived from its figures are not yet run
+     - ``sid_lane_signoff``, ``sid_engine_signoff_rebuild`` and ``sid_engine_signoff_rebuild2`` measured; open: both levels fail, the top's derived margins (95, 35 and 30 ps) read 3.5 ps better at placement and 48.4 and 40.9 ps below at the tree and global route
    * - HO-3
      - Hand-off views exist for the lane only
      - serious
      - ``make views`` writes GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC of each level
-     - ``make -o top-gds top-views`` on the final database of ``sid_engine_rebuild``; open: that top is not signed off
+     - ``make -o top-gds top-views`` on the final database of ``sid_engine_rebuild2``; open: that top is not signed off (setup, hold and slew)
    * - HO-4
      - No integration note for the team that places ``sid_engine``
      - serious

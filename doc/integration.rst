@@ -107,7 +107,8 @@ Pins
 ----
 
 The block has 1,467 signal ports. Positions and layers are read from the final DEF of run
-``sid_engine_rebuild``, and the current floorplan script places them the same way. Bus bits
+``sid_engine_rebuild``; run ``sid_engine_rebuild2`` kept that floorplan, and the current floorplan
+script places them the same way. Bus bits
 stand in bit order from south to north, or from west to east on the north edge. The pins of
 a group alternate between its two layers in the order listed, which puts the even header and
 result bits on M4.
@@ -215,9 +216,9 @@ clock pin. The SDC names as reference pin the register whose clock arrives neare
 mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``). The chip's tree must
 therefore clock the parser's and the rewrite stage's registers together with that mean,
 which lies later than the ``clk`` pin by the insertion delay below. These arrivals were
-measured by ``make clock-report-top`` on the final database of run ``sid_engine_rebuild``,
+measured by ``make clock-report-top`` on the final database of run ``sid_engine_rebuild2``,
 whose tree feeds the lanes from an early branch (``runs/sid_engine_cts.rst``). The lanes' clk
-pins are reached 322 to 350 ps before the register mean at SS. Skew is that of all registers
+pins are reached 312.6 to 322.6 ps before the register mean at SS. Skew is that of all registers
 of the clock, set by the ungated group.
 
 .. list-table::
@@ -229,28 +230,28 @@ of the clock, set by the ungated group.
      - skew (ps)
    * - ``clk``
      - SS
-     - 675.9
-     - 135.8
+     - 662.6
+     - 121.9
    * - ``clk``
      - TT
-     - 510.3
-     - 114.2
+     - 498.5
+     - 88.6
    * - ``clk``
      - FF
-     - 415.3
-     - 103.1
+     - 405.1
+     - 73.1
    * - ``apb_pclk``
      - SS
-     - 312.5
-     - 20.6
+     - 314.6
+     - 25.4
    * - ``apb_pclk``
      - TT
-     - 236.6
-     - 14.8
+     - 237.2
+     - 19.4
    * - ``apb_pclk``
      - FF
-     - 193.7
-     - 10.6
+     - 193.6
+     - 15.8
 
 The functional budgets are set in ``constraints/sid_engine/func.sdc``. Minimum delays are 0
 on all ports. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
@@ -319,8 +320,8 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift
 (``constraints/sid_engine/shift.sdc``) they are held at 1, both clocks run at 10 ns, and all
 ports have 5,000 ps on either side.
 
-The last whole sign-off run of the top (``sid_engine_signoff_rebuild``) missed these budgets
-and limits. Clock skew, clock-pin slew and static IR drop passed in that run.
+The last whole sign-off run of the top (``sid_engine_signoff_rebuild2``) missed these budgets
+and limits. Clock skew, clock-pin slew, static IR drop, routing, DRC and LVS passed in that run.
 
 .. list-table::
    :header-rows: 1
@@ -330,26 +331,31 @@ and limits. Clock skew, clock-pin slew and static IR drop passed in that run.
      - measured
      - limit
      - run
-   * - setup at SS, worst path from a grant copy into a merge row
-     - -67.2 ps, 384 endpoints
+   * - setup at SS, worst path from ``u_merge.u_south.grant_q[1]`` into a grant copy
+     - -84.0 ps, 45 endpoints
      - 0
-     - ``sid_engine_signoff_rebuild``
-   * - hold at SS, ``in_data[0]`` into ``u_ingress.spare_q[0]``
-     - -94.3 ps, 321 endpoints
+     - ``sid_engine_signoff_rebuild2``
+   * - hold at SS, ``in_data[79]`` into ``head_data[79]``
+     - -31.0 ps, 297 endpoints
      - 0
-     - ``sid_engine_signoff_rebuild``
-   * - hold at FF, the same header inputs
-     - -61.7 ps, 616 endpoints
+     - ``sid_engine_signoff_rebuild2``
+   * - hold at FF, worst ``in_data[79]`` into ``head_data[79]``
+     - -22.5 ps, 953 endpoints
      - 0
-     - ``sid_engine_signoff_rebuild``
-   * - slew at SS
-     - 337.8 ps on a data buffer and 330.3 ps on a clock repeater, 8 pins over
+     - ``sid_engine_signoff_rebuild2``
+   * - slew at SS, mostly scan enables
+     - 351.6 ps at ``u_counters.high_q[149]/SE``, 21 pins over
      - 320 ps
-     - ``sid_engine_signoff_rebuild``
+     - ``sid_engine_signoff_rebuild2``
    * - flat timing of paths between lanes and top, setup at SS and hold at FF
-     - -86.7 ps and +36.0 ps
+     - -29.3 ps and +49.9 ps
      - 0
-     - ``sid_engine_rebuild``
+     - ``sid_engine_rebuild2``
+
+The top's constraints set the kit's 320 ps transition limit on every pin of the design,
+the lanes' pins included, whose views carry no limit of their own. The views' setup and hold
+checks are scalars taken at no input transition, so the chip's nets into a lane must keep
+that limit, and flat timing is the check of the crossings.
 
 Resets
 ------
@@ -884,9 +890,10 @@ fixed by clocking the table later.
      - 30.6, fail
      - 18.9, pass
 
-The top's stage figures come from the stages of run ``sid_engine_rebuild`` and are judged
-against its sign-off WNS of -67.2 ps (run ``sid_engine_signoff_rebuild``). A negative figure
-below sign-off means that the stage read better than sign-off.
+The top's stage figures come from the stages of run ``sid_engine_rebuild2`` and are judged
+against its sign-off WNS of -84.0 ps (run ``sid_engine_signoff_rebuild2``,
+``make stage-margins-top``). A negative figure below sign-off means that the stage read better
+than sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -895,29 +902,35 @@ below sign-off means that the stage read better than sign-off.
      - margin (ps)
      - stage WNS at SS (ps)
      - with the margin (ps)
-     - below -67.2 ps (ps)
+     - below -84.0 ps (ps)
      - result
    * - placement
-     - 40
-     - +16.6
-     - -23.4
-     - -43.8
+     - 95
+     - +14.5
+     - -80.5
+     - -3.5
      - fail
    * - clock tree
-     - 20
-     - -41.5
-     - -61.5
-     - -5.7
+     - 35
+     - -97.4
+     - -132.4
+     - 48.4
      - fail
    * - global route
-     - 15
-     - -45.6
-     - -60.6
-     - -6.6
+     - 30
+     - -94.9
+     - -124.9
+     - 40.9
      - fail
 
-The flow now carries margins of 95, 35 and 30 ps, derived from these figures in the plan's
-section on stage margins. They have not been run.
+With the margins of 40, 20 and 15 ps, run ``sid_engine_rebuild`` read 43.8, 5.7 and 6.6 ps
+better than its sign-off (-67.2 ps). The margins of 95, 35 and 30 ps derived from those figures
+now leave placement 3.5 ps better than sign-off and the tree and global route 48.4 and 40.9 ps
+below it. The two builds differ in more than their margins (the padding ahead of the hold
+repair and the transition limit at the lane pins), and their worst paths are not the same, so a
+margin taken from one build does not carry over to the next. This build's figures ask for
+98.5 to 128.5 ps at placement, 0 to 16.6 ps at the tree and 0 to 19.1 ps at global route; these have
+not been written into the flow.
 
 Figures from earlier runs
 -------------------------

@@ -350,3 +350,14 @@ neither the tree's skew between the grant copies and the merge rows' gated clock
 the worst path) nor the derate on about 680 ps of insertion. The hold margin of the tree and
 global route is 30 ps, since hold on the header inputs fell by about 30 ps from global route
 to the routed top.
+
+The next build with those margins (``sid_engine_signoff_rebuild2``, -84.0 ps) read +14.5, -97.4
+and -94.9 ps at placement, tree and global route: placement 3.5 ps better than sign-off, the
+tree and global route 48.4 and 40.9 ps below it. The build also changed the hold padding and
+the transition limit at the lane pins, and its worst path moved to the south row's grant
+copies, whose capture leaf the tree puts 85 ps early, which placement does not see. Its own
+figures ask for 98.5 to 128.5 ps, 0 to 16.6 ps and 0 to 19.1 ps. The worst path moved between
+the two builds, so the written margins are left as they are until a build's worst path keeps
+its place from one run to the next. Hold on the header register stood at -11.2 ps after the
+global route's repair, short of its 30 ps margin, and fell by another 19.7 ps on the extracted
+top (-30.9 ps).

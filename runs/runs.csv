@@ -49,3 +49,5 @@ sid_engine_rebuild,d58b24d,sid_engine,final,-0.067,-5.588,-0.094,0,2884,6453.5,4
 sid_engine_grt_hops,7536459,sid_engine,grt,-0.062,-12.776,-0.013,0,,,,"side build from the placement of sid_engine_rebuild through global route only: no clock hop round a lane left at the end of the tree (four before), grant copy to merge row -84.6 ps before repair (-185.7 ps), 488 HB1xp67 on the spare entry's header inputs, hold -2.4 ps at SS and -12.8 ps at FF (-81.2 and -51.8 ps), setup -62.2 ps on in_data into head_data"
 sid_engine_signoff_rebuild,68769ab,sid_engine,signoff,-0.067,,-0.094,,2757,6453.5,46951,"whole sign-off on sid_engine_rebuild (built at d58b24d; 68769ab changes only the tree script), lane views and GDS of sid_lane_signoff: SIGNOFF FAIL; 22 passed, structure and macros fail only on their stale pending rows, open: setup -67.2 ps (grant copies into merge rows, 384 endpoints), hold -94.3 ps SS and -61.7 ps FF (header inputs into the spare entry), 8 slew pins at SS, 2,757 routing markers, 616 DRC markers, 271 LVS shorts; IR drop VDD 1.80%, VSS 2.26%; power 247.3 mW; stage margins 43.8, 5.7 and 6.6 ps better than sign-off with margins 40, 20 and 15 ps; 70 min with -j 12"
 sid_engine_eco_continue,55d60ea,sid_engine,eco,-0.067,,,,8762,,,"top ECO stage run by hand on the routed top of sid_engine_rebuild: extraction -67.2 ps as at sign-off, sizing unchanged, 270 hold buffers (RSZ-0064); its router's first pass reran the whole die and left 8,762 violations (2,884 going in) after 31 minutes, and the run was stopped in the second pass, writing nothing"
+sid_engine_rebuild2,cfb0d7c,sid_engine,final,-0.084,-1.550,-0.031,0,0,6803.4,52546,"top from its placement on the signed-off lane's views, with the hop fix, margins 95/35/30 ps, the spare entry and header register padded ahead of the hold repair and the 320 ps transition limit on every pin: placement +14.5 ps, tree -97.4 ps setup and -1.1 ps hold, global route no overflow after 14 extra rounds, -94.9 ps setup and -11.2/-9.5 ps hold after repair; eight router passes on 14 threads (20,128, 4,425, 3,116, 211, 5, 4, 4, 0; 78 min); final -84.0 ps setup (grant copies of the south row), -30.9 ps hold at SS; scan shift passes on 16 chains (second run, the first stopped on a cut generated header); Vt mix 3.31% SLVT; flat timing crossings -29.3 ps; RC correlation 55.2% of nets, 74 of 200 paths"
+sid_engine_signoff_rebuild2,cfb0d7c,sid_engine,signoff,-0.084,,-0.031,,0,6803.4,52546,"whole sign-off on sid_engine_rebuild2: SIGNOFF FAIL, 24 passed; routing, drc and lvs fail only on their stale pending rows (0 router violations, 0 judged DRC markers on 448 windows, 0 shorts and opens); open: setup -84.0 ps at SS (45 endpoints), hold -31.0 ps at SS, -25.0 at TT and -22.5 at FF (header inputs, and 20 APB inputs at FF), slew on 21 pins at SS (18 scan enables); IR drop VDD 1.79%, VSS 2.26%; power 247.2 mW; stage margins fail (place 3.5 ps better, tree and global route 48.4 and 40.9 ps below); 76 min with -j 12"
