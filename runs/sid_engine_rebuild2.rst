@@ -166,6 +166,12 @@ Not done
 --------
 
 No ECO on the routed database was run: the router's restart on a routed database reran the whole
-die in ``sid_engine_eco_continue``, and an ECO with its sign-off does not fit the time left. The
+die in ``sid_engine_eco_continue``, and an ECO with its sign-off does not fit the time left.
+That ECO had reported "1,859 nets touched, 0 routed nets cleared". A probe on this build's
+routed database found a wire on 58,997 of its 59,007 signal and clock nets, still there after
+``remove_fillers``, ``global_route -start_incremental`` and an ``insert_buffer`` at a header
+register's D pin. So neither the database nor those steps drop the wires, and why the ECO found
+none on its touched nets is still open. Touched nets that keep a stale wire would explain a
+router that reroutes the whole die. The
 lane's tree-stage clock delay for the policy table and ``make signoff`` from a clean checkout
 were not run.
