@@ -7,6 +7,10 @@ Build (sid_engine_rebuild2)
 The top was built again from its placement at commit cfb0d7c, on the signed-off lane's views.
 Synthesis and floorplan were unchanged in content from ``sid_engine_rebuild`` (their hashes were
 renewed, not rerun, since only the stage margins and the padding lists changed in their inputs).
+The lane's stage hashes from the tree on, and its views', were renewed the same way: the tree
+and global route scripts now source the padding procedure, which does nothing where a level
+names no padded endpoints, as the lane does not. A clean checkout reruns those stages; that
+run was not made.
 Against ``sid_engine_rebuild`` the build carries:
 
 * clock hops between two channels beside one lane are routed round the lane through a band, and
