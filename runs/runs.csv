@@ -51,3 +51,4 @@ sid_engine_signoff_rebuild,68769ab,sid_engine,signoff,-0.067,,-0.094,,2757,6453.
 sid_engine_eco_continue,55d60ea,sid_engine,eco,-0.067,,,,8762,,,"top ECO stage run by hand on the routed top of sid_engine_rebuild: extraction -67.2 ps as at sign-off, sizing unchanged, 270 hold buffers (RSZ-0064); its router's first pass reran the whole die and left 8,762 violations (2,884 going in) after 31 minutes, and the run was stopped in the second pass, writing nothing"
 sid_engine_rebuild2,cfb0d7c,sid_engine,final,-0.084,-1.550,-0.031,0,0,6803.4,52546,"top from its placement on the signed-off lane's views, with the hop fix, margins 95/35/30 ps, the spare entry and header register padded ahead of the hold repair and the 320 ps transition limit on every pin: placement +14.5 ps, tree -97.4 ps setup and -1.1 ps hold, global route no overflow after 14 extra rounds, -94.9 ps setup and -11.2/-9.5 ps hold after repair; eight router passes on 14 threads (20,128, 4,425, 3,116, 211, 5, 4, 4, 0; 78 min); final -84.0 ps setup (grant copies of the south row), -30.9 ps hold at SS; scan shift passes on 16 chains (second run, the first stopped on a cut generated header); Vt mix 3.31% SLVT; flat timing crossings -29.3 ps; RC correlation 55.2% of nets, 74 of 200 paths"
 sid_engine_signoff_rebuild2,cfb0d7c,sid_engine,signoff,-0.084,,-0.031,,0,6803.4,52546,"whole sign-off on sid_engine_rebuild2: SIGNOFF FAIL, 24 passed; routing, drc and lvs fail only on their stale pending rows (0 router violations, 0 judged DRC markers on 448 windows, 0 shorts and opens); open: setup -84.0 ps at SS (45 endpoints), hold -31.0 ps at SS, -25.0 at TT and -22.5 at FF (header inputs, and 20 APB inputs at FF), slew on 21 pins at SS (18 scan enables); IR drop VDD 1.79%, VSS 2.26%; power 247.2 mW; stage margins fail (place 3.5 ps better, tree and global route 48.4 and 40.9 ps below); 76 min with -j 12"
+sid_engine_eco_clean,edf3cd3,sid_engine,eco,-0.084,-1.550,-0.031,,1,,,"top ECO stage (make top-eco) on the routed top of sid_engine_rebuild2, to learn the router on a clean routed database: extraction as at the final stage, setup sizing resized 14 cells, the hold repair inserted no buffer (RSZ-0064, header register still -30.9 ps), 456 nets touched and again 0 routed nets cleared; the router's five passes went 768, 42, 22, 2 and 1 violations (one M3 short to VDD) in 52 min on 14 threads, against 8,762 after the first pass on the violating top of sid_engine_eco_continue; not carried into a final database"

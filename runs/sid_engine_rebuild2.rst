@@ -179,3 +179,29 @@ none on its touched nets is still open. Touched nets that keep a stale wire woul
 router that reroutes the whole die. The
 lane's tree-stage clock delay for the policy table and ``make signoff`` from a clean checkout
 were not run.
+
+ECO stage on the clean routed top (sid_engine_eco_clean)
+--------------------------------------------------------
+
+After the records above, the top's ECO stage (``make top-eco``) ran on this routed top. The aim
+was to learn how the router behaves on a routed database without violations. The extraction
+read the final database's figures (-84.0 ps setup, -30.9 ps hold at SS). Setup sizing resized
+14 cells. The hold repair inserted no buffer (RSZ-0064), so the header register stayed at
+-30.9 ps. The stage again reported "456 nets touched, 0 routed nets cleared".
+
+=====  ===========
+pass   violations
+=====  ===========
+0      768 (18 min)
+1      42
+2      22
+3      2
+4      1
+=====  ===========
+
+The five passes took 52 minutes on 14 threads and left one M3 short to VDD. On the top of
+``sid_engine_eco_continue``, which went in with 2,884 violations, the first pass had left 8,762.
+On a clean routed database, an ECO round's router therefore converges within the stage's
+passes. The ECO's database was not carried into a final database or signed off, and its repair
+changed almost nothing. The header and APB hold need padding in the ECO, the way the tree and
+global route stages pad.
