@@ -23,10 +23,10 @@ lane-route: lane-grt
 # repairs on the extracted routed database, in two rounds for the lane
 lane-eco: lane-route
 	$(STAGE) $(LANE)/5_3_eco.hash $(LANE)/logs/5_3_eco.log "$(LANE)/5_3_eco.odb" \
-	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_2_route.hash" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/lib/hold.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_2_route.hash" \
 	  env LEVEL=sid_lane $(OPENROAD) flow/lib/eco.tcl
 	$(STAGE) $(LANE)/5_4_eco.hash $(LANE)/logs/5_4_eco.log "$(LANE)/5_4_eco.odb" \
-	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_3_eco.hash" \
+	  "$(LANE_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/lib/hold.tcl flow/sid_lane/route.tcl flow/sid_lane/eco.tcl $(LANE)/5_3_eco.hash" \
 	  env LEVEL=sid_lane ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD) flow/lib/eco.tcl
 
 lane-final: lane-eco
@@ -57,16 +57,16 @@ top-route: top-grt
 
 top-eco: top-route
 	$(STAGE) $(TOP)/5_3_eco.hash $(TOP)/logs/5_3_eco.log "$(TOP)/5_3_eco.odb" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_2_route.hash" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/lib/hold.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_2_route.hash" \
 	  env LEVEL=sid_engine $(OPENROAD) flow/lib/eco.tcl
 
-# the top's detailed route takes about 40 minutes a pass, so its final
-# database is written from the router's and the ECO stage runs apart
-top-final: top-route
+# one ECO round on the routed top: its router converges there, where on a
+# top that left detailed route with violations it did not
+top-final: top-eco
 	$(STAGE) $(TOP)/6_final.hash $(TOP)/logs/6_final.log \
 	  "$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_2_route.hash" \
-	  env LEVEL=sid_engine FINAL_FROM=5_2_route $(OPENROAD) flow/lib/final.tcl
+	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_3_eco.hash" \
+	  env LEVEL=sid_engine FINAL_FROM=5_3_eco $(OPENROAD) flow/lib/final.tcl
 
 top-gds: top-final lane-gds
 	$(STAGE) $(TOP)/6_gds.hash $(TOP)/logs/6_gds.log "$(TOP)/6_final.gds" \

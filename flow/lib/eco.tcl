@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/fill.tcl
+source flow/lib/hold.tcl
 source flow/$level/route.tcl
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
 set stage [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
@@ -124,6 +125,102 @@ if {[info exists eco(clock_cells)]} {
     }
 }
 
+# long nets whose far loads come near the transition limit on the extracted
+# wires. the far loads, those beyond half the distance of the farthest from
+# the driver, get a buffer of their own at their centre; a net with one load
+# gets a stronger driver where it is a buffer. the repair_design of earlier
+# rounds timed its new nets without their extraction (EST-0027), so these
+# nets are found and split here by their extracted slew.
+proc split_slow_nets {threshold buffer strong limit} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set driver ""
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            } elseif {[$term isInputSignal]} {
+                lappend loads $term
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        # only nets of 20 um or more are read
+        set xs {}
+        set ys {}
+        foreach term [concat [list $driver] $loads] {
+            lassign [[$term getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span < 20 * $micron} continue
+        set worst 0.0
+        foreach term $loads {
+            set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+            if {$pin eq ""} continue
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $pin $property]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+        if {$worst > $threshold} {
+            lappend found [list $net $driver $loads $worst]
+        }
+    }
+    if {[llength $found] > $limit} {
+        error "eco: [llength $found] nets over $threshold ps of slew, more than the $limit that the split is meant for"
+    }
+    set split 0
+    set sized 0
+    foreach entry $found {
+        lassign $entry net driver loads worst
+        lassign [$driver getAvgXY] ok dx dy
+        set far {}
+        set distances {}
+        foreach term $loads {
+            lassign [$term getAvgXY] ok x y
+            lappend distances [list $term [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+        }
+        set reach [tcl::mathfunc::max {*}[lmap d $distances {lindex $d 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach d $distances {
+            lassign $d term distance x y
+            if {$distance > 0.5 * $reach} {
+                lappend far [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        set master [[$driver getInst] getMaster]
+        if {[llength $loads] > 1 && [llength $far] > 0} {
+            set location [list [expr {$sum_x / [llength $far] / double($micron)}] [expr {$sum_y / [llength $far] / double($micron)}]]
+            insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $far \
+                -location $location -buffer_name slew_split_$split -net_name slew_split_net_$split
+            puts [format "eco: %s (%.1f ps, %d loads) split, %d far loads on slew_split_%d" \
+                [$net getName] $worst [llength $loads] [llength $far] $split]
+            incr split
+        } elseif {[string match BUF* [$master getName]] && [$master getName] ne $strong} {
+            puts [format "eco: %s (%.1f ps, one load) driver %s from %s to %s" \
+                [$net getName] $worst [[$driver getInst] getName] [$master getName] $strong]
+            replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells $strong] 0]
+            incr sized
+        } else {
+            puts [format "eco: %s (%.1f ps) left, driven by %s" [$net getName] $worst [$master getName]]
+        }
+    }
+    puts "eco: [llength $found] nets over $threshold ps of slew, $split split, $sized drivers made stronger"
+}
+
+if {[info exists eco(slew_split)]} {
+    split_slow_nets {*}$eco(slew_split)
+}
+
 # hold buffers are barred from the slew and setup repairs, which used one as
 # a 56 um repeater
 if {![info exists eco(repair)] || $eco(repair)} {
@@ -132,8 +229,16 @@ if {![info exists eco(repair)] || $eco(repair)} {
     }
     set setup_options [expr {[info exists eco(setup_options)] ? $eco(setup_options) : {}}]
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 {*}$setup_options
+    # the hold repair may take setup down to its own margin, where a level
+    # names one
+    set hold_setup_margin [expr {[info exists eco(hold_setup_margin)] ? $eco(hold_setup_margin) : $eco(setup_margin)}]
+    # named hold endpoints are padded on a branch of their own ahead of the
+    # repair, as at the tree and global route (flow/lib/hold.tcl)
+    if {[info exists eco(hold_pads)]} {
+        pad_hold_endpoints $eco(hold_pads) $eco(hold_pad_margin) $hold_setup_margin $flow(hold_pad_cell) 8
+    }
     unset_dont_use [get_lib_cells $tech(hold_buffers)]
-    repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+    repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $hold_setup_margin
 }
 
 # only new and changed cells move

@@ -7,5 +7,31 @@ set eco(repair) 1
 set eco(repair_design) 0
 set eco(setup_options) {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 set eco(hold_margin) 5
-set eco(setup_margin) 0
-set eco(end_iteration) 4
+# sizing alone took the routed top's worst setup path (the south grant
+# copies, -84.0 ps at SS) to +1.3 ps with no margin (sid_engine_eco_clean).
+# the margin leaves room for the re-extraction of the nets that the round
+# touches. the hold repair and the padding may take setup down to 5 ps.
+set eco(setup_margin) 10
+set eco(hold_setup_margin) 5
+# five router passes left one violation of 768 on the clean routed top
+# (768, 42, 22, 2, 1 in sid_engine_eco_clean)
+set eco(end_iteration) 6
+
+# the header register and the spare entry missed hold by up to 30.9 ps at SS
+# and 25.6 ps at FF on the routed top, with up to 93.6 ps of setup, and the
+# repair's delay cell did not fit (RSZ-0064). the header paths at global
+# route read too little setup for the padding there (55 ps asked). the APB
+# inputs into the APB registers missed hold by up to 17.6 ps at FF, where
+# the APB clock's hold uncertainty is 150 ps, and the repair inserted
+# nothing. these endpoints get the smallest delay cell, one a pass, until
+# their hold has 10 ps, as long as their setup keeps 30 ps.
+set eco(hold_pads) {u_ingress.spare_q*/D head_data*/D u_apb.*/D}
+set eco(hold_pad_margin) 10
+
+# scan enable nets of about 75 um, 26 pins each, along the row at y 210 um,
+# driven by BUFx8 repeaters, read 64 ps at their driver and up to 351.6 ps at
+# their farthest SE pins on the extracted wires (limit 320 ps), and one point
+# to point net of 155 um driven by a BUFx3 read 322.4 ps
+# (sid_engine_signoff_rebuild2). nets over 280 ps are split or get a
+# stronger driver; more than 60 such nets stop the round.
+set eco(slew_split) {280 BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L 60}
