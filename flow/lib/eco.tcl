@@ -221,6 +221,21 @@ if {[info exists eco(slew_split)]} {
     split_slow_nets {*}$eco(slew_split)
 }
 
+# drivers of named pins given another master: a hold endpoint whose setup
+# is too short for its delay cells gets it from a stronger driver first
+if {[info exists eco(drivers)]} {
+    foreach {pin master} $eco(drivers) {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "eco: no single driver of $pin"
+        }
+        set cell [get_cells -of_objects $driver]
+        puts "eco: [get_full_name $cell] ([get_property $cell ref_name]) driving $pin made $master"
+        replace_cell $cell [lindex [get_lib_cells $master] 0]
+    }
+}
+
 # hold buffers are barred from the slew and setup repairs, which used one as
 # a 56 um repeater
 if {![info exists eco(repair)] || $eco(repair)} {

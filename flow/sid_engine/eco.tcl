@@ -25,8 +25,21 @@ set eco(end_iteration) 6
 # the APB clock's hold uncertainty is 150 ps, and the repair inserted
 # nothing. these endpoints get the smallest delay cell, one a pass, until
 # their hold has 10 ps, as long as their setup keeps 30 ps.
-set eco(hold_pads) {u_ingress.spare_q*/D head_data*/D u_apb.*/D}
+set eco(hold_pads) {u_ingress.spare_q*/D head_data*/D u_apb.*/D accepted*/D}
 set eco(hold_pad_margin) 10
+
+# in_valid into the accepted flag missed hold by 21.6 ps at FF with 78.0 ps
+# of setup, through an AND3x1 that took 82 ps at SS; with the padding above,
+# the round's repair left it at -29.0 ps (RSZ-0064). a probe on the final top
+# of sid_engine_rebuild2 gave the gate AND3x4 (SLVT): setup 131.4 ps, hold
+# -34.9 ps, and each delay cell then cost 21.2 ps of setup for 9.3 ps of
+# hold, so four cells leave 13.8 ps of hold and 27.6 ps of setup.
+set eco(drivers) {accepted*/D AND3x4_ASAP7_75t_SL}
+
+# the padding crowds the spare entry, and the first router run stopped in
+# its third pass with DRT-1231 (no access point) at this flop's SI pin, so
+# its net is routed again from the start
+set eco(clear_pins) {u_ingress.spare_q\[222\]$_DFF_P_/SI}
 
 # scan enable nets of about 75 um, 26 pins each, along the row at y 210 um,
 # driven by BUFx8 repeaters, read 64 ps at their driver and up to 351.6 ps at
