@@ -217,6 +217,51 @@ proc split_slow_nets {threshold buffer strong limit} {
     puts "eco: [llength $found] nets over $threshold ps of slew, $split split, $sized drivers made stronger"
 }
 
+# delay cells ahead of named hold endpoints, counted from the extracted
+# slacks before any insertion. a net whose pins change loses its extracted
+# parasitics in this session and is timed without wire (EST-0027), so the
+# slacks read after each insertion leave out the wire ahead of the new cell:
+# on the routed top, cells placed one a pass on those readings left 153 header
+# endpoints short of setup once extracted (sid_engine_eco_pads2). each cell
+# is taken to cost setup_cost ps of setup and give hold_gain ps of hold at
+# the corner that binds, as measured on the extracted top.
+proc pad_counted_hold_endpoints {patterns hold_target setup_margin cell setup_cost hold_gain max_cells} {
+    set pins {}
+    foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet $pattern]
+    }
+    if {![llength $pins]} {
+        error "no pin matches $patterns"
+    }
+    set plan {}
+    set short 0
+    foreach pin $pins {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "" || $setup eq "" || $hold >= $hold_target} continue
+        set need [expr {int(ceil(($hold_target - $hold) / double($hold_gain)))}]
+        set room [expr {int(floor(($setup - $setup_margin) / double($setup_cost)))}]
+        set count [expr {min($need, $room, $max_cells)}]
+        if {$count < $need} {
+            incr short
+        }
+        if {$count > 0} {
+            lappend plan $pin $count
+        }
+    }
+    set inserted 0
+    foreach {pin count} $plan {
+        for {set k 0} {$k < $count} {incr k} {
+            set name holdpad_[incr ::hold_pads]
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+            incr inserted
+        }
+    }
+    puts "hold padding: $inserted delay cells ahead of [expr {[llength $plan] / 2}] of [llength $pins] pins,\
+        $short of them short of $hold_target ps for their setup"
+    return $inserted
+}
+
 if {[info exists eco(slew_split)]} {
     split_slow_nets {*}$eco(slew_split)
 }
@@ -248,8 +293,13 @@ if {![info exists eco(repair)] || $eco(repair)} {
     # names one
     set hold_setup_margin [expr {[info exists eco(hold_setup_margin)] ? $eco(hold_setup_margin) : $eco(setup_margin)}]
     # named hold endpoints are padded on a branch of their own ahead of the
-    # repair, as at the tree and global route (flow/lib/hold.tcl)
-    if {[info exists eco(hold_pads)]} {
+    # repair, as at the tree and global route (flow/lib/hold.tcl). where the
+    # level gives the cost of one delay cell, the cells are counted from the
+    # extracted slacks before any insertion (pad_counted_hold_endpoints).
+    if {[info exists eco(hold_pads)] && [info exists eco(hold_pad_costs)]} {
+        pad_counted_hold_endpoints $eco(hold_pads) $eco(hold_pad_margin) $hold_setup_margin \
+            $flow(hold_pad_cell) {*}$eco(hold_pad_costs)
+    } elseif {[info exists eco(hold_pads)]} {
         pad_hold_endpoints $eco(hold_pads) $eco(hold_pad_margin) $hold_setup_margin $flow(hold_pad_cell) 8
     }
     unset_dont_use [get_lib_cells $tech(hold_buffers)]

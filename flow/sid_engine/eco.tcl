@@ -27,6 +27,12 @@ set eco(end_iteration) 6
 # their hold has 10 ps, as long as their setup keeps 30 ps.
 set eco(hold_pads) {u_ingress.spare_q*/D head_data*/D u_apb.*/D accepted*/D}
 set eco(hold_pad_margin) 10
+# the padding counts its cells from the extracted slacks. on the routed top
+# one delay cell at a header flop cost 22.6 ps of setup at SS and gave about
+# 12 ps of hold at FF, the corner that bound once padded (head_data[79]: four
+# cells, setup 93.6 to 3.1 ps, hold -30.9 ps at SS to +26.2 ps, in
+# sid_engine_eco_pads2). at most six cells an endpoint.
+set eco(hold_pad_costs) {23 12 6}
 
 # in_valid into the accepted flag missed hold by 21.6 ps at FF with 78.0 ps
 # of setup, through an AND3x1 that took 82 ps at SS; with the padding above,
