@@ -116,6 +116,60 @@ if {[info exists eco(clock_delays)]} {
     puts "eco: $delays clock delay buffers"
 }
 
+# useful skew for named registers, counted from the extracted slacks before
+# any change: a register whose input misses setup while its outputs have
+# slack gets delay buffers at its clock pin, as many as its input needs and
+# its outputs and its input's hold allow, each taken as step ps
+proc skew_named_registers {patterns setup_margin hold_margin step max_count buffer} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set plan {}
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet $pattern] {
+            set d [get_pins -of_objects $cell -filter "name == D"]
+            set clock [get_pins -of_objects $cell -filter "name == CLK"]
+            if {[llength $d] != 1 || [llength $clock] != 1} continue
+            set setup [get_property $d slack_max]
+            set hold [get_property $d slack_min]
+            if {$setup eq "" || $setup >= $setup_margin} continue
+            set out_slack {}
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                set slack [get_property $pin slack_max]
+                if {$slack ne ""} {
+                    lappend out_slack $slack
+                }
+            }
+            if {![llength $out_slack]} continue
+            set out [tcl::mathfunc::min {*}$out_slack]
+            set need [expr {int(ceil(($setup_margin - $setup) / double($step)))}]
+            set room [expr {int(floor(($out - $setup_margin) / double($step)))}]
+            set hold_room [expr {int(floor(($hold - $hold_margin) / double($step)))}]
+            set count [expr {min($need, $room, $hold_room, $max_count)}]
+            if {$count > 0} {
+                lappend plan $clock $count
+            }
+            puts [format "eco: skew %s setup %.1f ps, outputs %.1f ps, hold %.1f ps: %d of %d buffers" \
+                [get_full_name $cell] $setup $out $hold [expr {max($count, 0)}] $need]
+        }
+    }
+    set added 0
+    foreach {clock count} $plan {
+        set term [sta::sta_to_db_pin $clock]
+        lassign [$term getAvgXY] found x y
+        for {set k 0} {$k < $count} {incr k} {
+            set name eco_skew_[incr added]
+            insert_buffer -buffer_cell $buffer -load_pins $clock -buffer_name $name -net_name ${name}_net \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+        }
+    }
+    puts "eco: $added skew buffers at [expr {[llength $plan] / 2}] registers"
+    return $added
+}
+
+if {[info exists eco(skew_registers)]} {
+    skew_named_registers {*}$eco(skew_registers)
+}
+
 # clock drivers
 # a clock buffer whose loads miss the clock-pin slew limit is replaced by a
 # stronger one of the same footprint class

@@ -42,6 +42,16 @@ set eco(hold_pad_costs) {23 12 6}
 # hold, so four cells leave 13.8 ps of hold and 27.6 ps of setup.
 set eco(drivers) {accepted*/D AND3x4_ASAP7_75t_SL}
 
+# the south row's grant copies miss setup from grant_q by up to 85.7 ps at SS
+# (sid_engine_eco_pads2): about 930 ps of logic and wire from the row's
+# grant register, whose clock leaves the capture clock's branch at 131 ps,
+# so about 575 ps of each clock path is not common and the derates open 91 ps
+# between the late launch and the early capture. sizing alone did not move
+# them once extracted. a copy whose outputs have slack gets its clock later
+# by delay buffers of about 24 ps at SS, as many as its outputs and its
+# input's hold allow with 10 ps kept, at most four.
+set eco(skew_registers) {{u_merge.u_*.grant_copy_q*} 10 10 24 4 BUFx4_ASAP7_75t_L}
+
 # the padding crowds the spare entry, and the first router run stopped in
 # its third pass with DRT-1231 (no access point) at this flop's SI pin, so
 # its net is routed again from the start
