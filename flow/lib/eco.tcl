@@ -254,6 +254,12 @@ proc split_slow_nets {threshold buffer strong limit} {
         set master [[$driver getInst] getMaster]
         if {[llength $loads] > 1 && [llength $far] > 0} {
             set location [list [expr {$sum_x / [llength $far] / double($micron)}] [expr {$sum_y / [llength $far] / double($micron)}]]
+            # a far load alone gets its buffer halfway from the driver: at the
+            # load, the rest of the net still ran the whole way to the new
+            # buffer, whose input then read 320.07 ps (sid_engine_eco_pads2)
+            if {[llength $far] == 1} {
+                set location [list [expr {($sum_x + $dx) / 2.0 / $micron}] [expr {($sum_y + $dy) / 2.0 / $micron}]]
+            }
             insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $far \
                 -location $location -buffer_name slew_split_$split -net_name slew_split_net_$split
             puts [format "eco: %s (%.1f ps, %d loads) split, %d far loads on slew_split_%d" \
