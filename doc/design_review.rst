@@ -161,12 +161,12 @@ it. A row whose last column says open has no closing run yet.
      - Router violations, DRC markers and LVS shorts at the top (7,083, 1,208 and 389)
      - serious
      - by class, after CL-3 to CL-9
-     - ``sid_engine_rebuild2``: eight router passes leave no violation (2,884 after three in ``sid_engine_rebuild``); ``sid_engine_signoff_rebuild2``: sign-off ``routing``, ``drc`` (448 windows) and ``lvs`` pass apart from their stale pending rows, which are removed
+     - ``sid_engine_rebuild2``: eight router passes leave no violation (2,884 after three in ``sid_engine_rebuild``); ``sid_engine_signoff_rebuild2``: sign-off ``routing``, ``drc`` (448 windows) and ``lvs`` pass apart from their stale pending rows, which are removed; ``sid_engine_signoff_eco``: they pass on the database after the ECO round as well
    * - CL-11
      - No stage margin at the top held sign-off WNS within 30 ps (+2.1, -65.1 and -225.7 ps against -349.7 ps)
      - serious
      - a written setup margin for placement, tree and global route, derived from measured figures on the fitted RC
-     - open: the lane fails at tree and global route (``sid_lane_signoff``); the top with margins of 40, 20 and 15 ps read 43.8, 5.7 and 6.6 ps better than sign-off (``sid_engine_signoff_rebuild``), and with the 95, 35 and 30 ps derived from that, placement 3.5 ps better and the tree and global route 48.4 and 40.9 ps below (``sid_engine_signoff_rebuild2``)
+     - open: the lane fails at tree and global route (``sid_lane_signoff``); the top with margins of 40, 20 and 15 ps read 43.8, 5.7 and 6.6 ps better than sign-off (``sid_engine_signoff_rebuild``), and with the 95, 35 and 30 ps derived from that, placement 3.5 ps better and the tree and global route 48.4 and 40.9 ps below (``sid_engine_signoff_rebuild2``); against the ECO round's sign-off, 5.2 ps better and 46.7 and 39.2 ps below, the tree and global route stopping at about -95 ps on the grant copies of CL-21 (``sid_engine_signoff_eco``)
    * - CL-12
      - No single command rebuilt both levels and ran every sign-off check
      - serious
@@ -201,12 +201,27 @@ it. A row whose last column says open has no closing run yet.
      - The hold repair buffers a path from its start, so the delay that the spare entry's header inputs needed sat on the input wire that ``head_data`` shares: an HB4xp67 of 142 ps on that register's setup path, -87.0 ps at SS in ``sid_engine_grt_hops``
      - serious
      - the spare entry's inputs are padded with HB1xp67 on a branch of their own ahead of the hold repair, at the tree and global route stages; the repair then finds them met and leaves the shared wire alone
-     - ``sid_engine_signoff_rebuild2``: the spare entry meets hold (-94.3 ps before); open: the header register itself at -31.0 ps at SS, because the tree delays its gated clock to the latest group while its port budget counts from the register mean
+     - ``sid_engine_signoff_rebuild2``: the spare entry meets hold (-94.3 ps before), the header register misses by 31.0 ps at SS, because the tree delays its gated clock to the latest group while its port budget counts from the register mean; ``sid_engine_signoff_eco``: the header register, the APB inputs and the ``accepted`` flag padded in the ECO round, hold met at every corner (+0.6 ps at FF); open: the padding cost header and spare-entry endpoints their setup (CL-20), and the header register's clock group still lies late
    * - CL-19
      - The lane's views give their pins no transition limit and scalar setup and hold checks, so neither the flow nor sign-off limited the transition at a lane pin: 2,376 lane pins over 320 ps on the routed top of ``sid_engine_rebuild`` (``test_mode`` at 1,267 ps), and ``head_data`` into ``u_lane_3`` at 674 ps, read as met by 65.7 ps through the view and missed by 86.7 ps in flat timing
      - critical
      - the top's constraints set the kit's 320 ps limit on every pin of the design, so the repairs buffer those nets and sign-off checks them; the views' checks stay scalars, taken at no input transition, so flat timing remains the check of the crossings
      - ``sid_engine_signoff_rebuild2``: no lane pin over the limit and sign-off checks them; flat timing on ``sid_engine_rebuild2``: crossings -29.3 ps at SS (-86.7 ps before), the header broadcast met; open: the views' scalar checks remain optimistic by the delay that a pin's transition adds inside the lane
+   * - CL-20
+     - In the ECO session a net whose pins change loses its extracted parasitics and is timed without wire (EST-0027; the kit has no wire-load model). The ECO's repairs therefore read optimistic setup: its setup repair reported +10.0 ps where the extracted result read -85.7 ps. Its padding, one delay cell a pass, overshot, and 153 header and 118 spare-entry endpoints came out short of setup (``sid_engine_eco_pads2``)
+     - serious
+     - the top's ECO counts its delay cells from the extracted slacks before any insertion, at 23 ps of setup and 12 ps of hold a cell as measured on that top. An estimate for the changed nets (``estimate_parasitics`` before ``read_spef``) stops ``insert_buffer`` and ``repair_timing`` with EST-0104, so it is not used
+     - probe of the count on the routed top of ``sid_engine_rebuild2``: 2,536 cells at 1,278 endpoints. Open: no routed run with the count yet
+   * - CL-21
+     - The south grant copies miss setup from ``grant_q`` by up to 85.7 ps at SS. The path has about 930 ps of logic and the row's long wires. Launch and capture part 131 ps after the clock root, so about 575 ps of each clock path is not common, and the derates open 91 ps between the late launch and the early capture, of which reconvergence gives back 16.4 ps (``sid_engine_eco_pads2``)
+     - serious
+     - ECO: useful skew at the copies whose outputs have slack (41 buffers at 20 of 31 copies, estimated -57.4 ps). The grant register cannot move, since ``grant_q[3]`` has 16.8 ps of setup at its input. The fix needs launch and capture sharing most of their tree (the tree stage), or the next grant computed beside each copy (RTL)
+     - open: ``sid_engine_signoff_eco`` -85.7 ps; the skew has not been routed
+   * - CL-22
+     - Scan-enable nets of 75 um with 26 SE pins each, driven by BUFx8 repeaters, read 64 ps at the driver and up to 351.6 ps at the far pins on the extracted wires. The global-route repair had judged them inside its 20% margin (``sid_engine_signoff_rebuild2``: 21 pins over 320 ps at SS)
+     - moderate
+     - the top's ECO splits each net of 20 um or more whose extracted slew exceeds 280 ps: its far loads get a buffer of their own, and a net with one load gets a stronger driver
+     - ``sid_engine_signoff_eco``: one pin left at 320.07 ps, the input of a buffer that the split placed at a single far load; that case now places its buffer halfway. Open: not yet routed
 
 Hand-off review
 ---------------

@@ -216,9 +216,10 @@ clock pin. The SDC names as reference pin the register whose clock arrives neare
 mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``). The chip's tree must
 therefore clock the parser's and the rewrite stage's registers together with that mean,
 which lies later than the ``clk`` pin by the insertion delay below. These arrivals were
-measured by ``make clock-report-top`` on the final database of run ``sid_engine_rebuild2``,
-whose tree feeds the lanes from an early branch (``runs/sid_engine_cts.rst``). The lanes' clk
-pins are reached 312.6 to 322.6 ps before the register mean at SS. Skew is that of all registers
+measured by ``make clock-report-top`` on the final database of run ``sid_engine_eco_pads2``
+(the tree of ``sid_engine_rebuild2`` after one ECO round), whose tree feeds the lanes from an
+early branch (``runs/sid_engine_cts.rst``). The lanes' clk pins are reached 312.9 to 323.0 ps
+before the register mean at SS. Skew is that of all registers
 of the clock, set by the ungated group.
 
 .. list-table::
@@ -230,16 +231,16 @@ of the clock, set by the ungated group.
      - skew (ps)
    * - ``clk``
      - SS
-     - 662.6
-     - 121.9
+     - 662.9
+     - 122.3
    * - ``clk``
      - TT
-     - 498.5
-     - 88.6
+     - 498.7
+     - 87.8
    * - ``clk``
      - FF
-     - 405.1
-     - 73.1
+     - 405.2
+     - 72.5
    * - ``apb_pclk``
      - SS
      - 314.6
@@ -320,8 +321,9 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift
 (``constraints/sid_engine/shift.sdc``) they are held at 1, both clocks run at 10 ns, and all
 ports have 5,000 ps on either side.
 
-The last whole sign-off run of the top (``sid_engine_signoff_rebuild2``) missed these budgets
-and limits. Clock skew, clock-pin slew, static IR drop, routing, DRC and LVS passed in that run.
+The last whole sign-off run of the top (``sid_engine_signoff_eco``) missed these budgets and
+limits. Hold at every corner, clock skew, clock-pin slew, static IR drop, routing, DRC and LVS
+passed in that run.
 
 .. list-table::
    :header-rows: 1
@@ -331,26 +333,23 @@ and limits. Clock skew, clock-pin slew, static IR drop, routing, DRC and LVS pas
      - measured
      - limit
      - run
-   * - setup at SS, worst path from ``u_merge.u_south.grant_q[1]`` into a grant copy
-     - -84.0 ps, 45 endpoints
+   * - setup at SS, worst path from ``u_merge.u_south.grant_q[1]`` into a grant copy; also
+       header and spare-entry inputs
+     - -85.7 ps, 269 endpoints
      - 0
-     - ``sid_engine_signoff_rebuild2``
-   * - hold at SS, ``in_data[79]`` into ``head_data[79]``
-     - -31.0 ps, 297 endpoints
+     - ``sid_engine_signoff_eco``
+   * - hold at SS, TT and FF
+     - +19.2, +16.9 and +0.6 ps
      - 0
-     - ``sid_engine_signoff_rebuild2``
-   * - hold at FF, worst ``in_data[79]`` into ``head_data[79]``
-     - -22.5 ps, 953 endpoints
-     - 0
-     - ``sid_engine_signoff_rebuild2``
-   * - slew at SS, mostly scan enables
-     - 351.6 ps at ``u_counters.high_q[149]/SE``, 21 pins over
+     - ``sid_engine_signoff_eco``
+   * - slew at SS
+     - 320.07 ps at ``slew_split_846811/A``, one pin over
      - 320 ps
-     - ``sid_engine_signoff_rebuild2``
+     - ``sid_engine_signoff_eco``
    * - flat timing of paths between lanes and top, setup at SS and hold at FF
-     - -29.3 ps and +49.9 ps
+     - -8.7 ps and +48.4 ps
      - 0
-     - ``sid_engine_rebuild2``
+     - ``sid_engine_eco_pads2``
 
 The top's constraints set the kit's 320 ps transition limit on every pin of the design,
 the lanes' pins included, whose views carry no limit of their own. The views' setup and hold
@@ -890,10 +889,11 @@ fixed by clocking the table later.
      - 30.6, fail
      - 18.9, pass
 
-The top's stage figures come from the stages of run ``sid_engine_rebuild2`` and are judged
-against its sign-off WNS of -84.0 ps (run ``sid_engine_signoff_rebuild2``,
-``make stage-margins-top``). A negative figure below sign-off means that the stage read better
-than sign-off.
+The top's stage figures come from the stages of run ``sid_engine_rebuild2``, whose routed
+database the ECO round of ``sid_engine_eco_pads2`` changed. They are judged against the sign-off
+WNS of that final database, -85.7 ps (run ``sid_engine_signoff_eco``, ``make
+stage-margins-top``). A negative figure below sign-off means that the stage read better than
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -902,35 +902,35 @@ than sign-off.
      - margin (ps)
      - stage WNS at SS (ps)
      - with the margin (ps)
-     - below -84.0 ps (ps)
+     - below -85.7 ps (ps)
      - result
    * - placement
      - 95
      - +14.5
      - -80.5
-     - -3.5
+     - -5.2
      - fail
    * - clock tree
      - 35
      - -97.4
      - -132.4
-     - 48.4
+     - 46.7
      - fail
    * - global route
      - 30
      - -94.9
      - -124.9
-     - 40.9
+     - 39.2
      - fail
 
 With the margins of 40, 20 and 15 ps, run ``sid_engine_rebuild`` read 43.8, 5.7 and 6.6 ps
 better than its sign-off (-67.2 ps). The margins of 95, 35 and 30 ps derived from those figures
-now leave placement 3.5 ps better than sign-off and the tree and global route 48.4 and 40.9 ps
-below it. The two builds differ in more than their margins (the padding ahead of the hold
-repair and the transition limit at the lane pins), and their worst paths are not the same, so a
-margin taken from one build does not carry over to the next. This build's figures ask for
-98.5 to 128.5 ps at placement, 0 to 16.6 ps at the tree and 0 to 19.1 ps at global route; these have
-not been written into the flow.
+leave placement 5.2 ps better than sign-off, and the tree and global route 46.7 and 39.2 ps
+below it. The tree and global route repairs stop at about -95 ps on the south grant copies,
+whose launch and capture clocks part near the root, so a margin cannot bring those stages
+within 30 ps until that path closes. The two builds differ in more than their margins (the
+padding ahead of the hold repair and the transition limit at the lane pins), and their worst
+paths are not the same, so a margin taken from one build does not carry over to the next.
 
 Figures from earlier runs
 -------------------------

@@ -52,3 +52,6 @@ sid_engine_eco_continue,55d60ea,sid_engine,eco,-0.067,,,,8762,,,"top ECO stage r
 sid_engine_rebuild2,cfb0d7c,sid_engine,final,-0.084,-1.550,-0.031,0,0,6803.4,52546,"top from its placement on the signed-off lane's views, with the hop fix, margins 95/35/30 ps, the spare entry and header register padded ahead of the hold repair and the 320 ps transition limit on every pin: placement +14.5 ps, tree -97.4 ps setup and -1.1 ps hold, global route no overflow after 14 extra rounds, -94.9 ps setup and -11.2/-9.5 ps hold after repair; eight router passes on 14 threads (20,128, 4,425, 3,116, 211, 5, 4, 4, 0; 78 min); final -84.0 ps setup (grant copies of the south row), -30.9 ps hold at SS; scan shift passes on 16 chains (second run, the first stopped on a cut generated header); Vt mix 3.31% SLVT; flat timing crossings -29.3 ps; RC correlation 55.2% of nets, 74 of 200 paths"
 sid_engine_signoff_rebuild2,cfb0d7c,sid_engine,signoff,-0.084,,-0.031,,0,6803.4,52546,"whole sign-off on sid_engine_rebuild2: SIGNOFF FAIL, 24 passed; routing, drc and lvs fail only on their stale pending rows (0 router violations, 0 judged DRC markers on 448 windows, 0 shorts and opens); open: setup -84.0 ps at SS (45 endpoints), hold -31.0 ps at SS, -25.0 at TT and -22.5 at FF (header inputs, and 20 APB inputs at FF), slew on 21 pins at SS (18 scan enables); IR drop VDD 1.79%, VSS 2.26%; power 247.2 mW; stage margins fail (place 3.5 ps better, tree and global route 48.4 and 40.9 ps below); 76 min with -j 12"
 sid_engine_eco_clean,edf3cd3,sid_engine,eco,-0.084,-1.550,-0.031,,1,,,"top ECO stage (make top-eco) on the routed top of sid_engine_rebuild2, to learn the router on a clean routed database: extraction as at the final stage, setup sizing resized 14 cells, the hold repair inserted no buffer (RSZ-0064, header register still -30.9 ps), 456 nets touched and again 0 routed nets cleared; the router's five passes went 768, 42, 22, 2 and 1 violations (one M3 short to VDD) in 52 min on 14 threads, against 8,762 after the first pass on the violating top of sid_engine_eco_continue; not carried into a final database"
+sid_engine_eco_pads,983137d,sid_engine,eco,,,,,,,,"top ECO stage on the routed top of sid_engine_rebuild2 with the named hold endpoints padded one delay cell a pass and long nets split by extracted slew: 39 nets over 280 ps (20 split, 17 stronger drivers), 3,069 delay cells at 1,434 endpoints, setup repair +10.0 ps on its own reading, hold repair nothing (accepted at -29.0 ps, RSZ-0064), 4,486 nets touched and 1,391 cleared; router passes 3,572 and 230, then DRT-1231 at u_ingress.spare_q[222]/SI in the third pass; stopped by hand in the second attempt"
+sid_engine_eco_pads2,fec9123,sid_engine,final,-0.0857,-4.0844,-0.0019,,0,6989.9,55646,"ECO as sid_engine_eco_pads with the accepted flag's gate made AND3x4 and the spare flop's SI net cleared from the start: 3,074 delay cells at 1,435 endpoints, 6 hold buffers, 4,495 nets touched; router 3,628, 228, 160, 0 in four passes (45 min, 58 min in all); final on the flow's constraints -85.7 ps setup (grant copies, and header and spare-entry endpoints that the padding cost their setup), +18.3 ps hold at SS and -1.9 ps at FF, one slew pin at 320.07 ps; the ECO's own readings were optimistic, since changed nets are timed without wire (EST-0027)"
+sid_engine_signoff_eco,9cb3f71,sid_engine,signoff,-0.0857,-3.657,0.0006,,0,6989.9,55646,"whole sign-off on the final of sid_engine_eco_pads2: SIGNOFF OPEN, 27 passed, open slack and electrical; setup -85.7 ps at SS on 269 of 18,804 endpoints; hold met at every corner and in both modes (+19.2, +16.9 and +0.6 ps); one slew pin (320.07 ps); routing, DRC (448 windows) and LVS pass; power 247.3 mW; 106 min with -j 12, the last 30 min shared with an ECO run; own checks: scan shift passes on 16 chains, Vt mix 3.16% SLVT, clock mean 662.9 ps and skew 122.3 ps at SS, flat crossings -8.7 ps and top hold -6.6 ps at FF, RC correlation 55.2% of nets and no path found again, stage margins fail (place 5.2 ps better, tree and global route 46.7 and 39.2 ps below)"

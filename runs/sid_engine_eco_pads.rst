@@ -1,0 +1,207 @@
+ECO round on the routed top: hold padding, slew splits and their extraction
+===========================================================================
+
+The top's ECO stage (``make top-eco``, ``flow/lib/eco.tcl`` with ``flow/sid_engine/eco.tcl``)
+ran on the routed top of ``sid_engine_rebuild2`` (``5_2_route.odb``), and the final database and
+GDS were taken from it for the first time (``top-final`` now reads ``5_3_eco``). The stage's
+aim was the three open classes of ``sid_engine_signoff_rebuild2``: header and APB hold, the 21
+slew pins, and the south grant copies' setup.
+
+What the round does
+-------------------
+
+On the extracted routed top, before any change:
+
+* **Slew.** Every net of 20 um or more whose extracted slew exceeds 280 ps at a load is split:
+  the loads beyond half the distance of the farthest get a BUFx8 at their centre. A net with
+  one load gets a BUFx12f driver where it is driven by a buffer. More than 60 such nets stop
+  the round. The scan-enable nets of the row at y 210 um were 75 um long with 26 pins and
+  BUFx8 drivers. They read 64 ps at the driver and up to 351.6 ps at the far SE pins: the wire
+  of these nets, not the driver, sets the slew.
+* **Setup.** The setup repair sizes only, with 10 ps of margin.
+* **Hold.** Delay cells (HB1xp67) go ahead of the named hold endpoints: the header register,
+  the spare entry, the APB registers and the ``accepted`` flag. After them, the hold repair
+  keeps 5 ps of setup.
+* **The ``accepted`` flag.** The AND gate ahead of it becomes AND3x4 (SLVT) before its padding.
+  It missed hold by 21.6 ps at FF with 78.0 ps of setup, through an AND3x1 of 82 ps at SS.
+
+First run (sid_engine_eco_pads, stopped)
+----------------------------------------
+
+The first run, at commit 983137d, had no entry for ``accepted``.
+
+* The slew step split 20 of 39 nets over 280 ps and gave 17 a stronger driver.
+* The setup repair found 58 endpoints and resized 27 cells, ending at +10.0 ps.
+* The padding put 3,069 cells ahead of 1,434 endpoints.
+* The hold repair then found 35 endpoints, the worst ``accepted`` at -29.0 ps. It inserted
+  nothing (RSZ-0064).
+* The stage touched 4,486 nets and, for the first time, cleared wires (1,391 nets).
+
+The router's passes went 3,572 and 230. It stopped in its third pass with DRT-1231 at
+``u_ingress.spare_q[222]/SI``, a pin left without an access point next to the new cells.
+The stage's second attempt, which clears that net, was stopped by hand after 3 minutes. The
+run then started again with the gate change and with that pin's net cleared from the start.
+
+Second run (sid_engine_eco_pads2)
+---------------------------------
+
+The second run, at commit fec9123, took 58 minutes: 8 before detailed routing and 45 in it.
+
+* The padding put 3,074 cells ahead of 1,435 endpoints.
+* The hold repair inserted 6 cells and reported -0.016 ps at ``head_data[83]``.
+* The setup repair again reported +10.0 ps.
+
+=====  ==========  ========
+pass   violations  time
+=====  ==========  ========
+0      3,628       23 min
+1      228         19 min
+2      160         1 min
+3      0           1 min
+=====  ==========  ========
+
+The router converged in four passes, with no DRT-1231. The round's report reads 4,495 nets
+touched, 1,395 cleared, and one pin's net cleared for access.
+
+Final database, on the flow's constraints (``6_final.rpt``)
+------------------------------------------------------------
+
+===================  ===========================  ===========================
+figure               ``sid_engine_rebuild2``      ``sid_engine_eco_pads2``
+===================  ===========================  ===========================
+cells                52,546                       55,646
+SLVT share           3.3%                         3.2%
+setup at SS          -84.0 ps, tns -1,550.1 ps    -85.7 ps, tns -4,084.4 ps
+hold at SS           -30.9 ps                     +18.3 ps
+hold at FF           -25.6 ps                     -1.9 ps, tns -3.6 ps
+slew over 320 ps     21 pins at SS (sign-off)     one pin, 320.07 ps at SS
+===================  ===========================  ===========================
+
+Hold at SS is met, and the slew class is down to one pin. The one pin left,
+``slew_split_846811/A``, is the input of a split buffer, so a net that was split is still
+long ahead of its new buffer.
+
+The round's own readings were optimistic. It reported +10.0 ps of setup, but the extracted
+final reads -85.7 ps with 2.6 times the negative slack. Two classes fail setup
+(a probe on the final database, the 400 worst paths under zero):
+
+* **Grant copies:** 31 endpoints, ``grant_q`` to ``grant_copy_q``, as before.
+* **Header and spare entry:** 153 header endpoints and 118 of the spare entry, with one
+  ``spare_valid_q``. The padding itself cost them their setup. ``head_data[79]`` got four
+  cells: setup went from 93.6 to 3.1 ps and hold from -30.9 to +26.2 ps, so each cell cost
+  22.6 ps of setup.
+
+Cause: parasitics of the nets that an ECO changes
+-------------------------------------------------
+
+In the ECO session the extracted SPEF is read once. A net whose pins change (a new cell
+ahead of a pin, a resized or replaced cell) loses its extracted parasitics. The resizer has
+no estimate to put in their place (EST-0027, "no estimated parasitics. Using wire load
+models"), and the kit's libraries have no wire-load model, so such a net is timed without
+wire.
+
+* **Padding.** The first pad at ``head_data[79]`` took the 63 um wire from the AND-OR gate
+  at the west ports out of the timing. Hold then read short, so more pads followed. Setup
+  read long, so the setup guard let them in.
+* **Setup repair.** The repair's +10.0 ps came from the same loss. The grant path's resized
+  gates were timed without their wires.
+
+Two ways of giving the changed nets an estimate were tried in probes on the final database:
+
+* ``estimate_parasitics -placement`` before ``read_spef``;
+* ``global_route -start_incremental`` and ``estimate_parasitics -global_routing`` before
+  ``read_spef``.
+
+With either, a resize afterwards was timed with the estimate: OR3x2 to OR3x4 on the grant
+path read -99.6 ps, against -85.7 ps before. But ``insert_buffer`` and ``repair_timing`` both
+stopped with EST-0104 ("inconsistent parasitics state"). So neither serves an ECO that
+inserts cells.
+
+The flow now counts the padding from the extracted slacks before any insertion (commit
+5d824ec). Each delay cell is taken to cost 23 ps of setup and give 12 ps of hold, from
+``head_data[79]`` above, and an endpoint gets as many as its hold asks and its setup allows,
+at most six. On the routed top of ``sid_engine_rebuild2``, a probe of the count plans 2,536
+cells for 1,278 of the 1,435 endpoints. For 65 of them, setup leaves too little room to reach
+the 10 ps hold target. No routed run has used the count yet.
+
+The grant copies
+----------------
+
+The south row's grant copies miss setup from ``grant_q`` by up to 85.7 ps at SS. The path
+has about 930 ps of logic and wire, all SLVT but the capture flop. Its gate delays include
+the row's long wires: the OR3 after a 20 fF net takes 114 ps, and the NAND2 after a 28 fF net
+117 ps.
+
+The launch clock leaves the capture clock's branch 131 ps after the root. Of about 700 ps of
+insertion, some 575 ps on each side are therefore not common. The derates open 91 ps between
+the late launch (706.4 ps) and the early capture (615.2 ps), and the reconvergence credit
+gives back only 16.4 ps.
+
+A probe read each copy's input setup, output setup and input hold:
+
+* Twenty of the 31 failing copies have output slack to give. Delay buffers at their clock
+  pins, counted as above (about 24 ps each, at most four, 10 ps kept on the outputs and on
+  hold), plan 41 buffers at 20 copies. The estimate of the worst setup goes from -85.7 to
+  -57.4 ps (commit 9cb3f71).
+* The other eleven have 8.8 to 43.1 ps on their outputs and cannot take enough.
+* The grant register cannot move earlier instead, since ``grant_q[3]`` has 16.8 ps of setup
+  at its own input.
+
+An ECO therefore cannot close this path. It needs the launch and capture clocks to share
+most of their tree (the tree stage), or the next grant computed beside each copy (the RTL).
+
+Whole sign-off (sid_engine_signoff_eco)
+---------------------------------------
+
+``make signoff-top SIGNOFF_JOBS=12`` ran on the final database of ``sid_engine_eco_pads2`` at
+commit 9cb3f71. Its inputs, the final database and GDS, are those of commit fec9123, and the
+later commits change only the ECO stage. It took 106 minutes, the last 30 of them in DRC: an
+ECO run shared the cores from minute 77 on.
+
+.. code-block:: text
+
+   SIGNOFF OPEN sid_engine (not signed off): 27 passed; open: slack, electrical;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+====================  ================================  ================================
+check                 ``sid_engine_signoff_rebuild2``   ``sid_engine_signoff_eco``
+====================  ================================  ================================
+setup at SS           -84.0 ps, 45 endpoints            -85.7 ps, 269 of 18,804 endpoints,
+                                                        tns -3.657 ns
+hold at SS / TT / FF  -31.0 / -25.0 / -22.5 ps          +19.2 / +16.9 / +0.6 ps
+hold in shift         met                               met (+0.6 ps at FF)
+slew over 320 ps      21 pins at SS                     one pin at SS, 320.07 ps
+routing, DRC, LVS     pass (rows removed)               pass
+IR drop, power        VDD 1.79%, VSS 2.26%; 247.2 mW    VDD 1.79%, VSS 2.26%; 247.3 mW
+====================  ================================  ================================
+
+Hold is met at every corner in both modes, and 20 slew pins of 21 are gone. Routing, DRC (448
+windows) and LVS pass on the ECO'd database. The worst setup path is the grant copies' path,
+as before. The other endpoints that miss setup are the header and spare-entry paths, after the
+padding. The flow's constraints on the same database list 153 header and 118 spare-entry
+endpoints under zero, with the 31 grant copies. The power and the IR drop rest on the SRAMs'
+typical-only views and are estimates.
+
+Own checks on this final database
+---------------------------------
+
+=====================  =======================================================================
+check                  result
+=====================  =======================================================================
+scan shift             passes, 16 chains of 271 to 3,542 flops (the object folder was removed
+                       before the run; the compile passed at the first attempt)
+Vt mix                 passes, SLVT 3.16% of cells (lane 0.90%)
+clock report           SS register mean 662.9 ps, skew 122.3 ps, worst register clock-pin slew
+                       53.0 ps; lane clk pins 312.9 to 323.0 ps before the mean; TT 498.7 /
+                       87.8 ps, FF 405.2 / 72.5 ps
+flat timing            crossings -8.7 ps setup at SS (was -29.3); top -85.7 ps; hold top
+                       +7.4 ps at SS and -6.6 ps at FF (``in_data[97]`` to ``head_data[97]``,
+                       +0.6 ps at sign-off's FF through the lanes' views); lanes +41.6 ps setup
+                       and +6.3 ps hold at FF
+RC correlation         fails, 55.2% of the nets over 20 um within 10%, as before. None of the
+                       200 worst paths is found at global route, since each runs through a
+                       cell that the ECO added, so the path figure cannot be read on a final
+                       database that an ECO changed
+stage margins          fails against -85.7 ps: placement 5.2 ps better, tree and global route
+                       46.7 and 39.2 ps below
+=====================  =======================================================================
