@@ -54,4 +54,4 @@ sid_engine_signoff_rebuild2,cfb0d7c,sid_engine,signoff,-0.084,,-0.031,,0,6803.4,
 sid_engine_eco_clean,edf3cd3,sid_engine,eco,-0.084,-1.550,-0.031,,1,,,"top ECO stage (make top-eco) on the routed top of sid_engine_rebuild2, to learn the router on a clean routed database: extraction as at the final stage, setup sizing resized 14 cells, the hold repair inserted no buffer (RSZ-0064, header register still -30.9 ps), 456 nets touched and again 0 routed nets cleared; the router's five passes went 768, 42, 22, 2 and 1 violations (one M3 short to VDD) in 52 min on 14 threads, against 8,762 after the first pass on the violating top of sid_engine_eco_continue; not carried into a final database"
 sid_engine_eco_pads,983137d,sid_engine,eco,,,,,,,,"top ECO stage on the routed top of sid_engine_rebuild2 with the named hold endpoints padded one delay cell a pass and long nets split by extracted slew: 39 nets over 280 ps (20 split, 17 stronger drivers), 3,069 delay cells at 1,434 endpoints, setup repair +10.0 ps on its own reading, hold repair nothing (accepted at -29.0 ps, RSZ-0064), 4,486 nets touched and 1,391 cleared; router passes 3,572 and 230, then DRT-1231 at u_ingress.spare_q[222]/SI in the third pass; stopped by hand in the second attempt"
 sid_engine_eco_pads2,fec9123,sid_engine,final,-0.0857,-4.0844,-0.0019,,0,6989.9,55646,"ECO as sid_engine_eco_pads with the accepted flag's gate made AND3x4 and the spare flop's SI net cleared from the start: 3,074 delay cells at 1,435 endpoints, 6 hold buffers, 4,495 nets touched; router 3,628, 228, 160, 0 in four passes (45 min, 58 min in all); final on the flow's constraints -85.7 ps setup (grant copies, and header and spare-entry endpoints that the padding cost their setup), +18.3 ps hold at SS and -1.9 ps at FF, one slew pin at 320.07 ps; the ECO's own readings were optimistic, since changed nets are timed without wire (EST-0027)"
-sid_engine_signoff_eco,9cb3f71,sid_engine,signoff,-0.0857,-3.657,0.0006,,0,6989.9,55646,"whole sign-off on the final of sid_engine_eco_pads2: SIGNOFF OPEN, 27 passed, open slack and electrical; setup -85.7 ps at SS on 269 of 18,804 endpoints; hold met at every corner and in both modes (+19.2, +16.9 and +0.6 ps); one slew pin (320.07 ps); routing, DRC (448 windows) and LVS pass; power 247.3 mW; 106 min with -j 12, the last 30 min shared with an ECO run; own checks: scan shift passes on 16 chains, Vt mix 3.16% SLVT, clock mean 662.9 ps and skew 122.3 ps at SS, flat crossings -8.7 ps and top hold -6.6 ps at FF, RC correlation 55.2% of nets and no path found again, stage margins fail (place 5.2 ps better, tree and global route 46.7 and 39.2 ps below)"
+sid_engine_signoff_eco,fec9123,sid_engine,signoff,-0.0857,-3.657,0.0006,,0,6989.9,55646,"whole sign-off on the final of sid_engine_eco_pads2: SIGNOFF OPEN, 27 passed, open slack and electrical; setup -85.7 ps at SS on 269 of 18,804 endpoints; hold met at every corner and in both modes (+19.2, +16.9 and +0.6 ps); one slew pin (320.07 ps); routing, DRC (448 windows) and LVS pass; power 247.3 mW; 106 min with -j 12, the last 30 min shared with an ECO run; own checks: scan shift passes on 16 chains, Vt mix 3.16% SLVT, clock mean 662.9 ps and skew 122.3 ps at SS, flat crossings -8.7 ps and top hold -6.6 ps at FF, RC correlation 55.2% of nets and no path found again, stage margins fail (place 5.2 ps better, tree and global route 46.7 and 39.2 ps below)"

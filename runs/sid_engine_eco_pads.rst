@@ -154,8 +154,7 @@ Whole sign-off (sid_engine_signoff_eco)
 ---------------------------------------
 
 ``make signoff-top SIGNOFF_JOBS=12`` ran on the final database of ``sid_engine_eco_pads2`` at
-commit 9cb3f71. Its inputs, the final database and GDS, are those of commit fec9123, and the
-later commits change only the ECO stage. It took 106 minutes, the last 30 of them in DRC: an
+commit fec9123. It took 106 minutes, the last 30 of them in DRC: an
 ECO run shared the cores from minute 77 on.
 
 .. code-block:: text
