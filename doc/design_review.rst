@@ -211,17 +211,17 @@ it. A row whose last column says open has no closing run yet.
      - In the ECO session a net whose pins change loses its extracted parasitics and is timed without wire (EST-0027; the kit has no wire-load model). The ECO's repairs therefore read optimistic setup: its setup repair reported +10.0 ps where the extracted result read -85.7 ps. Its padding, one delay cell a pass, overshot, and 153 header and 118 spare-entry endpoints came out short of setup (``sid_engine_eco_pads2``)
      - serious
      - the top's ECO counts its delay cells from the extracted slacks before any insertion, at 23 ps of setup and 12 ps of hold a cell as measured on that top. An estimate for the changed nets (``estimate_parasitics`` before ``read_spef``) stops ``insert_buffer`` and ``repair_timing`` with EST-0104, so it is not used
-     - probe of the count on the routed top of ``sid_engine_rebuild2``: 2,536 cells at 1,278 endpoints. Open: no routed run with the count yet
+     - ``sid_engine_eco_pads3``: 2,537 cells at 1,278 endpoints. Final setup on the flow's constraints was -56.4 ps (-85.7 ps before), with 102 spare-entry and 69 header bits still under zero (153 and 118 before). Open: their margins were not read, ``spare_valid_q`` misses hold by 5.7 ps at FF, and the round has not been signed off
    * - CL-21
      - The south grant copies miss setup from ``grant_q`` by up to 85.7 ps at SS. The path has about 930 ps of logic and the row's long wires. Launch and capture part 131 ps after the clock root, so about 575 ps of each clock path is not common, and the derates open 91 ps between the late launch and the early capture, of which reconvergence gives back 16.4 ps (``sid_engine_eco_pads2``)
      - serious
      - ECO: useful skew at the copies whose outputs have slack (41 buffers at 20 of 31 copies, estimated -57.4 ps). The grant register cannot move, since ``grant_q[3]`` has 16.8 ps of setup at its input. The fix needs launch and capture sharing most of their tree (the tree stage), or the next grant computed beside each copy (RTL)
-     - open: ``sid_engine_signoff_eco`` -85.7 ps; the skew has not been routed
+     - open: ``sid_engine_signoff_eco`` -85.7 ps; ``sid_engine_eco_pads3`` with the skew routed, -56.4 ps on the flow's constraints (18 copies under zero), not signed off
    * - CL-22
      - Scan-enable nets of 75 um with 26 SE pins each, driven by BUFx8 repeaters, read 64 ps at the driver and up to 351.6 ps at the far pins on the extracted wires. The global-route repair had judged them inside its 20% margin (``sid_engine_signoff_rebuild2``: 21 pins over 320 ps at SS)
      - moderate
      - the top's ECO splits each net of 20 um or more whose extracted slew exceeds 280 ps: its far loads get a buffer of their own, and a net with one load gets a stronger driver
-     - ``sid_engine_signoff_eco``: one pin left at 320.07 ps, the input of a buffer that the split placed at a single far load; that case now places its buffer halfway. Open: not yet routed
+     - ``sid_engine_signoff_eco``: one pin left at 320.07 ps, the input of a buffer that the split placed at a single far load; that case now places its buffer halfway. ``sid_engine_eco_pads3``: no pin over 320 ps on the flow's constraints. Open: not signed off
 
 Hand-off review
 ---------------
@@ -252,7 +252,7 @@ repository held after the first full pass.
      - Hand-off views exist for the lane only
      - serious
      - ``make views`` writes GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC of each level
-     - ``make -o top-gds top-views`` on the final database of ``sid_engine_rebuild2``; open: that top is not signed off (setup, hold and slew)
+     - ``make top-views`` on the final database of ``sid_engine_eco_pads3``; open: that top is not signed off (the last whole sign-off, ``sid_engine_signoff_eco``, ran on the round before it)
    * - HO-4
      - No integration note for the team that places ``sid_engine``
      - serious

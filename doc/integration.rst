@@ -617,9 +617,10 @@ no driving cell and no uncertainty, since the top applies them at the lane pins.
 views carry the lane's tree, and the top's tree reads each lane's insertion delay from them.
 For its build the top takes the same views through ``make lane-abstract``
 (``mk/top.mk``) into ``build/sid_lane/abstract``, from the final lane by default
-(``LANE_VIEW_STAGE`` 6_final). ``make top-final`` writes the top's final database from the
-router's, and the top's ECO stage runs apart (``make top-eco``). No make target writes a LEF
-or Liberty view of ``sid_engine`` yet, and those two views are open.
+(``LANE_VIEW_STAGE`` 6_final). ``make top-final`` writes the top's final database from its
+ECO round on the routed database (``make top-eco``, ``5_3_eco``). ``make top-views`` writes the
+top's LEF and its Liberty at SS, TT and FF in the same way as the lane's; the top's views in
+``build/`` come from ``sid_engine_eco_pads3``, which has not been signed off.
 
 ``flow/lib/final.tcl`` also writes ``6_final.sdc``. Because it is written from the flow's
 SDC and not from a mode's, it cuts the setup of ``scan_en`` and ``test_mode`` and holds no

@@ -204,3 +204,66 @@ RC correlation         fails, 55.2% of the nets over 20 um within 10%, as before
 stage margins          fails against -85.7 ps: placement 5.2 ps better, tree and global route
                        46.7 and 39.2 ps below
 =====================  =======================================================================
+
+Third run (sid_engine_eco_pads3), not signed off
+------------------------------------------------
+
+After the sign-off's timing had been read, the ECO stage ran again from the same routed top at
+commit a8cecf0. This run added three things:
+
+* the counted padding;
+* the grant copies' skew;
+* a buffer halfway for a single far load.
+
+Its first minutes and the first router pass shared the cores with the sign-off's DRC and with
+CI.
+
+* The skew step added 41 buffers at 20 grant copies.
+* The slew step split 20 nets and strengthened 17, as before.
+* The padding put 2,537 cells ahead of 1,278 of the 1,435 endpoints. For 65 of them, setup
+  left too little room to reach 10 ps of hold.
+* The hold repair, on its own readings, found 96 endpoints and inserted nothing. The worst
+  was ``u_ingress.spare_valid_q`` at -5.1 ps, which is not among the padded endpoints.
+
+The round touched 4,009 nets and cleared 1,405. Its router went 3,511, 248, 173, 3 and 0
+violations in five passes, 61 minutes in all (34 and 24 for the first two passes).
+
+The final database, GDS and views of this run replaced those of ``sid_engine_eco_pads2`` in
+``build/``. Its own report, on the flow's constraints:
+
+===================  ============================  ============================
+figure               ``sid_engine_eco_pads2``      ``sid_engine_eco_pads3``
+===================  ============================  ============================
+cells                55,646                        55,150
+setup at SS          -85.7 ps, tns -4,084.4 ps     -56.4 ps, tns -2,586.8 ps
+hold at SS           +18.3 ps                      +6.0 ps
+hold at FF           -1.9 ps, tns -3.6 ps          -5.7 ps, one endpoint
+===================  ============================  ============================
+
+This database has not been signed off. Its figures come from the final stage's extraction on
+the flow's constraints, which read hold at FF 2.5 ps below sign-off on ``sid_engine_eco_pads2``
+(-1.9 against +0.6 ps).
+
+A probe of this final database, on the flow's constraints, read these results:
+
+* **Setup.** Among the 1,000 worst paths, those under zero end at 18 grant copies
+  (``grant_copy_q[6]`` worst, -56.4 ps), 102 spare-entry bits and 69 header bits. The counted
+  padding still cost those endpoints setup, though less than before. Their margins were not
+  read, so the cause is open.
+* **Hold.** The one FF miss is ``in_valid`` into ``u_ingress.spare_valid_q`` (-5.7 ps). It is
+  not among the padded endpoints, and the previous run's padding had left it met.
+* **Slew.** No pin is over 320 ps.
+
+Next steps
+----------
+
+The next steps, in order:
+
+1. Pad ``u_ingress.spare_valid_q`` as well.
+2. Read the spare-entry and header margins of this database before the padding costs are
+   changed.
+3. Sign this database off.
+
+The grant copies close only with the tree change or the RTL change above. That change, with
+the header register's clock group left at the register mean, calls for a rebuild from the
+tree stage (about three hours to a routed and ECO'd top, and 76 minutes of sign-off).

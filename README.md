@@ -20,8 +20,10 @@ signed off (`SIGNOFF PASS`, run `sid_lane_signoff`); the top is not (`SIGNOFF OP
 - Open at the top (`sid_engine_signoff_eco`, `runs/sid_engine_eco_pads.rst`): setup -85.7 ps
   at SS on 269 endpoints, led by the south row's grant copies, whose launch and capture clocks
   part near the root, and one slew pin at 320.07 ps. The ECO timed the nets that it changed
-  without wire, so its padding cost the header and spare-entry endpoints their setup. The
-  next round counts its cells from the extracted slacks; it has not been signed off.
+  without wire, so its padding cost the header and spare-entry endpoints their setup. A
+  third round counts its cells from the extracted slacks and gives the grant copies useful
+  skew. It reads -56.4 ps of setup and -5.7 ps of hold at FF on the flow's constraints
+  (`sid_engine_eco_pads3`), and it has not been signed off.
 - Open at both levels: layer RC correlation and stage margins.
 
 Every open item stands in `signoff/pending` with its best figure and cause.
