@@ -259,7 +259,7 @@ Next steps
 
 The next steps, in order:
 
-1. Pad ``u_ingress.spare_valid_q`` as well.
+1. Pad ``u_ingress.spare_valid_q`` as well. It is in the ECO's list now, and no run has used it.
 2. Read the spare-entry and header margins of this database before the padding costs are
    changed.
 3. Sign this database off.

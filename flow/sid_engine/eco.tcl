@@ -25,7 +25,9 @@ set eco(end_iteration) 6
 # the APB clock's hold uncertainty is 150 ps, and the repair inserted
 # nothing. these endpoints get the smallest delay cell, one a pass, until
 # their hold has 10 ps, as long as their setup keeps 30 ps.
-set eco(hold_pads) {u_ingress.spare_q*/D head_data*/D u_apb.*/D accepted*/D}
+# in_valid into the spare entry's valid flag missed hold by 5.7 ps at FF once
+# the padding was counted (sid_engine_eco_pads3)
+set eco(hold_pads) {u_ingress.spare_q*/D u_ingress.spare_valid_q*/D head_data*/D u_apb.*/D accepted*/D}
 set eco(hold_pad_margin) 10
 # the padding counts its cells from the extracted slacks. on the routed top
 # one delay cell at a header flop cost 22.6 ps of setup at SS and gave about
