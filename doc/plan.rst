@@ -361,3 +361,10 @@ the two builds, so the written margins are left as they are until a build's wors
 its place from one run to the next. Hold on the header register stood at -11.2 ps after the
 global route's repair, short of its 30 ps margin, and fell by another 19.7 ps on the extracted
 top (-30.9 ps).
+
+An ECO round on that routed top (``sid_engine_signoff_eco``, -85.7 ps) left placement 5.2 ps
+better than sign-off, and the tree and global route 46.7 and 39.2 ps below it. Both stages
+stop their repair at about -95 ps on the grant copies. The launch and capture clocks of that
+path part near the root, so the derates, which placement does not see, cost it about 75 ps.
+No setup margin can bring the tree and global route within 30 ps of sign-off until that
+path closes in the tree.
