@@ -296,6 +296,8 @@ proc pad_counted_hold_endpoints {patterns hold_target setup_margin cell setup_co
     set plan {}
     set short 0
     foreach pin $pins {
+        # a pin whose cells were taken out this round keeps its reading
+        if {[info exists ::trimmed_pins] && [get_full_name $pin] in $::trimmed_pins} continue
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
         if {$hold eq "" || $setup eq "" || $hold >= $hold_target} continue
@@ -320,6 +322,104 @@ proc pad_counted_hold_endpoints {patterns hold_target setup_margin cell setup_co
     puts "hold padding: $inserted delay cells ahead of [expr {[llength $plan] / 2}] of [llength $pins] pins,\
         $short of them short of $hold_target ps for their setup"
     return $inserted
+}
+
+# delay cells taken out again ahead of named endpoints that miss setup
+# while their hold has more than it needs, counted from the extracted slacks
+# before any change. a delay cell whose own output net is short is taken out
+# (its delay at each corner within ratio of the chain's shortest), so that
+# the cell ahead of it then drives a net of about the same load, and the
+# endpoint is taken to gain that cell's delay at the slow corner and lose it
+# at the fast one. cells come out one at a time, as long as the endpoint's
+# setup is under setup_target and its hold stays at hold_floor or more. on
+# the routed top, counted padding left 102 spare-entry and 69 header
+# endpoints short of setup by up to 33.6 ps at SS with 23.9 to 34.4 ps of
+# hold at FF (sid_engine_eco_pads3): cells legalized away from their
+# endpoints drove longer wires than the cell that the count was measured on.
+proc trim_hold_pads {patterns setup_target hold_floor ratio} {
+    set pins {}
+    foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet $pattern]
+    }
+    if {![llength $pins]} {
+        error "no pin matches $patterns"
+    }
+    set removals {}
+    set ::trimmed_pins {}
+    set endpoints 0
+    foreach pin $pins {
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup eq "" || $hold eq "" || $setup >= $setup_target || $hold < $hold_floor} continue
+        # the chain of delay cells ahead of the pin, each with one load
+        set chain {}
+        set load $pin
+        while 1 {
+            set net [get_nets -of_objects $load]
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} break
+            set cell [get_cells -of_objects $driver]
+            if {![string match holdpad_* [get_full_name $cell]]} break
+            if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set slow {}
+            set fast {}
+            foreach edge {rise fall} {
+                set times {}
+                foreach side {max min} {
+                    foreach end [list $driver $input] {
+                        lappend times [get_property $end arrival_${side}_$edge]
+                    }
+                }
+                if {"" in $times} {
+                    error "eco: no arrival at [get_full_name $cell] for its $edge edge"
+                }
+                lassign $times out_max in_max out_min in_min
+                lappend slow [expr {$out_max - $in_max}]
+                lappend fast [expr {$out_min - $in_min}]
+            }
+            # the smaller gain at the slow corner, the larger loss at the fast
+            lappend chain [list [get_full_name $cell] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$fast]]
+            set load $input
+        }
+        if {![llength $chain]} continue
+        set shortest [tcl::mathfunc::min {*}[lmap entry $chain {lindex $entry 2}]]
+        set taken 0
+        foreach entry $chain {
+            lassign $entry name slow fast
+            if {$setup >= $setup_target} break
+            if {$fast > $ratio * $shortest || $hold - $fast < $hold_floor} continue
+            lappend removals $name
+            set setup [expr {$setup + $slow}]
+            set hold [expr {$hold - $fast}]
+            incr taken
+        }
+        if {$taken} {
+            lappend ::trimmed_pins [get_full_name $pin]
+            incr endpoints
+            puts [format "eco: trim %s: %d of %d delay cells out, setup taken to %.1f ps, hold to %.1f ps" \
+                [get_full_name $pin] $taken [llength $chain] $setup $hold]
+        }
+    }
+    # remove_buffers with no argument strips every buffer, the clock tree too
+    if {[llength $removals]} {
+        remove_buffers {*}[get_cells $removals]
+    }
+    set left 0
+    foreach name $removals {
+        if {[llength [get_cells -quiet $name]]} {
+            incr left
+        }
+    }
+    if {$left} {
+        error "eco: $left of [llength $removals] delay cells were not removed"
+    }
+    puts "eco: [llength $removals] delay cells taken out ahead of $endpoints endpoints"
+    return [llength $removals]
+}
+
+if {[info exists eco(hold_trim)]} {
+    trim_hold_pads {*}$eco(hold_trim)
 }
 
 if {[info exists eco(slew_split)]} {

@@ -25,9 +25,7 @@ set eco(end_iteration) 6
 # the APB clock's hold uncertainty is 150 ps, and the repair inserted
 # nothing. these endpoints get the smallest delay cell, one a pass, until
 # their hold has 10 ps, as long as their setup keeps 30 ps.
-# in_valid into the spare entry's valid flag missed hold by 5.7 ps at FF once
-# the padding was counted (sid_engine_eco_pads3)
-set eco(hold_pads) {u_ingress.spare_q*/D u_ingress.spare_valid_q*/D head_data*/D u_apb.*/D accepted*/D}
+set eco(hold_pads) {u_ingress.spare_q*/D head_data*/D u_apb.*/D accepted*/D}
 set eco(hold_pad_margin) 10
 # the padding counts its cells from the extracted slacks. on the routed top
 # one delay cell at a header flop cost 22.6 ps of setup at SS and gave about
@@ -66,3 +64,20 @@ set eco(clear_pins) {u_ingress.spare_q\[222\]$_DFF_P_/SI}
 # (sid_engine_signoff_rebuild2). nets over 280 ps are split or get a
 # stronger driver; more than 60 such nets stop the round.
 set eco(slew_split) {280 BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L 60}
+
+# second round, on the first round's routed database. the driver swap above
+# has been made and is not repeated: the accepted flag's D pin is now driven
+# by a delay cell.
+if {$stage eq "5_4_eco"} {
+    unset eco(drivers)
+    # in_valid into the spare entry's valid flag missed hold by 5.7 ps at FF
+    # once the padding was counted (sid_engine_eco_pads3)
+    lappend eco(hold_pads) u_ingress.spare_valid_q*/D
+    # the same round left 102 spare-entry and 69 header endpoints short of
+    # setup by up to 33.6 ps at SS, with 23.9 to 34.4 ps of hold at FF, where
+    # one delay cell of a short net gives about 19 ps at SS and 9.5 ps at FF.
+    # their delay cells come out until setup has 10 ps, as long as hold keeps
+    # 12 ps: 2 ps over the padding's target, for the merged nets that this
+    # session times without wire.
+    set eco(hold_trim) {{u_ingress.spare_q*/D head_data*/D} 10 12 1.3}
+}
