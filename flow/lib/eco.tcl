@@ -401,13 +401,53 @@ proc trim_hold_pads {patterns setup_target hold_floor ratio} {
                 [get_full_name $pin] $taken [llength $chain] $setup $hold]
         }
     }
-    # remove_buffers with no argument strips every buffer, the clock tree too
-    if {[llength $removals]} {
-        remove_buffers {*}[get_cells $removals]
+    # each cell is taken out by hand: its loads move to its input net, and the
+    # cell and its output net are destroyed. remove_buffers merges the two
+    # nets' global routes, and on the first round's routed top that stopped
+    # with GRT-0703 (no segment at the pin position); moved pins only mark
+    # their nets for the incremental global route.
+    set block [ord::get_db_block]
+    foreach name $removals {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: delay cell $name not found"
+        }
+        set input ""
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term getNet] eq "NULL" || [$term getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$term isInputSignal]} {
+                set input $term
+            } elseif {[$term isOutputSignal]} {
+                set output $term
+            }
+        }
+        if {$input eq "" || $output eq ""} {
+            error "eco: delay cell $name has no input or output net"
+        }
+        set source [$input getNet]
+        set sink [$output getNet]
+        if {[llength [$sink getBTerms]]} {
+            error "eco: delay cell $name drives a port"
+        }
+        set loads {}
+        foreach term [$sink getITerms] {
+            if {$term ne $output} {
+                lappend loads $term
+            }
+        }
+        $input disconnect
+        $output disconnect
+        foreach term $loads {
+            $term disconnect
+            $term connect $source
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $sink
     }
     set left 0
     foreach name $removals {
-        if {[llength [get_cells -quiet $name]]} {
+        if {[$block findInst $name] ne "NULL"} {
             incr left
         }
     }
