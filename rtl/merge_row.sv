@@ -9,6 +9,7 @@ module merge_row #(
   output logic [ROW_LANES-1:0]        res_ack,
   output logic                        head_valid,
   output logic [703:0]                head_data,
+  output logic [1:0]                  count_next,
   input  logic                        pop
 );
 
@@ -25,7 +26,9 @@ module merge_row #(
   logic [ROW_LANES-1:0]  candidates;
   logic                  found;
   logic [1:0]            count_q;
-  logic [1:0]            count_next;
+  logic [1:0]            grant_count_q;
+  logic [1:0]            grant_count_next;
+  logic                  grant_room;
   logic                  write;
   logic                  write_slot_q;
   logic                  read_slot_q;
@@ -62,9 +65,14 @@ module merge_row #(
   assign write = |grant_q;
   assign count_next = count_q + {1'b0, write} - {1'b0, pop};
 
+  // count_q also feeds the choice between the rows at the east end, so the grant takes its
+  // room from a copy of the count kept beside it. pop comes from a register for the same reason.
+  assign grant_count_next = grant_count_q + {1'b0, write} - {1'b0, pop};
+  assign grant_room = grant_count_next != 2'd2;
+
   always_comb begin
     grant_next = '0;
-    if (found && count_next != 2'd2) begin
+    if (found && grant_room) begin
       grant_next[pick] = 1'b1;
     end
   end
@@ -76,6 +84,16 @@ module merge_row #(
       grant_q <= '0;
     end else begin
       grant_q <= grant_next;
+    end
+  end
+
+  // kept, or synthesis may merge the copy with count_q, which holds the same value
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_count_q <= 2'd0;
+    end else begin
+      grant_count_q <= grant_count_next;
     end
   end
 

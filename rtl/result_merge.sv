@@ -22,13 +22,21 @@ module result_merge #(
   logic         south_valid;
   logic [703:0] north_data;
   logic [703:0] south_data;
-  logic         north_pop;
-  logic         south_pop;
+  logic [1:0]   north_count_next;
+  logic [1:0]   south_count_next;
+  logic         north_pop_q;
+  logic         south_pop_q;
   logic         take_south;
   logic         push;
   logic [703:0] incoming;
   logic         last_south_q;
   logic         room_q;
+  logic         room_next;
+  logic         last_south_next;
+  logic         north_valid_next;
+  logic         south_valid_next;
+  logic         take_south_next;
+  logic         push_next;
   logic         head_valid_q;
   logic         spare_valid_q;
   logic [703:0] spare_q;
@@ -50,7 +58,8 @@ module result_merge #(
     .res_ack    (res_ack[ROW_LANES-1:0]),
     .head_valid (north_valid),
     .head_data  (north_data),
-    .pop        (north_pop)
+    .count_next (north_count_next),
+    .pop        (north_pop_q)
   );
 
   merge_row #(
@@ -64,20 +73,29 @@ module result_merge #(
     .res_ack    (res_ack[LANES-1:ROW_LANES]),
     .head_valid (south_valid),
     .head_data  (south_data),
-    .pop        (south_pop)
+    .count_next (south_count_next),
+    .pop        (south_pop_q)
   );
 
   // round robin between the rows
   assign take_south = south_valid & (!north_valid | !last_south_q);
   assign push = room_q & (north_valid | south_valid);
-  assign north_pop = push & !take_south;
-  assign south_pop = push & take_south;
   assign incoming = take_south ? south_data : north_data;
 
   // output skid register. out_ready reaches only the load enables of its flip-flops.
   assign taken = head_valid_q & out_ready;
   assign head_load = !head_valid_q | out_ready;
   assign spare_valid_next = !head_load & (spare_valid_q | push);
+  assign room_next = !spare_valid_next;
+
+  // row pops, registered so that each row's grant logic reads its pop from a flop and not
+  // through this logic. they are formed from the next state of both counts, room_q and
+  // last_south_q, which brings out_ready to their inputs through room_next.
+  assign last_south_next = push ? take_south : last_south_q;
+  assign north_valid_next = north_count_next != 2'd0;
+  assign south_valid_next = south_count_next != 2'd0;
+  assign take_south_next = south_valid_next & (!north_valid_next | !last_south_next);
+  assign push_next = room_next & (north_valid_next | south_valid_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,17 +103,37 @@ module result_merge #(
       room_q <= 1'b0;
       head_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
+      north_pop_q <= 1'b0;
+      south_pop_q <= 1'b0;
     end else begin
-      if (push) begin
-        last_south_q <= take_south;
-      end
+      last_south_q <= last_south_next;
       if (head_load) begin
         head_valid_q <= spare_valid_q | push;
       end
       spare_valid_q <= spare_valid_next;
-      room_q <= !spare_valid_next;
+      room_q <= room_next;
+      north_pop_q <= push_next & !take_south_next;
+      south_pop_q <= push_next & take_south_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // registered pops against the present registers, from the first reset on
+  logic reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && rst_n) begin
+      north_pop_check: assert (north_pop_q == (push & !take_south));
+      south_pop_check: assert (south_pop_q == (push & take_south));
+    end
+  end
+`endif
 
   // neither gate enable depends on out_ready, which has only the output budget's share of the
   // cycle. the head holds through its data select while out_ready is low, and the spare takes
