@@ -127,7 +127,7 @@ module result_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (reset_seen_q && rst_n) begin
       north_pop_check: assert (north_pop_q == (push & !take_south));
       south_pop_check: assert (south_pop_q == (push & take_south));
