@@ -124,3 +124,115 @@ stuck at 1 in the policy lookup, and the lost reset of ``cycle2_q``).
 The synthesized top has 26,170 cells (23,268 before). Each row's chain maps to 704 AND2 and
 3 x 704 AO21, every stage cell takes the previous stage of its own bit, and each of the 88
 grant copies drives exactly the 64 selects of its own lane and bit group.
+
+Registered row pops
+-------------------
+
+The row pops of the merge are registered one cycle ahead, and each row's grant takes its room
+from a kept copy of its count (commit 5841f73, with the check process moved out of
+``always_ff`` in commit 79f482e). The RTL of commit 79f482e was run through
+``--only lock,design,bench`` and ``--only mutants,coverage`` at both levels on 2 jobs. Every
+check that ran passes. The lock check found no locked copy to compare and
+reads N/A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 7bf5dfb
+     - commit 79f482e
+   * - ``bench_latency_cycles``, one step
+     - 11
+     - 11
+   * - ``bench_step_latency_cycles``, each further step
+     - 4
+     - 4
+   * - ``bench_steps_per_kcycle``
+     - 2,000
+     - 2,000
+   * - ``bench_random_steps_per_kcycle``
+     - 1,402
+     - 1,402
+   * - ``bench_cycles``, workload
+     - 5,077
+     - 5,077
+   * - lines covered, top
+     - 97.4% (532 of 546)
+     - 97.5% (548 of 562)
+   * - branches covered, top
+     - 95.9% (208 of 217)
+     - 96.0% (214 of 223)
+   * - lines and branches covered, lane
+     - 100% and 100%
+     - 100% (216 of 216) and 100% (77 of 77)
+   * - mutants caught, top
+     - 29 of 30 and 20 of 20
+     - 28 of 30 and 20 of 20
+   * - mutants caught, lane
+     - 29 of 30 and 19 of 20
+     - 29 of 30 and 19 of 20
+
+The bench figures do not move, as expected of a change that keeps the ports and their cycle
+timing. The new lines and branches of the merge are all covered. As many lines and branches
+as before are left uncovered (14 and 9), none of them in the merge.
+
+The top's draw now holds a second survivor, ``u_lane_5.u_queue.packing_q[0]`` stuck at 0 in
+``~packing_q`` (``rtl/lane_queue.sv:116``), in the logic of ``empty_policy_q``. It is not in
+the changed files. The new cells of the merge changed the ranking from which the draw is
+taken, and so brought this mutant into the first 30. It cannot be seen at the ports.
+``packing_q[0]`` is set only in the cycle after slot 0 is written, and that write clears
+``empty_policy_q[0]``, so in every cycle that packs slot 0 the term that the mutant unmasks is
+0. The command's own proof did not settle it within its time on the whole top. The inverted gate
+clock of the queue survives as before, and the lane's draw is unchanged, with its two known
+survivors.
+
+An immediate assertion in ``result_merge`` holds each registered pop to the combinational
+pop of the present registers in every cycle after the first reset. It is outside synthesis,
+and Icarus and Verilator both compile it. A scratch copy of the design with a reset value of 1
+on ``north_pop_q``, which was not kept, stops the ``directed`` run at 73 ns with
+``Assertion failed in sid_engine_tb.dut.u_merge.north_pop_check``.
+
+The merge of commit 440913b and that of commit 5841f73 were joined in a Yosys 0.69 miter
+(``miter -equiv``) and proved with ``sat -tempinduct -set-init-zero``. The zero state is the
+reset state of every control register. The induction is strengthened by the equality of every
+register of the two versions, of the enables of all six clock gates, of each count copy with its
+count, and of the registered pops with the combinational pops of the old version. The base case
+and the induction step of length 1 were proven in 6.5 minutes. The clock gates were modelled as
+AND gates, and ``sat`` steps every register in every cycle, so the gated registers take their
+data in every step. Because both their data inputs and their gate enables are proven equal, the
+proof also covers them as gated.
+
+Synthesis of ``result_merge`` alone, with the top's synthesis script and its SS libraries, was
+timed in OpenSTA with ideal clocks and no wire. It is an estimate of logic depth only, since
+the round trip of wire between the grant logic and the count is what the layout added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at SS, south row
+     - commit 440913b
+     - commit 5841f73
+   * - ``grant_q`` to ``grant_copy_q`` D
+     - 8 cells, 384.7 ps
+     - 8 cells, 344.5 ps
+   * - ``count_q``, ``room_q`` or ``last_south_q`` to ``grant_copy_q`` D
+     - up to 9 cells, up to 381.6 ps
+     - no path
+   * - registered pop or count copy to ``grant_copy_q`` D
+     - none
+     - 7 cells, 325.5 ps
+   * - into ``south_pop_q`` D
+     - none
+     - 8 cells, 309.4 ps
+   * - ``out_ready`` to ``south_pop_q`` D
+     - none
+     - 5 cells, 128.0 ps
+   * - cells of ``result_merge``
+     - 18,667
+     - 18,699
+
+The grant path no longer leaves the grant logic. The trip east from ``grant_q`` to the count
+and the trip back to the grant copies now fall in different cycles, with the pop registers
+between them. ``out_ready`` now reaches the pop registers through ``room_next``, a new input
+path that the layout must time after the port's 450 ps input delay. No layout has been built
+from this RTL.

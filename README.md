@@ -44,8 +44,8 @@ sign-off command's bench runs on the RTL.
 | top outline | about 1.2:1, channels at most 12 um; at most 216,630 um2 | 513.00 x 422.28 um (216,630 um2, 1.21:1), 10.908 um channels | `sid_engine_grt_strips` |
 | latency | 12 cycles, 4 a further step | 11 and 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
-| coverage | 90% of lines and branches | top 97.4% and 95.9%, lane 100% | `runs/function.rst` |
-| mutants | 26 of 30 and 14 of 20 | top 29 and 20, lane 29 and 19 | `runs/function.rst` |
+| coverage | 90% of lines and branches | top 97.5% and 96.0%, lane 100% | `runs/function.rst` |
+| mutants | 26 of 30 and 14 of 20 | top 28 and 20, lane 29 and 19 | `runs/function.rst` |
 | routing and GDS | no violation | lane none; top none after the ECO round: no router violation, no judged DRC marker on 448 windows, no LVS short or open | `sid_lane_signoff`, `sid_engine_signoff_eco` |
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane passes; top passes, VDD 1.79% and VSS 2.26% | `sid_lane_signoff`, `sid_engine_signoff_eco` |
 | clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top register insertion 662.9 ps at SS (was 969 ps placed) | `sid_lane_signoff`, `sid_engine_signoff_eco`, `runs/sid_engine_cts.rst` |
@@ -57,16 +57,28 @@ sign-off command's bench runs on the RTL.
 
 ## RTL freeze
 
-The RTL was frozen at commit b5b645f. One change has been made since, at commit 7bf5dfb, for
-a reason from the whole top sign-off run `sid_engine_signoff`: the grant register of each
-merge row drove the selects of all 704 bits from one flop (222 loads on one buffer, the worst
-setup path), the row's OR was one reduction that nothing held at its lanes, and synthesis had
-merged the eight per-lane reset flops into one. Each row's merge is now a chain with one
-AND-OR stage a lane, the grant is copied once a lane for each 64 result bits, and the reset
-flops are kept one a lane. Ports and cycle timing are unchanged, and the bench, coverage and
-mutant checks pass at both levels as before (`runs/function.rst`). A later change to `rtl/`
-needs a reason from a report, a review or a failing test, named in its commit, and the bench,
-coverage and mutant checks run again at both levels.
+The RTL was frozen at commit b5b645f. Two changes have been made since, each for a reason
+from a whole top sign-off run. The first, at commit 7bf5dfb, answers `sid_engine_signoff`: the
+grant register of each merge row drove the selects of all 704 bits from one flop (222 loads on
+one buffer, the worst setup path), the row's OR was one reduction that nothing held at its
+lanes, and synthesis had merged the eight per-lane reset flops into one. Each row's merge is
+now a chain with one AND-OR stage a lane, the grant is copied once a lane for each 64 result
+bits, and the reset flops are kept one a lane.
+
+The second, at commit 5841f73, answers `sid_engine_signoff_eco`, whose worst setup path
+(-85.7 ps at SS) ran in the south row from `grant_q` through the row's count and the
+combinational pop of the row choice to the 44 grant copies. The count register sits about
+150 um east of the grant logic, beside the row choice that reads it, and the grant decision
+waited for the wire there and back within one cycle. The row choice now registers each row's
+pop one cycle ahead, from the next state of both counts and of its own registers, and the
+grant takes its room from a kept copy of the count beside it. An assertion in simulation holds
+the registered pops to the combinational form, and an induction proof in Yosys shows the merge
+equal at its ports to the one before.
+
+Ports and cycle timing are unchanged by both changes, and the bench, coverage and mutant checks
+pass at both levels (`runs/function.rst`). The layout runs in this README were built before
+the second change. A later change to `rtl/` needs a reason from a report, a review or a failing
+test, named in its commit, and the bench, coverage and mutant checks run again at both levels.
 
 ## Layout of the repository
 
