@@ -10,7 +10,8 @@ module merge_row #(
   output logic                        head_valid,
   output logic [703:0]                head_data,
   output logic [1:0]                  count_next,
-  input  logic                        pop
+  input  logic                        pop,
+  input  logic                        pop_next
 );
 
   localparam int INDEX_BITS = $clog2(ROW_LANES);
@@ -29,7 +30,9 @@ module merge_row #(
   logic [1:0]            grant_count_q;
   logic [1:0]            grant_count_next;
   logic                  grant_room;
+  logic                  grant_pop_q;
   logic                  write;
+  logic                  write_count_q;
   logic                  write_slot_q;
   logic                  read_slot_q;
   logic [703:0]          merged;
@@ -61,13 +64,11 @@ module merge_row #(
     end
   end
 
-  // the row buffer must have a slot for every grant in flight
+  // the row buffer must have a slot for every grant in flight. the grant takes its room from
+  // copies of the count and of the pop that are kept beside it, so that nothing from the count
+  // logic at the east end reaches the grant within a cycle.
   assign write = |grant_q;
-  assign count_next = count_q + {1'b0, write} - {1'b0, pop};
-
-  // count_q also feeds the choice between the rows at the east end, so the grant takes its
-  // room from a copy of the count kept beside it. pop comes from a register for the same reason.
-  assign grant_count_next = grant_count_q + {1'b0, write} - {1'b0, pop};
+  assign grant_count_next = grant_count_q + {1'b0, write} - {1'b0, grant_pop_q};
   assign grant_room = grant_count_next != 2'd2;
 
   always_comb begin
@@ -97,20 +98,48 @@ module merge_row #(
     end
   end
 
+  // kept, or synthesis merges it with the row's pop register, which takes the same input
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_pop_q <= 1'b0;
+    end else begin
+      grant_pop_q <= pop_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_old_q <= '0;
       last_q <= '0;
-      count_q <= 2'd0;
-      write_slot_q <= 1'b0;
-      read_slot_q <= 1'b0;
     end else begin
       grant_old_q <= grant_q;
       if (|grant_next) begin
         last_q <= pick;
       end
+    end
+  end
+
+  // count half, which takes the write from its own register and never from grant_q
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count_q <= 1'b0;
+    end else begin
+      write_count_q <= |grant_next;
+    end
+  end
+
+  assign count_next = count_q + {1'b0, write_count_q} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= 2'd0;
+      write_slot_q <= 1'b0;
+      read_slot_q <= 1'b0;
+    end else begin
       count_q <= count_next;
-      if (write) begin
+      if (write_count_q) begin
         write_slot_q <= !write_slot_q;
       end
       if (pop) begin
@@ -118,6 +147,25 @@ module merge_row #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // copies against their originals, from the first reset on
+  logic reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen_q && rst_n) begin
+      write_count_check: assert (write_count_q == write);
+      grant_pop_check: assert (grant_pop_q == pop);
+      grant_count_check: assert (grant_count_q == count_q);
+    end
+  end
+`endif
 
   assign res_ack = grant_q;
 
@@ -150,14 +198,14 @@ module merge_row #(
   // row buffer
   clock_gate u_slot0_gate (
     .clk         (clk),
-    .enable      (write & !write_slot_q),
+    .enable      (write_count_q & !write_slot_q),
     .scan_en     (scan_en),
     .gated_clk   (slot0_clk)
   );
 
   clock_gate u_slot1_gate (
     .clk         (clk),
-    .enable      (write & write_slot_q),
+    .enable      (write_count_q & write_slot_q),
     .scan_en     (scan_en),
     .gated_clk   (slot1_clk)
   );

@@ -26,6 +26,8 @@ module result_merge #(
   logic [1:0]   south_count_next;
   logic         north_pop_q;
   logic         south_pop_q;
+  logic         north_pop_next;
+  logic         south_pop_next;
   logic         take_south;
   logic         push;
   logic [703:0] incoming;
@@ -59,7 +61,8 @@ module result_merge #(
     .head_valid (north_valid),
     .head_data  (north_data),
     .count_next (north_count_next),
-    .pop        (north_pop_q)
+    .pop        (north_pop_q),
+    .pop_next   (north_pop_next)
   );
 
   merge_row #(
@@ -74,7 +77,8 @@ module result_merge #(
     .head_valid (south_valid),
     .head_data  (south_data),
     .count_next (south_count_next),
-    .pop        (south_pop_q)
+    .pop        (south_pop_q),
+    .pop_next   (south_pop_next)
   );
 
   // round robin between the rows
@@ -90,12 +94,15 @@ module result_merge #(
 
   // row pops, registered so that each row's grant logic reads its pop from a flop and not
   // through this logic. they are formed from the next state of both counts, room_q and
-  // last_south_q, which brings out_ready to their inputs through room_next.
+  // last_south_q, which brings out_ready to their inputs through room_next. each row also keeps
+  // a copy of its pop beside its grant, which takes the same next state.
   assign last_south_next = push ? take_south : last_south_q;
   assign north_valid_next = north_count_next != 2'd0;
   assign south_valid_next = south_count_next != 2'd0;
   assign take_south_next = south_valid_next & (!north_valid_next | !last_south_next);
   assign push_next = room_next & (north_valid_next | south_valid_next);
+  assign north_pop_next = push_next & !take_south_next;
+  assign south_pop_next = push_next & take_south_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,8 +110,6 @@ module result_merge #(
       room_q <= 1'b0;
       head_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
-      north_pop_q <= 1'b0;
-      south_pop_q <= 1'b0;
     end else begin
       last_south_q <= last_south_next;
       if (head_load) begin
@@ -112,8 +117,18 @@ module result_merge #(
       end
       spare_valid_q <= spare_valid_next;
       room_q <= room_next;
-      north_pop_q <= push_next & !take_south_next;
-      south_pop_q <= push_next & take_south_next;
+    end
+  end
+
+  // kept apart from the rows' copies, which take the same inputs
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      north_pop_q <= 1'b0;
+      south_pop_q <= 1'b0;
+    end else begin
+      north_pop_q <= north_pop_next;
+      south_pop_q <= south_pop_next;
     end
   end
 
