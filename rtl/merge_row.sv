@@ -21,6 +21,8 @@ module merge_row #(
   logic [ROW_LANES-1:0]  grant_old_q;
   logic [ROW_LANES-1:0]  eligible;
   logic [ROW_LANES-1:0]  grant_next;
+  // kept binary, because fsm recoding leaves flops without the register's name for placement
+  (* fsm_encoding = "none" *)
   logic [INDEX_BITS-1:0] last_q;
   logic [INDEX_BITS-1:0] pick;
   logic [ROW_LANES-1:0]  after_last;
