@@ -11,7 +11,7 @@ LANE_UTIL_MAX ?= 60
 # a bad-input target passes only when its check fails with the expected message
 expect_failure = $(1) > $(2) 2>&1; test $$? -ne 0 && grep -q $(3) $(2); status=$$?; cat $(2); exit $$status
 
-.PHONY: checks checks-bad check-xcheck check-xcheck-bad check-dont-use check-dont-use-bad \
+.PHONY: checks checks-bad check-xcheck check-xcheck-bad check-merge-proof check-dont-use check-dont-use-bad \
   check-vt-mix check-vt-mix-bad check-utilization check-utilization-bad check-gds-bad
 
 checks: check-xcheck check-dont-use check-vt-mix check-utilization
@@ -38,6 +38,14 @@ check-xcheck-bad:
 	  ( $(call expect_failure,$(XCHECK) --rtl $$copy/rtl --work $$copy/work,$$copy/xcheck.log,'^xcheck sid_[a-z]*: FAIL') ) \
 	    || exit 1; \
 	done
+
+# merge of commit 440913b against the present one. the induction takes about 17 minutes on one
+# core, so it stays out of the checks that CI runs.
+MERGE_PROOF = $(CHECKS)/merge_proof
+
+check-merge-proof:
+	@mkdir -p $(MERGE_PROOF)
+	env MERGE_WORK=$(MERGE_PROOF) yosys -q -l $(MERGE_PROOF)/proof.log -c scripts/merge_proof.tcl
 
 # don't-use cells
 check-dont-use:
