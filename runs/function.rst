@@ -236,3 +236,169 @@ and the trip back to the grant copies now fall in different cycles, with the pop
 between them. ``out_ready`` now reaches the pop registers through ``room_next``, a new input
 path that the layout must time after the port's 450 ps input delay. No layout has been built
 from this RTL.
+
+Split control of the merge rows
+-------------------------------
+
+The registered pops did not remove the round trip in layout. Placement probes put
+``grant_count_q`` and the pop registers beside ``count_q`` at the east end, because
+``grant_count_next`` and the pops' next state still took the row's write (``|grant_q``) from
+the grant logic at the lanes. The worst setup path stayed in the south row, from
+``u_merge.u_south.grant_q[1]`` to the grant copies (-54.8 ps at SS).
+
+Each row's control is now split into a grant half and a count half that meet only through
+registers (commit a2e566a). The grant half takes its room from its own copy of the count and
+its own copy of the row's pop, and the count half takes the row's write from ``write_count_q``,
+loaded with ``|grant_next``. The only paths between the halves run from ``grant_next`` into
+``write_count_q`` and from the pops' next state in ``result_merge`` into ``grant_pop_q``. The
+round-robin pointer ``last_q`` is kept binary in synthesis (commit 3fc550e), because the state
+machine recoding of Yosys had left two flops of each row with numbers for names. The registers
+of each row in the synthesized top, where ROW is ``north`` or ``south``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - half
+     - register
+     - netlist instances
+   * - grant
+     - ``grant_q``
+     - ``u_merge.u_ROW.grant_q[0..3]$_SDFF_PN0_``
+   * - grant
+     - ``grant_old_q``
+     - ``u_merge.u_ROW.grant_old_q[0..3]$_SDFF_PN0_``
+   * - grant
+     - ``last_q``
+     - ``u_merge.u_ROW.last_q[0..1]$_SDFFE_PN0P_``
+   * - grant
+     - ``grant_count_q``
+     - ``u_merge.u_ROW.grant_count_q[0..1]$_SDFF_PN0_``
+   * - grant
+     - ``grant_pop_q``
+     - ``u_merge.u_ROW.grant_pop_q$_DFF_P_``
+   * - grant
+     - ``grant_copy_q``
+     - ``u_merge.u_ROW.grant_copy_q[0..43]$_DFF_P_``
+   * - count
+     - ``write_count_q``
+     - ``u_merge.u_ROW.write_count_q$_SDFF_PN0_``
+   * - count
+     - ``count_q``
+     - ``u_merge.u_ROW.count_q[0..1]$_SDFF_PN0_``
+   * - count
+     - ``write_slot_q``, ``read_slot_q``
+     - ``u_merge.u_ROW.write_slot_q$_SDFFE_PN0P_``, ``u_merge.u_ROW.read_slot_q$_SDFFE_PN0P_``
+   * - count
+     - row pop
+     - ``u_merge.north_pop_q$_DFF_P_``, ``u_merge.south_pop_q$_DFF_P_``
+   * - count
+     - slot clock gates
+     - ``u_merge.u_ROW.u_slot0_gate.u_icg``, ``u_merge.u_ROW.u_slot1_gate.u_icg``
+
+Each copy is a flop of its own in the netlist. A row's ``grant_pop_q`` and its pop register
+share one D net, and ``write_count_q`` is not merged with the grant.
+
+The RTL of commit 3fc550e was run through ``--only lock,design,bench`` and
+``--only mutants,coverage`` of the top on 3 jobs. No lane file changed, so the lane was not run
+again. Every check that ran passes, and the lock check again reads N/A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 79f482e
+     - commit 3fc550e
+   * - ``bench_latency_cycles``, one step
+     - 11
+     - 11
+   * - ``bench_step_latency_cycles``, each further step
+     - 4
+     - 4
+   * - ``bench_steps_per_kcycle``
+     - 2,000
+     - 2,000
+   * - ``bench_random_steps_per_kcycle``
+     - 1,402
+     - 1,402
+   * - ``bench_cycles``, workload
+     - 5,077
+     - 5,077
+   * - lines covered, top
+     - 97.5% (548 of 562)
+     - 97.6% (572 of 586)
+   * - branches covered, top
+     - 96.0% (214 of 223)
+     - 96.2% (226 of 235)
+   * - mutants caught, top
+     - 28 of 30 and 20 of 20
+     - 28 of 30 and 20 of 20
+
+The 14 lines and 9 branches left uncovered are those of ``apb_regs``, ``cfg_bridge`` and
+``reset_sync`` listed before. The two survivors are the known ones: ``packing_q[0]`` stuck at 0
+in ``rtl/lane_queue.sv:116`` and the inverted clock of the queue's carrier gate
+(``rtl/clock_gate.sv:8``). Five mutants of the draw fall in the merge, and all are caught.
+
+Immediate assertions in ``merge_row``, outside synthesis, hold ``write_count_q`` to
+``|grant_q``, ``grant_pop_q`` to the row's pop register and ``grant_count_q`` to ``count_q`` in
+every cycle after the first reset. A scratch copy with a reset value of 1 on ``grant_pop_q``,
+which was not kept, stops the ``directed`` run at 73 ns with ``Assertion failed in
+sid_engine_tb.dut.u_merge.u_north.grant_pop_check``. The reset simulation
+(``scripts/reset_xcheck.py``) passes at both levels with 176 samples each.
+
+The proof is now ``make check-merge-proof``. It joins the merge of commit 440913b and the
+present one in a Yosys 0.69 miter (``miter -equiv``) and runs ``sat -tempinduct
+-set-init-zero`` with at most four steps. Every register pair of the two versions is held
+equal, and so is each new register with what it copies in the old merge (``north_pop``,
+``south_pop``, ``count_q`` and ``write``). Unlike the earlier proof, each register behind a
+clock gate is turned into a register on ``clk`` that loads while the gate's enable or
+``scan_en`` is high, so the gating itself is part of the proof. The gate's latch is not
+modelled. On the RTL of commit 3fc550e the base case and the induction step of length 1 were
+proven in 16 minutes. A scratch copy that loads ``write_count_q`` with ``|grant_q``, which was
+not kept, fails in the base case of length 2, and the script stops with ``Called with -verify
+and proof did fail!``.
+
+``result_merge`` alone was synthesized with the top's synthesis script and SS libraries and
+timed in OpenSTA with ideal clocks, no wire and zero input delay, as before. The paths of the
+south row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at SS, south row
+     - commit 5841f73
+     - commit 3fc550e
+   * - ``grant_q`` to ``grant_copy_q`` D
+     - 8 cells, 344.5 ps
+     - 8 cells, 318.6 ps
+   * - grant-side pop to ``grant_copy_q`` D
+     - 7 cells, 325.5 ps (``south_pop_q``)
+     - 6 cells, 295.7 ps (``grant_pop_q``)
+   * - grant half to ``count_q``, pops, slot pointers or gate enables
+     - up to 8 cells, 309.4 ps (``south_pop_q``)
+     - no path
+   * - grant half into ``write_count_q`` D
+     - none
+     - 8 cells, 273.5 ps
+   * - ``write_count_q`` to ``south_pop_q`` or ``grant_pop_q`` D
+     - none
+     - 6 cells, 226.7 ps
+   * - count half into ``south_pop_q`` and ``grant_pop_q`` D
+     - none
+     - 8 cells, 273.9 ps (from ``u_north.count_q[0]``)
+   * - ``out_ready`` to the pop D net
+     - 5 cells, 128.0 ps
+     - 4 cells, 92.1 ps
+   * - cells of ``result_merge``
+     - 18,699
+     - 18,370
+
+The north row has the same structure, with ``grant_q`` to the copies at 323.5 ps and 251.3 ps
+into its pop registers. From the grant half, the only endpoints outside it are
+``write_count_q`` and the row's 1,408 slot bits, which are the data through the merge chain.
+Into the grant half, the only endpoint from outside it is ``grant_pop_q``, besides
+``res_valid`` and ``rst_n`` from the ports. No path leaves a half and comes back within a cycle.
+
+Two new paths must be timed in layout. ``out_ready`` now reaches ``grant_pop_q`` at the lanes,
+after the port's 450 ps input delay, and the pops' next state now crosses to the west within a
+cycle, 200 to 400 um of wire that this estimate leaves out. No layout has been built from this
+RTL.

@@ -44,7 +44,7 @@ sign-off command's bench runs on the RTL.
 | top outline | about 1.2:1, channels at most 12 um; at most 216,630 um2 | 513.00 x 422.28 um (216,630 um2, 1.21:1), 10.908 um channels | `sid_engine_grt_strips` |
 | latency | 12 cycles, 4 a further step | 11 and 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
-| coverage | 90% of lines and branches | top 97.5% and 96.0%, lane 100% | `runs/function.rst` |
+| coverage | 90% of lines and branches | top 97.6% and 96.2%, lane 100% | `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 20, lane 29 and 19 | `runs/function.rst` |
 | routing and GDS | no violation | lane none; top none after the ECO round: no router violation, no judged DRC marker on 448 windows, no LVS short or open | `sid_lane_signoff`, `sid_engine_signoff_eco` |
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane passes; top passes, VDD 1.79% and VSS 2.26% | `sid_lane_signoff`, `sid_engine_signoff_eco` |
@@ -57,8 +57,8 @@ sign-off command's bench runs on the RTL.
 
 ## RTL freeze
 
-The RTL was frozen at commit b5b645f. Two changes have been made since, each for a reason
-from a whole top sign-off run. The first, at commit 7bf5dfb, answers `sid_engine_signoff`: the
+The RTL was frozen at commit b5b645f. Three changes have been made since, each for a reason
+from a top layout run. The first, at commit 7bf5dfb, answers `sid_engine_signoff`: the
 grant register of each merge row drove the selects of all 704 bits from one flop (222 loads on
 one buffer, the worst setup path), the row's OR was one reduction that nothing held at its
 lanes, and synthesis had merged the eight per-lane reset flops into one. Each row's merge is
@@ -75,10 +75,19 @@ grant takes its room from a kept copy of the count beside it. An assertion in si
 the registered pops to the combinational form, and an induction proof in Yosys shows the merge
 equal at its ports to the one before.
 
-Ports and cycle timing are unchanged by both changes, and the bench, coverage and mutant checks
-pass at both levels (`runs/function.rst`). The layout runs in this README were built before
-the second change. A later change to `rtl/` needs a reason from a report, a review or a failing
-test, named in its commit, and the bench, coverage and mutant checks run again at both levels.
+The third, at commit a2e566a, answers placement probes of that RTL, which put the count copy
+and the pops beside `count_q` in the east, because their next state still took the row's write
+from `grant_q`. The worst setup path (-54.8 ps at SS) kept its round trip from `grant_q` to
+the grant copies. Each row's control is now split into a grant half at the lanes and a count
+half at the east end, which meet only through the kept registers `write_count_q` and
+`grant_pop_q`. The proof of the merge against the one before is `make check-merge-proof`.
+
+Ports and cycle timing are unchanged by all three changes, and the bench, coverage and mutant
+checks pass at both levels (`runs/function.rst`). The third change touched no file of the lane,
+whose checks were therefore not run again. The layout runs in this README were built before
+the second change. A later change to `rtl/` needs a reason from a report, a review or a
+failing test, named in its commit, and the bench, coverage and mutant checks run again at both
+levels.
 
 ## Layout of the repository
 
