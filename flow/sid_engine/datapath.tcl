@@ -115,6 +115,47 @@ foreach {row lanes} {north {u_lane_0 u_lane_1 u_lane_2 u_lane_3} south {u_lane_4
     }
 }
 
+# grant half of each row beside the middle of its copies, in the strip's
+# second and third rows. left to the placer, the count copy went east beside
+# the count and the pops, and the grant's room ran there and back in one
+# cycle. the count half and the grant's copy of the pop stay with the placer,
+# since the pop takes out_ready after its 450 ps input delay and missed by
+# 5.3 ps at placement when fixed beside the grant.
+set grant_half {grant_q grant_old_q last_q grant_count_q}
+foreach {row lanes} {north {u_lane_0 u_lane_1 u_lane_2 u_lane_3} south {u_lane_4 u_lane_5 u_lane_6 u_lane_7}} {
+    set cells {}
+    foreach name [lsort -dictionary [dict keys $registers]] {
+        if {[regexp "^u_merge\\.u_$row\\.([join $grant_half |])(\\\[\[0-9\]+\\\])?\$" $name]} {
+            lappend cells [find_cell $name]
+        }
+    }
+    if {[llength $cells] < 10} {
+        error "grant half of the $row row: [llength $cells] registers"
+    }
+    set copies [lmap name [dict keys $registers] {
+        if {![string match "u_merge.u_$row.grant_copy_q*" $name]} continue
+        set name
+    }]
+    set sum 0
+    foreach name $copies {
+        set box [[find_cell $name] getBBox]
+        incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set middle [expr {$sum / [llength $copies]}]
+    set half [expr {([llength $cells] + 1) / 2}]
+    foreach strip {1 2} part [list [lrange $cells 0 [expr {$half - 1}]] [lrange $cells $half end]] {
+        set width 0
+        foreach inst $part {
+            incr width [[$inst getMaster] getWidth]
+        }
+        set x [expr {$middle - $width / 2}]
+        foreach inst $part {
+            fix_cell $inst $x [strip_row [lindex $lanes 1] $strip]
+            incr x [[$inst getMaster] getWidth]
+        }
+    }
+}
+
 # one reset flop at each lane's rst_n pin, just outside its halo in the spine
 for {set lane 0} {$lane < 8} {incr lane} {
     set box [[$block findInst u_lane_$lane] getBBox]
