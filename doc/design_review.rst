@@ -161,12 +161,12 @@ it. A row whose last column says open has no closing run yet.
      - Router violations, DRC markers and LVS shorts at the top (7,083, 1,208 and 389)
      - serious
      - by class, after CL-3 to CL-9
-     - ``sid_engine_rebuild2``: eight router passes leave no violation (2,884 after three in ``sid_engine_rebuild``); ``sid_engine_signoff_rebuild2``: sign-off ``routing``, ``drc`` (448 windows) and ``lvs`` pass apart from their stale pending rows, which are removed; ``sid_engine_signoff_eco``: they pass on the database after the ECO round as well
+     - ``sid_engine_rebuild2``: eight router passes leave no violation (2,884 after three in ``sid_engine_rebuild``); ``sid_engine_signoff_rebuild2``: sign-off ``routing``, ``drc`` (448 windows) and ``lvs`` pass apart from their stale pending rows, which are removed; ``sid_engine_signoff_eco`` and ``sid_engine_signoff_trim``: they pass on the database after each ECO round as well
    * - CL-11
      - No stage margin at the top held sign-off WNS within 30 ps (+2.1, -65.1 and -225.7 ps against -349.7 ps)
      - serious
      - a written setup margin for placement, tree and global route, derived from measured figures on the fitted RC
-     - open: the lane fails at tree and global route (``sid_lane_signoff``); the top with margins of 40, 20 and 15 ps read 43.8, 5.7 and 6.6 ps better than sign-off (``sid_engine_signoff_rebuild``), and with the 95, 35 and 30 ps derived from that, placement 3.5 ps better and the tree and global route 48.4 and 40.9 ps below (``sid_engine_signoff_rebuild2``); against the ECO round's sign-off, 5.2 ps better and 46.7 and 39.2 ps below, the tree and global route stopping at about -95 ps on the grant copies of CL-21 (``sid_engine_signoff_eco``)
+     - open: the lane fails at tree and global route (``sid_lane_signoff``); the top with margins of 40, 20 and 15 ps read 43.8, 5.7 and 6.6 ps better than sign-off (``sid_engine_signoff_rebuild``), and with the 95, 35 and 30 ps derived from that, placement 3.5 ps better and the tree and global route 48.4 and 40.9 ps below (``sid_engine_signoff_rebuild2``); against the first ECO round's sign-off, 5.2 ps better and 46.7 and 39.2 ps below, the tree and global route stopping at about -95 ps on the grant copies of CL-21 (``sid_engine_signoff_eco``); against the second round's, placement 25.7 ps below and passing, the tree and global route 77.6 and 70.1 ps below (``sid_engine_signoff_trim``)
    * - CL-12
      - No single command rebuilt both levels and ran every sign-off check
      - serious
@@ -211,17 +211,17 @@ it. A row whose last column says open has no closing run yet.
      - In the ECO session a net whose pins change loses its extracted parasitics and is timed without wire (EST-0027; the kit has no wire-load model). The ECO's repairs therefore read optimistic setup: its setup repair reported +10.0 ps where the extracted result read -85.7 ps. Its padding, one delay cell a pass, overshot, and 153 header and 118 spare-entry endpoints came out short of setup (``sid_engine_eco_pads2``)
      - serious
      - the top's ECO counts its delay cells from the extracted slacks before any insertion, at 23 ps of setup and 12 ps of hold a cell as measured on that top. An estimate for the changed nets (``estimate_parasitics`` before ``read_spef``) stops ``insert_buffer`` and ``repair_timing`` with EST-0104, so it is not used
-     - ``sid_engine_eco_pads3``: 2,537 cells at 1,278 endpoints. Final setup on the flow's constraints was -56.4 ps (-85.7 ps before), with 102 spare-entry and 69 header bits still under zero (153 and 118 before). Open: their margins were not read, ``spare_valid_q`` misses hold by 5.7 ps at FF, and the round has not been signed off
+     - ``sid_engine_eco_pads3``: 2,537 cells at 1,278 endpoints. Final setup on the flow's constraints was -56.4 ps (-85.7 ps before), with 102 spare-entry and 69 header bits still under zero (153 and 118 before) and up to 34.4 ps of hold at FF, since cells legalized away from their flops drove longer wires than the measured cell. ``sid_engine_signoff_trim``: a second ECO round took out 166 cells ahead of 149 of those endpoints, counted from the extracted slacks, and padded ``spare_valid_q``; hold met at every corner (+19.5, +18.8 and +3.9 ps) and the header misses gone but for one endpoint. Open: flat timing reads four header bits under zero at FF (-3.7 ps worst), whose setup had no room for a cell
    * - CL-21
-     - The south grant copies miss setup from ``grant_q`` by up to 85.7 ps at SS. The path has about 930 ps of logic and the row's long wires. Launch and capture part 131 ps after the clock root, so about 575 ps of each clock path is not common, and the derates open 91 ps between the late launch and the early capture, of which reconvergence gives back 16.4 ps (``sid_engine_eco_pads2``)
+     - The south grant copies miss setup from ``grant_q`` by up to 85.7 ps at SS. The grant's room (``count_next != 2``) waits for the row's count, which is placed about 150 um east of the grant register beside the pop logic that it feeds, so the path runs there and back (about 930 ps of logic and wire). Launch and capture part 131 ps after the clock root, so about 575 ps of each clock path is not common, and the derates open 91 ps between the late launch and the early capture, of which reconvergence gives back 16.4 ps (``sid_engine_eco_pads2``)
      - serious
-     - ECO: useful skew at the copies whose outputs have slack (41 buffers at 20 of 31 copies, estimated -57.4 ps). The grant register cannot move, since ``grant_q[3]`` has 16.8 ps of setup at its input. The fix needs launch and capture sharing most of their tree (the tree stage), or the next grant computed beside each copy (RTL)
-     - open: ``sid_engine_signoff_eco`` -85.7 ps; ``sid_engine_eco_pads3`` with the skew routed, -56.4 ps on the flow's constraints (18 copies under zero), not signed off
+     - ECO: useful skew at the copies whose outputs have slack (41 buffers at 20 of 31 copies). The grant register cannot move, since ``grant_q[3]`` has 16.8 ps of setup at its input. RTL, not yet in the layout: each row takes a registered pop, formed a cycle ahead from the next state of both counts and the skid, and the grant takes its room from a kept copy of the count beside it, so the trip east and the trip back fall in different cycles. A Yosys induction proof of the old merge against the new passes, and the bench, coverage and mutant checks pass at both levels with unchanged latency and throughput (branch ``merge-pop-register``)
+     - open: ``sid_engine_signoff_eco`` -85.7 ps; ``sid_engine_signoff_trim`` -54.8 ps, the skew routed; the RTL change needs the top rebuilt from synthesis
    * - CL-22
      - Scan-enable nets of 75 um with 26 SE pins each, driven by BUFx8 repeaters, read 64 ps at the driver and up to 351.6 ps at the far pins on the extracted wires. The global-route repair had judged them inside its 20% margin (``sid_engine_signoff_rebuild2``: 21 pins over 320 ps at SS)
      - moderate
      - the top's ECO splits each net of 20 um or more whose extracted slew exceeds 280 ps: its far loads get a buffer of their own, and a net with one load gets a stronger driver
-     - ``sid_engine_signoff_eco``: one pin left at 320.07 ps, the input of a buffer that the split placed at a single far load; that case now places its buffer halfway. ``sid_engine_eco_pads3``: no pin over 320 ps on the flow's constraints. Open: not signed off
+     - ``sid_engine_signoff_eco``: one pin left at 320.07 ps, the input of a buffer that the split placed at a single far load; that case now places its buffer halfway. ``sid_engine_signoff_trim``: sign-off ``electrical`` passes, no pin over 320 ps
 
 Hand-off review
 ---------------
@@ -252,7 +252,7 @@ repository held after the first full pass.
      - Hand-off views exist for the lane only
      - serious
      - ``make views`` writes GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC of each level
-     - ``make top-views`` on the final database of ``sid_engine_eco_pads3``; open: that top is not signed off (the last whole sign-off, ``sid_engine_signoff_eco``, ran on the round before it)
+     - ``make top-views`` on the final database of ``sid_engine_eco_trim``, whose sign-off (``sid_engine_signoff_trim``) is open on setup only
    * - HO-4
      - No integration note for the team that places ``sid_engine``
      - serious

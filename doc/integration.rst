@@ -216,9 +216,9 @@ clock pin. The SDC names as reference pin the register whose clock arrives neare
 mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``). The chip's tree must
 therefore clock the parser's and the rewrite stage's registers together with that mean,
 which lies later than the ``clk`` pin by the insertion delay below. These arrivals were
-measured by ``make clock-report-top`` on the final database of run ``sid_engine_eco_pads2``
-(the tree of ``sid_engine_rebuild2`` after one ECO round), whose tree feeds the lanes from an
-early branch (``runs/sid_engine_cts.rst``). The lanes' clk pins are reached 312.9 to 323.0 ps
+measured by ``make clock-report-top`` on the final database of run ``sid_engine_eco_trim``
+(the tree of ``sid_engine_rebuild2`` after two ECO rounds), whose tree feeds the lanes from an
+early branch (``runs/sid_engine_cts.rst``). The lanes' clk pins are reached 313.2 to 323.2 ps
 before the register mean at SS. Skew is that of all registers
 of the clock, set by the ungated group.
 
@@ -231,23 +231,23 @@ of the clock, set by the ungated group.
      - skew (ps)
    * - ``clk``
      - SS
-     - 662.9
-     - 122.3
+     - 663.2
+     - 122.0
    * - ``clk``
      - TT
-     - 498.7
-     - 87.8
+     - 498.9
+     - 87.5
    * - ``clk``
      - FF
-     - 405.2
-     - 72.5
+     - 405.4
+     - 72.2
    * - ``apb_pclk``
      - SS
      - 314.6
      - 25.4
    * - ``apb_pclk``
      - TT
-     - 237.2
+     - 237.3
      - 19.4
    * - ``apb_pclk``
      - FF
@@ -321,9 +321,9 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift
 (``constraints/sid_engine/shift.sdc``) they are held at 1, both clocks run at 10 ns, and all
 ports have 5,000 ps on either side.
 
-The last whole sign-off run of the top (``sid_engine_signoff_eco``) missed these budgets and
-limits. Hold at every corner, clock skew, clock-pin slew, static IR drop, routing, DRC and LVS
-passed in that run.
+The last whole sign-off run of the top (``sid_engine_signoff_trim``) missed setup on the
+paths below. Hold at every corner, slew, clock skew, clock-pin slew, static IR drop, routing,
+DRC and LVS passed in that run.
 
 .. list-table::
    :header-rows: 1
@@ -334,22 +334,22 @@ passed in that run.
      - limit
      - run
    * - setup at SS, worst path from ``u_merge.u_south.grant_q[1]`` into a grant copy; also
-       header and spare-entry inputs
-     - -85.7 ps, 269 endpoints
+       ``in_data[103]`` into ``head_data[103]``
+     - -54.8 ps, 19 endpoints
      - 0
-     - ``sid_engine_signoff_eco``
+     - ``sid_engine_signoff_trim``
    * - hold at SS, TT and FF
-     - +19.2, +16.9 and +0.6 ps
+     - +19.5, +18.8 and +3.9 ps
      - 0
-     - ``sid_engine_signoff_eco``
-   * - slew at SS
-     - 320.07 ps at ``slew_split_846811/A``, one pin over
-     - 320 ps
-     - ``sid_engine_signoff_eco``
+     - ``sid_engine_signoff_trim``
    * - flat timing of paths between lanes and top, setup at SS and hold at FF
-     - -8.7 ps and +48.4 ps
+     - -9.7 ps and +48.5 ps
      - 0
-     - ``sid_engine_eco_pads2``
+     - ``sid_engine_eco_trim``
+   * - flat timing inside the top, hold at FF, ``in_data[104]`` into ``head_data[104]``
+     - -3.7 ps
+     - 0
+     - ``sid_engine_eco_trim``
 
 The top's constraints set the kit's 320 ps transition limit on every pin of the design,
 the lanes' pins included, whose views carry no limit of their own. The views' setup and hold
@@ -891,9 +891,9 @@ fixed by clocking the table later.
      - 18.9, pass
 
 The top's stage figures come from the stages of run ``sid_engine_rebuild2``, whose routed
-database the ECO round of ``sid_engine_eco_pads2`` changed. They are judged against the sign-off
-WNS of that final database, -85.7 ps (run ``sid_engine_signoff_eco``, ``make
-stage-margins-top``). A negative figure below sign-off means that the stage read better than
+database the two ECO rounds of ``sid_engine_eco_pads3`` and ``sid_engine_eco_trim`` changed.
+They are judged against the sign-off WNS of that final database, -54.8 ps (run
+``sid_engine_signoff_trim``, ``make stage-margins-top``). A negative figure below sign-off means that the stage read better than
 sign-off.
 
 .. list-table::
@@ -903,25 +903,25 @@ sign-off.
      - margin (ps)
      - stage WNS at SS (ps)
      - with the margin (ps)
-     - below -85.7 ps (ps)
+     - below -54.8 ps (ps)
      - result
    * - placement
      - 95
      - +14.5
      - -80.5
-     - -5.2
-     - fail
+     - 25.7
+     - pass
    * - clock tree
      - 35
      - -97.4
      - -132.4
-     - 46.7
+     - 77.6
      - fail
    * - global route
      - 30
      - -94.9
      - -124.9
-     - 39.2
+     - 70.1
      - fail
 
 With the margins of 40, 20 and 15 ps, run ``sid_engine_rebuild`` read 43.8, 5.7 and 6.6 ps

@@ -368,3 +368,9 @@ stop their repair at about -95 ps on the grant copies. The launch and capture cl
 path part near the root, so the derates, which placement does not see, cost it about 75 ps.
 No setup margin can bring the tree and global route within 30 ps of sign-off until that
 path closes in the tree.
+
+After a second ECO round (``sid_engine_signoff_trim``, -54.8 ps) placement reads 25.7 ps below
+sign-off and passes, and the tree and global route 77.6 and 70.1 ps below. The grant path's
+own cause lies in the RTL: the grant's room waits for the row's count, which is placed beside
+the pop logic 150 um away. With the pop registered and a copy of the count beside the grant,
+the stages of a rebuilt top can be judged again.

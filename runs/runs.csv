@@ -56,3 +56,5 @@ sid_engine_eco_pads,983137d,sid_engine,eco,,,,,,,,"top ECO stage on the routed t
 sid_engine_eco_pads2,fec9123,sid_engine,final,-0.0857,-4.0844,-0.0019,,0,6989.9,55646,"ECO as sid_engine_eco_pads with the accepted flag's gate made AND3x4 and the spare flop's SI net cleared from the start: 3,074 delay cells at 1,435 endpoints, 6 hold buffers, 4,495 nets touched; router 3,628, 228, 160, 0 in four passes (45 min, 58 min in all); final on the flow's constraints -85.7 ps setup (grant copies, and header and spare-entry endpoints that the padding cost their setup), +18.3 ps hold at SS and -1.9 ps at FF, one slew pin at 320.07 ps; the ECO's own readings were optimistic, since changed nets are timed without wire (EST-0027)"
 sid_engine_signoff_eco,fec9123,sid_engine,signoff,-0.0857,-3.657,0.0006,,0,6989.9,55646,"whole sign-off on the final of sid_engine_eco_pads2: SIGNOFF OPEN, 27 passed, open slack and electrical; setup -85.7 ps at SS on 269 of 18,804 endpoints; hold met at every corner and in both modes (+19.2, +16.9 and +0.6 ps); one slew pin (320.07 ps); routing, DRC (448 windows) and LVS pass; power 247.3 mW; 106 min with -j 12, the last 30 min shared with an ECO run; own checks: scan shift passes on 16 chains, Vt mix 3.16% SLVT, clock mean 662.9 ps and skew 122.3 ps at SS, flat crossings -8.7 ps and top hold -6.6 ps at FF, RC correlation 55.2% of nets and no path found again, stage margins fail (place 5.2 ps better, tree and global route 46.7 and 39.2 ps below)"
 sid_engine_eco_pads3,a8cecf0,sid_engine,final,-0.0564,-2.5868,-0.0057,,0,6962.8,55150,"ECO again from the routed top of sid_engine_rebuild2 with padding counted from the extracted slacks (2,537 cells at 1,278 of 1,435 endpoints, 65 short of their 10 ps target), 41 skew buffers at 20 south grant copies, and a single far load's split buffer placed halfway; 4,009 nets touched; router 3,511, 248, 173, 3, 0 in five passes (61 min, shared with DRC and CI at first); final on the flow's constraints -56.4 ps setup at SS (18 grant copies, 102 spare-entry and 69 header bits under zero among the 1,000 worst), +6.0 ps hold at SS and -5.7 ps at FF (in_valid into u_ingress.spare_valid_q, not padded), no slew pin over 320 ps; final, GDS and views written; not signed off"
+sid_engine_eco_trim,440913b,sid_engine,final,-0.0548,-0.5815,0.0012,,0,6967.1,55208,"second top ECO round (5_4_eco) on the routed database of sid_engine_eco_pads3: 166 delay cells taken out ahead of 149 spare-entry and header endpoints whose counted padding had left up to 34.4 ps of hold at FF, counted from the extracted slacks; spare_valid_q padded; sizing resized 301 cells (263 to SLVT); the counted padding added 224 cells at 223 endpoints; 1,104 nets touched; router 1,247, 50, 28, 1, 1, 0 in six passes (56 min); final on the flow's constraints -54.8 ps setup (18 grant copies and 2 header bits under zero among the 1,000 worst), hold +18.7 ps at SS and +1.2 ps at FF, no slew pin over 320 ps; the first attempt stopped with GRT-0703 in remove_buffers"
+sid_engine_signoff_trim,440913b,sid_engine,signoff,-0.0548,-0.5786,0.0039,,0,6967.1,55208,"whole sign-off on the final of sid_engine_eco_trim (make signoff-top SIGNOFF_JOBS=11, the electrical pending row taken out): SIGNOFF OPEN, 28 passed, open slack only; setup -54.8 ps at SS on 19 of 18,804 endpoints (18 south grant copies from grant_q[1], and in_data[103] into head_data[103] at -8.2 ps); hold met at every corner (+19.5, +18.8 and +3.9 ps); electrical, routing, DRC (448 windows), LVS and IR drop (VDD 1.79%, VSS 2.26%) pass; power 247.4 mW; 93 min"

@@ -3,7 +3,8 @@ ECO round on the routed top: hold padding, slew splits and their extraction
 
 The top's ECO stage (``make top-eco``, ``flow/lib/eco.tcl`` with ``flow/sid_engine/eco.tcl``)
 ran on the routed top of ``sid_engine_rebuild2`` (``5_2_route.odb``), and the final database and
-GDS were taken from it for the first time (``top-final`` now reads ``5_3_eco``). The stage's
+GDS were taken from it for the first time (``top-final`` read ``5_3_eco``, and reads the
+second round's ``5_4_eco`` since commit e3cfeb3). The stage's
 aim was the three open classes of ``sid_engine_signoff_rebuild2``: header and APB hold, the 21
 slew pins, and the south grant copies' setup.
 
@@ -254,16 +255,144 @@ A probe of this final database, on the flow's constraints, read these results:
   not among the padded endpoints, and the previous run's padding had left it met.
 * **Slew.** No pin is over 320 ps.
 
+Second ECO round (sid_engine_eco_trim)
+-------------------------------------
+
+A probe of the third run's final database read the spare-entry and header endpoints under
+zero. All of them start at ``in_data``. Their hold at FF stood at 23.9 to 34.4 ps, against
+the 10 ps that the count aimed at:
+
+.. code-block:: text
+
+   u_ingress.spare_q[150]$_DFF_P_/D  setup -33.6  hold 34.0  7 delay cells
+   u_ingress.spare_q[90]$_DFF_P_/D   setup -32.7  hold 33.4  6 delay cells
+   head_data[101]$_DFF_P_/D          setup -29.5  hold 25.2  7 delay cells
+
+Six of the seven cells ahead of ``spare_q[150]`` came from the padding at the tree and global
+route stages, and one from the ECO. The cells nearest the flop drove 2.6 and 4.1 fF of
+wire, at 52 ps each at SS against 19 ps for a cell on a short net. One cell of a short net
+gives about 19 ps at SS and 9.5 ps at FF, so these endpoints had setup to win back.
+
+The fix is a second ECO stage, ``5_4_eco``, on the first round's routed database (commit
+440913b). It takes delay cells out again ahead of spare-entry and header endpoints that miss
+setup, counted from the extracted slacks before any change:
+
+* only cells whose delay is within 1.3 times the chain's shortest at FF, so that the cell
+  ahead then drives a net of about the same load;
+* one at a time, until setup reaches 10 ps or hold would fall under 12 ps.
+
+``remove_buffers`` stopped the first attempt with GRT-0703 (no segment at the pin position),
+because it merges the two nets' global routes. The cells are now removed by moving their
+loads to the input net and destroying the cell and its net, so the incremental global route
+only sees changed nets. The round also pads ``u_ingress.spare_valid_q``, and does not repeat
+the first round's driver swap, whose pin is now driven by a delay cell.
+
+The round took out 166 cells ahead of 149 endpoints. Its estimates left 8 of them under
+zero. Sizing resized 301 cells (263 of them to SLVT). The counted padding added 224 cells at
+223 endpoints, and the slew step strengthened three drivers. No skew buffer was added, since
+no grant copy had output slack left. It touched 1,104 nets. The router went 1,247, 50, 28,
+1, 1 and 0 violations in six passes, in 56 minutes (26 and 27 for the first two).
+
+===================  ============================  ============================
+figure               ``sid_engine_eco_pads3``      ``sid_engine_eco_trim``
+===================  ============================  ============================
+cells                55,150                        55,208
+SLVT cells           3.2%                          3.6%
+setup at SS          -56.4 ps, tns -2,586.8 ps     -54.8 ps, tns -581.5 ps
+endpoints under 0    18 grant copies, 102 spare-   18 grant copies, 2 header
+(1,000 worst)        entry and 69 header bits      bits
+hold at SS           +6.0 ps                       +18.7 ps
+hold at FF           -5.7 ps                       +1.2 ps (``head_data[115]``)
+slew over 320 ps     none                          none
+===================  ============================  ============================
+
+These figures come from the final stage's own extraction on the flow's constraints
+(``6_final.rpt``) and a probe of the same database.
+
+Sign-off of the second round (sid_engine_signoff_trim)
+------------------------------------------------------
+
+``make signoff-top SIGNOFF_JOBS=11`` ran on that final database with the electrical pending
+row taken out, since no pin was over the slew limit. It took 93 minutes, 62 of them in DRC,
+and shared the cores with flat timing and the own checks for the first 30.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 759 s
+   OPEN  slack        35 of 36 items passed, 768 s
+           fail setup/func/SS: -0.054846 ns (at least 0), u_merge.u_south.grant_q[1]$_SDFF_PN0_/QN
+           to u_merge.u_south.grant_copy_q[6]$_DFF_P_/D; 19 of 18804 endpoints miss, by 0.5786 ns in all
+   PASS  routing      6 of 6 items passed, 3422 s
+   PASS  drc          3 of 3 items passed, 5561 s
+   SIGNOFF OPEN sid_engine (not signed off): 28 passed; open: slack
+
+===================  ============================  ============================
+figure               ``sid_engine_signoff_eco``    ``sid_engine_signoff_trim``
+===================  ============================  ============================
+setup at SS          -85.7 ps, 269 endpoints       -54.8 ps, 19 endpoints
+hold at SS, TT, FF   +19.2, +16.9, +0.6 ps         +19.5, +18.8, +3.9 ps
+slew over 320 ps     one pin, 320.07 ps            none
+checks passed        27                            28
+power                247.3 mW                      247.4 mW
+IR drop, VDD / VSS   1.79% / 2.26%                 1.79% / 2.26%
+===================  ============================  ============================
+
+Of the 19 endpoints, 18 are south grant copies (-54.8 to -5.5 ps), all from
+``grant_q[1]``, and one is ``in_data[103]`` into ``head_data[103]`` (-8.2 ps). The power and
+the IR drop rest on the SRAMs' typical-only views and are estimates.
+
+Own checks on this final database
+---------------------------------
+
+=====================  =======================================================================
+check                  result
+=====================  =======================================================================
+scan shift             passes, 16 chains of 271 to 3,542 flops
+Vt mix                 passes, SLVT 3.62% of cells
+clock report           SS register mean 663.2 ps, skew 122.0 ps, worst register clock-pin slew
+                       53.0 ps; lane clk pins 313.2 to 323.2 ps before the mean; TT 498.9 /
+                       87.5 ps, FF 405.4 / 72.2 ps
+flat timing            three figures under zero: crossings -9.7 ps setup at SS (``head_data[0]``
+                       into ``u_lane_7``'s queue), top -54.8 ps setup at SS, top hold -3.7 ps
+                       at FF (``in_data[104]`` into ``head_data[104]``, and three more header
+                       bits under zero, which sign-off through the lanes' views reads met);
+                       lanes +41.6 ps setup and +6.3 ps hold at FF
+RC correlation         fails, 55.0% of the nets over 20 um within 10%; 5 of the 200 worst paths
+                       are found at global route, since the rest run through cells that the ECO
+                       rounds added, and 2 of them within 10%
+stage margins          fails against -54.8 ps: placement 25.7 ps below (passes), tree and
+                       global route 77.6 and 70.1 ps below
+=====================  =======================================================================
+
+The four header bits that flat timing reads under zero for hold had 1.4 to 3.6 ps of hold on
+the flow's constraints and 23 to 27 ps of setup. That left no room for one delay cell at the
+23 ps that the padding counts for it, so they were not padded.
+
+The grant path
+--------------
+
+A probe of the third run's final database placed the south row's control registers and read
+the worst grant path cell by cell. ``grant_q`` lies at x = 262 um, its 44 copies between 91
+and 290 um, and ``count_q`` at x = 413 um, beside the row-select and pop logic of the result
+merge that it feeds. The path leaves ``grant_q`` as ``write``, runs east to the count logic
+(an OR3 of 114 ps and a NAND2 of 117 ps at the end of long wires), and comes back through the
+room test to the copies. From ``count_q`` itself the same copy has 43.0 ps of slack.
+
+The fix is in the RTL. Each merge row takes its pop from a register, formed a cycle ahead
+from the next state of both counts, ``room_q`` and ``last_south_q``, and the grant takes its
+room from a kept copy of the count beside it. The trip east and the trip back then fall in
+different cycles. A Yosys induction proof of the present merge against the new one passes,
+and the bench, coverage and mutant checks pass at both levels with the same latency and
+throughput. The change is held on the branch ``merge-pop-register`` and has not been built
+into the layout, so ``main`` keeps the RTL that this layout was made from.
+
 Next steps
 ----------
 
 The next steps, in order:
 
-1. Pad ``u_ingress.spare_valid_q`` as well. It is in the ECO's list now, and no run has used it.
-2. Read the spare-entry and header margins of this database before the padding costs are
-   changed.
-3. Sign this database off.
-
-The grant copies close only with the tree change or the RTL change above. That change, with
-the header register's clock group left at the register mean, calls for a rebuild from the
-tree stage (about three hours to a routed and ECO'd top, and 76 minutes of sign-off).
+1. Take the registered pop into ``main`` and rebuild the top from synthesis on the signed-off
+   lane's views: about four hours to an ECO'd top and 90 minutes of sign-off.
+2. Read the stage margins on that build before any margin is changed.
+3. Pad the four header bits that flat timing reads under zero for hold, if the rebuilt top
+   leaves them so.

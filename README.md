@@ -6,25 +6,29 @@ identical lanes (`sid_lane`, four SRAMs each), and merges the 704-bit results on
 bus. Tables are written over APB. The design is built in ASAP7 as two levels, the lane
 partition and the top `sid_engine`, on one flow library.
 
-![routed top, run sid_engine_eco_pads2](runs/sid_engine_final.png)
+![routed top, run sid_engine_eco_trim](runs/sid_engine_final.png)
 
 The design is **not signed off**, and no release has been made. The lane partition is
 signed off (`SIGNOFF PASS`, run `sid_lane_signoff`); the top is not (`SIGNOFF OPEN`, run
-`sid_engine_signoff_eco`).
+`sid_engine_signoff_trim`, 28 checks passed, slack open).
 
 - Closed: function at both levels (bench, coverage and mutants); the lane, whose rebuilt final
-  database passes every sign-off check (setup +25.5 ps, hold +6.1 ps); at the top, after one
-  ECO round on the routed database: hold at every corner, routing, DRC on the judged windows,
-  LVS, the clock tree (port skew and clock-pin slew), static IR drop, placement, power grid,
-  crossings, constraints, structure, the lane's LEF, and scan shift through all 16 chains.
-- Open at the top (`sid_engine_signoff_eco`, `runs/sid_engine_eco_pads.rst`): setup -85.7 ps
-  at SS on 269 endpoints, led by the south row's grant copies, whose launch and capture clocks
-  part near the root, and one slew pin at 320.07 ps. The ECO timed the nets that it changed
-  without wire, so its padding cost the header and spare-entry endpoints their setup. A
-  third round counts its cells from the extracted slacks and gives the grant copies useful
-  skew. It reads -56.4 ps of setup and -5.7 ps of hold at FF on the flow's constraints
-  (`sid_engine_eco_pads3`), and it has not been signed off.
-- Open at both levels: layer RC correlation and stage margins.
+  database passes every sign-off check (setup +25.5 ps, hold +6.1 ps); at the top, after two
+  ECO rounds on the routed database: hold at every corner, slew, capacitance and fanout,
+  routing, DRC on the judged windows, LVS, the clock tree (port skew and clock-pin slew),
+  static IR drop, placement, power grid, crossings, constraints, structure, the lane's LEF,
+  and scan shift through all 16 chains.
+- Open at the top (`sid_engine_signoff_trim`, `runs/sid_engine_eco_pads.rst`): setup -54.8 ps
+  at SS on 19 endpoints, 18 of them the south row's grant copies and one a header bit
+  (-8.2 ps). The grant's room waits for the row's count, which is placed 150 um away beside
+  the pop logic it feeds, and the copies' launch and capture clocks part near the root. The
+  fix is an RTL change (a registered pop and a copy of the count beside the grant), proven
+  equal to the present merge and passing the bench, coverage and mutant checks at both
+  levels on the branch `merge-pop-register`. It needs the top rebuilt from synthesis, which
+  has not been done, so `main` keeps the RTL that the layout was built from.
+- Open at both levels: layer RC correlation and stage margins. Flat timing reads four header
+  bits under zero for hold at FF (-3.7 ps worst), which sign-off through the lanes' views
+  reads as met.
 
 Every open item stands in `signoff/pending` with its best figure and cause.
 
@@ -37,23 +41,23 @@ sign-off command's bench runs on the RTL.
 | target | limit | measured | run |
 |---|---|---|---|
 | lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +25.5 ps, hold +6.1 ps | `sid_lane_signoff` |
-| top timing at 1.0 GHz, sign-off | as above | setup -85.7 ps at SS (269 of 18,804 endpoints); hold met, +19.2, +16.9 and +0.6 ps at SS, TT and FF | `sid_engine_signoff_eco` |
+| top timing at 1.0 GHz, sign-off | as above | setup -54.8 ps at SS (19 of 18,804 endpoints); hold met, +19.5, +18.8 and +3.9 ps at SS, TT and FF | `sid_engine_signoff_trim` |
 | size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis; the top synthesis has 26,170 cells with the merge chain (23,268 before) | `sid_engine_synth`, `runs/function.rst` |
-| SLVT share | at most 32% of cells | lane 0.9%, top 3.2% | `sid_lane_final`, `sid_engine_eco_pads2` |
+| SLVT share | at most 32% of cells | lane 0.9%, top 3.6% | `sid_lane_final`, `sid_engine_eco_trim` |
 | lane outline and utilization | about 1:2, 53% at the start; at most 11,926 um2 | 77.22 x 154.44 um (11,926 um2), 56.3% placed, 61.9% final | `sid_lane_signoff` |
 | top outline | about 1.2:1, channels at most 12 um; at most 216,630 um2 | 513.00 x 422.28 um (216,630 um2, 1.21:1), 10.908 um channels | `sid_engine_grt_strips` |
 | latency | 12 cycles, 4 a further step | 11 and 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 97.4% and 95.9%, lane 100% | `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 29 and 20, lane 29 and 19 | `runs/function.rst` |
-| routing and GDS | no violation | lane none; top none after the ECO round: no router violation, no judged DRC marker on 448 windows, no LVS short or open | `sid_lane_signoff`, `sid_engine_signoff_eco` |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane passes; top passes, VDD 1.79% and VSS 2.26% | `sid_lane_signoff`, `sid_engine_signoff_eco` |
-| clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top register insertion 662.9 ps at SS (was 969 ps placed) | `sid_lane_signoff`, `sid_engine_signoff_eco`, `runs/sid_engine_cts.rst` |
-| power | from the workload, 3 mW per SRAM | lane 28.4 mW, top 247.3 mW | `sid_lane_signoff`, `sid_engine_signoff_eco` |
-| scan shift through every chain | every chain | both final levels pass, the top on 16 chains | `sid_lane_signoff`, `sid_engine_eco_pads2` |
-| stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes; top fails with margins of 95, 35 and 30 ps: placement 5.2 ps better than -85.7 ps, tree and global route 46.7 and 39.2 ps below | `sid_lane_signoff`, `sid_engine_signoff_eco` |
-| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 49.2% of nets, 24 of 200 paths; top 55.2% of nets, 74 of 200 paths before the ECO round (after it, no worst path is found at global route) | `sid_lane_signoff`, `sid_engine_rebuild2`, `sid_engine_eco_pads2` |
-| flat timing across both levels | run on the final levels | lanes +41.6 ps setup at SS; crossings -8.7 ps at SS; top hold -6.6 ps at FF on a header bit | `sid_engine_eco_pads2` |
+| routing and GDS | no violation | lane none; top none after the ECO rounds: no router violation, no judged DRC marker on 448 windows, no LVS short or open | `sid_lane_signoff`, `sid_engine_signoff_trim` |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane passes; top passes, VDD 1.79% and VSS 2.26% | `sid_lane_signoff`, `sid_engine_signoff_trim` |
+| clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top register insertion 663.2 ps at SS (was 969 ps placed) | `sid_lane_signoff`, `sid_engine_signoff_trim`, `runs/sid_engine_cts.rst` |
+| power | from the workload, 3 mW per SRAM | lane 28.4 mW, top 247.4 mW | `sid_lane_signoff`, `sid_engine_signoff_trim` |
+| scan shift through every chain | every chain | both final levels pass, the top on 16 chains | `sid_lane_signoff`, `sid_engine_eco_trim` |
+| stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes; top fails with margins of 95, 35 and 30 ps: placement 25.7 ps below -54.8 ps passes, tree and global route 77.6 and 70.1 ps below | `sid_lane_signoff`, `sid_engine_signoff_trim` |
+| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 49.2% of nets, 24 of 200 paths; top 55.0% of nets, 74 of 200 paths before the ECO rounds (after them, 5 of the 200 worst are found at global route) | `sid_lane_signoff`, `sid_engine_rebuild2`, `sid_engine_eco_trim` |
+| flat timing across both levels | run on the final levels | lanes +41.6 ps setup at SS; crossings -9.7 ps at SS; top hold -3.7 ps at FF on a header bit | `sid_engine_eco_trim` |
 
 ## RTL freeze
 
