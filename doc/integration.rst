@@ -618,9 +618,10 @@ views carry the lane's tree, and the top's tree reads each lane's insertion dela
 For its build the top takes the same views through ``make lane-abstract``
 (``mk/top.mk``) into ``build/sid_lane/abstract``, from the final lane by default
 (``LANE_VIEW_STAGE`` 6_final). ``make top-final`` writes the top's final database from its
-ECO round on the routed database (``make top-eco``, ``5_3_eco``). ``make top-views`` writes the
-top's LEF and its Liberty at SS, TT and FF in the same way as the lane's; the top's views in
-``build/`` come from ``sid_engine_eco_pads3``, which has not been signed off.
+two ECO rounds on the routed database (``make top-eco``, ``5_3_eco`` and ``5_4_eco``).
+``make top-views`` writes the top's LEF and its Liberty at SS, TT and FF in the same way as the
+lane's. The top's views in ``build/`` come from ``sid_engine_eco_trim``, whose sign-off is open
+on setup alone (``sid_engine_signoff_trim``).
 
 ``flow/lib/final.tcl`` also writes ``6_final.sdc``. Because it is written from the flow's
 SDC and not from a mode's, it cuts the setup of ``scan_en`` and ``test_mode`` and holds no
