@@ -386,13 +386,40 @@ and the bench, coverage and mutant checks pass at both levels with the same late
 throughput. The change is held on the branch ``merge-pop-register`` and has not been built
 into the layout, so ``main`` keeps the RTL that this layout was made from.
 
+Four placements of the top with that RTL were run as probes, in a build outside this
+checkout, and read at the placement stage (ideal clocks). The present RTL's placement reads
+the grant copies at +96.1 ps or better, and the tree then takes about 190 ps from them
+(-97.4 ps at the tree stage), through the skew between ``grant_q`` and its copies and the
+derates on their unshared clock paths.
+
+* With the registered pop alone, the placer put the count copy beside ``count_q`` and the
+  pops, 420 um from the south grant, and the path still ran there and back: -22.5 ps at
+  placement.
+* With a second, kept pop register for the grant side, the placer put that register and the
+  count copy beside ``count_q`` again in the south row (+47.5 ps on its copies), and beside
+  the grant in the north row.
+* With the south row's grant-side registers fixed beside its grant register for global
+  placement, the north row's went east instead (+59.4 ps on its copies).
+* With both rows' grant-side registers fixed, global placement read the south pop copy's
+  own input worst (-124.6 ps before repair), since it runs from ``grant_q`` east to the
+  counts and back. That run was stopped during its repair.
+
+The row's control therefore needs two halves that meet only through registers: the grant
+half beside the copies (``grant_q``, the count copy and a pop copy) and the count half beside
+the row choice (``count_q``, the pops and a registered copy of ``write``), each placed with
+its half. That RTL has not been written, and the tree still has to keep the grant register
+and its copies on a shared branch.
+
 Next steps
 ----------
 
 The next steps, in order:
 
-1. Take the registered pop into ``main`` and rebuild the top from synthesis on the signed-off
-   lane's views: about four hours to an ECO'd top and 90 minutes of sign-off.
+1. Split each merge row's control into a grant half and a count half that meet only through
+   registers (a pop copy on the grant side, a ``write`` copy on the count side), place each
+   half's registers with it, and judge the grant copies at the tree stage before routing.
+   The whole rebuild of the top from synthesis takes about four hours to an ECO'd top and
+   90 minutes of sign-off.
 2. Read the stage margins on that build before any margin is changed.
 3. Pad the four header bits that flat timing reads under zero for hold, if the rebuilt top
    leaves them so.

@@ -21,11 +21,12 @@ signed off (`SIGNOFF PASS`, run `sid_lane_signoff`); the top is not (`SIGNOFF OP
 - Open at the top (`sid_engine_signoff_trim`, `runs/sid_engine_eco_pads.rst`): setup -54.8 ps
   at SS on 19 endpoints, 18 of them the south row's grant copies and one a header bit
   (-8.2 ps). The grant's room waits for the row's count, which is placed 150 um away beside
-  the pop logic it feeds, and the copies' launch and capture clocks part near the root. The
-  fix is an RTL change (a registered pop and a copy of the count beside the grant), proven
-  equal to the present merge and passing the bench, coverage and mutant checks at both
-  levels on the branch `merge-pop-register`. It needs the top rebuilt from synthesis, which
-  has not been done, so `main` keeps the RTL that the layout was built from.
+  the pop logic it feeds, and the copies' launch and capture clocks part near the root. A
+  registered pop with a copy of the count beside the grant is proven equal to the present
+  merge and passes the bench, coverage and mutant checks at both levels (branch
+  `merge-pop-register`), but placement probes show the count copy following the pops, so
+  the row's control must be split into halves that meet only through registers. No top has
+  been rebuilt from a changed RTL, so `main` keeps the RTL that the layout was built from.
 - Open at both levels: layer RC correlation and stage margins. Flat timing reads four header
   bits under zero for hold at FF (-3.7 ps worst), which sign-off through the lanes' views
   reads as met.
