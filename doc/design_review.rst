@@ -211,7 +211,7 @@ it. A row whose last column says open has no closing run yet.
      - In the ECO session a net whose pins change loses its extracted parasitics and is timed without wire (EST-0027; the kit has no wire-load model). The ECO's repairs therefore read optimistic setup: its setup repair reported +10.0 ps where the extracted result read -85.7 ps. Its padding, one delay cell a pass, overshot, and 153 header and 118 spare-entry endpoints came out short of setup (``sid_engine_eco_pads2``)
      - serious
      - the top's ECO counts its delay cells from the extracted slacks before any insertion, at 23 ps of setup and 12 ps of hold a cell as measured on that top. An estimate for the changed nets (``estimate_parasitics`` before ``read_spef``) stops ``insert_buffer`` and ``repair_timing`` with EST-0104, so it is not used
-     - ``sid_engine_eco_pads3``: 2,537 cells at 1,278 endpoints. Final setup on the flow's constraints was -56.4 ps (-85.7 ps before), with 102 spare-entry and 69 header bits still under zero (153 and 118 before) and up to 34.4 ps of hold at FF, since cells legalized away from their flops drove longer wires than the measured cell. ``sid_engine_signoff_trim``: a second ECO round took out 166 cells ahead of 149 of those endpoints, counted from the extracted slacks, and padded ``spare_valid_q``; hold met at every corner (+19.5, +18.8 and +3.9 ps) and the header misses gone but for one endpoint. Open: flat timing reads four header bits under zero at FF (-3.7 ps worst), whose setup had no room for a cell
+     - ``sid_engine_eco_pads3``: 2,537 cells at 1,278 endpoints. Final setup on the flow's constraints was -56.4 ps (-85.7 ps before), with 102 spare-entry and 69 header bits still under zero (153 and 118 before) and up to 34.4 ps of hold at FF, since cells legalized away from their flops drove longer wires than the measured cell. ``sid_engine_signoff_trim``: a second ECO round took out 166 cells ahead of 149 of those endpoints, counted from the extracted slacks, and padded ``spare_valid_q``; hold met at every corner (+19.5, +18.8 and +3.9 ps) and the header misses gone but for one endpoint. Open: flat timing reads seven header bits under zero at FF (-3.7 ps worst), the worst of which had no setup room for a cell
    * - CL-21
      - The south grant copies miss setup from ``grant_q`` by up to 85.7 ps at SS. The grant's room (``count_next != 2``) waits for the row's count, which is placed about 150 um east of the grant register beside the pop logic that it feeds, so the path runs there and back (about 930 ps of logic and wire). Launch and capture part 131 ps after the clock root, so about 575 ps of each clock path is not common, and the derates open 91 ps between the late launch and the early capture, of which reconvergence gives back 16.4 ps (``sid_engine_eco_pads2``)
      - serious

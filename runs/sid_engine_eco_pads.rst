@@ -354,7 +354,7 @@ clock report           SS register mean 663.2 ps, skew 122.0 ps, worst register 
                        87.5 ps, FF 405.4 / 72.2 ps
 flat timing            three figures under zero: crossings -9.7 ps setup at SS (``head_data[0]``
                        into ``u_lane_7``'s queue), top -54.8 ps setup at SS, top hold -3.7 ps
-                       at FF (``in_data[104]`` into ``head_data[104]``, and three more header
+                       at FF (``in_data[104]`` into ``head_data[104]``, and six more header
                        bits under zero, which sign-off through the lanes' views reads met);
                        lanes +41.6 ps setup and +6.3 ps hold at FF
 RC correlation         fails, 55.0% of the nets over 20 um within 10%; 5 of the 200 worst paths
@@ -364,9 +364,10 @@ stage margins          fails against -54.8 ps: placement 25.7 ps below (passes),
                        global route 77.6 and 70.1 ps below
 =====================  =======================================================================
 
-The four header bits that flat timing reads under zero for hold had 1.4 to 3.6 ps of hold on
-the flow's constraints and 23 to 27 ps of setup. That left no room for one delay cell at the
-23 ps that the padding counts for it, so they were not padded.
+Flat timing reads seven header bits under zero for hold at FF (-3.7 to -0.1 ps). The four
+worst of them had 1.4 to 3.6 ps of hold on the flow's constraints and 23 to 27 ps of setup,
+which left no room for one delay cell at the 23 ps that the padding counts for it, so they
+were not padded.
 
 The grant path
 --------------
@@ -421,5 +422,5 @@ The next steps, in order:
    The whole rebuild of the top from synthesis takes about four hours to an ECO'd top and
    90 minutes of sign-off.
 2. Read the stage margins on that build before any margin is changed.
-3. Pad the four header bits that flat timing reads under zero for hold, if the rebuilt top
+3. Pad the seven header bits that flat timing reads under zero for hold, if the rebuilt top
    leaves them so.

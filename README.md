@@ -27,7 +27,7 @@ signed off (`SIGNOFF PASS`, run `sid_lane_signoff`); the top is not (`SIGNOFF OP
   `merge-pop-register`), but placement probes show the count copy following the pops, so
   the row's control must be split into halves that meet only through registers. No top has
   been rebuilt from a changed RTL, so `main` keeps the RTL that the layout was built from.
-- Open at both levels: layer RC correlation and stage margins. Flat timing reads four header
+- Open at both levels: layer RC correlation and stage margins. Flat timing reads seven header
   bits under zero for hold at FF (-3.7 ps worst), which sign-off through the lanes' views
   reads as met.
 
