@@ -372,5 +372,7 @@ path closes in the tree.
 After a second ECO round (``sid_engine_signoff_trim``, -54.8 ps) placement reads 25.7 ps below
 sign-off and passes, and the tree and global route 77.6 and 70.1 ps below. The grant path's
 own cause lies in the RTL: the grant's room waits for the row's count, which is placed beside
-the pop logic 150 um away. With the pop registered and a copy of the count beside the grant,
-the stages of a rebuilt top can be judged again.
+the pop logic 150 um away. With the row's control split into a grant half and a count half,
+a top rebuilt with the same margins (``sid_engine_split``) reads +16.5, -114.0 and -43.8 ps at
+placement, tree and global route, and -56.7 ps on the extracted top after its first ECO round,
+where the header inputs now set the worst path. The margins are judged again on its sign-off.

@@ -416,11 +416,9 @@ Next steps
 
 The next steps, in order:
 
-1. Split each merge row's control into a grant half and a count half that meet only through
-   registers (a pop copy on the grant side, a ``write`` copy on the count side), place each
-   half's registers with it, and judge the grant copies at the tree stage before routing.
-   The whole rebuild of the top from synthesis takes about four hours to an ECO'd top and
-   90 minutes of sign-off.
+1. The split of each merge row's control into a grant half and a count half is built in
+   ``sid_engine_split`` (runs/sid_engine_split.rst). Its second ECO round, final stage and
+   sign-off come next, and then the header inputs that it leaves under zero.
 2. Read the stage margins on that build before any margin is changed.
 3. Pad the seven header bits that flat timing reads under zero for hold, if the rebuilt top
    leaves them so.

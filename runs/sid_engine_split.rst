@@ -1,0 +1,107 @@
+Top rebuilt with the split merge-row control
+============================================
+
+The worst setup path of the signed-off top (``sid_engine_signoff_trim``, -54.8 ps at SS) ran
+from ``u_merge.u_south.grant_q[1]`` into the south row's grant copies. Within one cycle it went
+from the grant register at the lanes east to the row's count beside the choice between the rows,
+and back to the copies. The RTL now splits each row's control into a grant half and a count half
+that meet only through registers (runs/function.rst, "Split control of the merge rows"), and the
+grant half of each row is fixed for global placement beside the middle of its copies.
+
+Placement and tree probes
+-------------------------
+
+Two builds of the new RTL were read at placement and at the tree, in build folders outside the
+checkout, on the lane views of ``sid_lane_signoff``. In the first (``sid_engine_split_pinned``,
+the RTL of commit a2e566a) the grant's copy of the pop was fixed with the rest of the grant half.
+It takes ``out_ready`` after the port's 450 ps input delay and the pops' next state from the east
+end, and missed setup by 5.3 ps at placement and by 105.4 ps at the tree, while the copies read
++98.2 and +58.6 ps. In the second (``sid_engine_split``, commit 4144617) that register is left to
+the placer, which put it beside the pops at the east end.
+
+===========================================  ======================  ========================  ======================
+figure at SS                                 ``sid_engine_rebuild2`` ``sid_engine_split_pinned`` ``sid_engine_split``
+===========================================  ======================  ========================  ======================
+placement, setup worst slack                 +14.5 ps                -5.3 ps                   +16.5 ps
+placement, grant copies                      +96.1 ps                +98.2 ps                  +106.3 ps
+placement, grant's pop copy                  none                    -5.3 ps                   +151.5 ps
+tree, setup worst slack after repair         -97.4 ps                -99.2 ps                  -114.0 ps
+tree, grant copies                           +6.8 ps                 +58.6 ps                  +42.0 ps
+tree, grant's pop copy                       none                    -105.4 ps                 +57.3 ps
+===========================================  ======================  ========================  ======================
+
+The tree's worst setup path in ``sid_engine_rebuild2`` and in ``sid_engine_split`` is a header
+input into the spare entry (``in_data[166]`` and ``in_data[175]`` to ``u_ingress.spare_q``), which
+the padding at global route and the ECO rounds take up. In ``sid_engine_split`` the copies' worst
+path starts at the grant's pop copy at the east end, whose clock arrives 106 ps after the copies'.
+
+Global route
+------------
+
+``sid_engine_split`` went on to global route from its tree, with the stage scripts and margins
+of ``sid_engine_rebuild2``. The global router needed 12 extra rounds and left no overflow. After
+the stage's repair the grant copies read +34.3 ps, where ``sid_engine_rebuild2`` read -95.0 ps
+at the same stage, and the merge has no endpoint under zero.
+
+=======================================  ======================  ======================
+figure at SS, global route               ``sid_engine_rebuild2`` ``sid_engine_split``
+=======================================  ======================  ======================
+setup worst slack after repair           -94.9 ps                -43.8 ps
+setup tns                                -2,068.4 ps             -128.3 ps
+hold worst slack at SS and FF            -11.2 and -9.5 ps       -2.2 and -7.0 ps
+grant copies                             -95.0 ps                +34.3 ps
+grant's pop copy, D and Q                none                    +73.0 and +34.3 ps
+cells, SLVT share                        52,546, 3.3%            52,448, 3.8%
+=======================================  ======================  ======================
+
+The worst paths at global route are the core reset and ``rst_n`` into ``in_ready`` (-43.8 and
+-34.0 ps), a row buffer into ``u_lane_1/scan_in`` (-42.6 ps) and ``in_valid`` into the ingress
+flags (-17.8 ps). ``in_ready`` and the lane's scan input were under zero at this stage in
+``sid_engine_rebuild2`` as well, behind the grant copies.
+
+Detailed route and the first ECO round
+--------------------------------------
+
+The router reached no violation in six passes (20,223, 4,628, 3,186, 162, 29 and 0) in 85
+minutes on 14 threads, part of them shared with a CI run. On the extracted wires the routed top
+reads -40.1 ps of setup at SS, where ``sid_engine_rebuild2`` read -84.0 ps, and hold -23.5 ps at
+SS and -21.8 ps at FF (-30.9 and -25.6 ps), before any ECO.
+
+The worst setup path is no longer the grant. It runs from a north grant copy of the west lane
+(``u_merge.u_north.grant_copy_q[1]``) along the row's merge chain into the row buffer at the
+east end (``slot0_q[82]``, -40.1 ps). The row buffer's gated clock arrives 103 ps before the
+copy's.
+
+The first ECO round (``5_3_eco``, the settings of ``sid_engine_eco_pads3``) added no skew
+buffer, since every grant copy met setup. Its sizing read the row buffers at +10.2 ps on its
+own timing. It padded 1,274 of the 1,435 named hold endpoints with 2,393 delay cells (13 of
+them short of their 10 ps for want of setup), split 5 nets and strengthened 12 drivers over
+280 ps of slew, and touched 3,900 nets. The router took six passes (3,046, 140, 93, 1, 1 and 0),
+about 65 minutes.
+
+===========================================  ======================  ======================
+figure at SS, extracted after the first      ``sid_engine_eco_pads3`` ``sid_engine_split``
+ECO round
+===========================================  ======================  ======================
+setup worst slack                            -56.4 ps                -56.7 ps
+setup tns                                    -2,586.8 ps             -1,536.9 ps
+hold worst slack at SS and FF                +6.0 and -5.7 ps        +18.8 and -0.5 ps
+worst setup path                             grant copies            header input
+cells                                        55,150                  54,850
+===========================================  ======================  ======================
+
+Every endpoint under zero for setup is now a header input, into the header register or the
+spare entry. The worst, ``in_data[83]`` into ``head_data[83]`` (-56.7 ps), carries an HB4xp67
+of 98.1 ps that the global route's hold repair inserted and two HB1xp67 of the padding. The
+merge meets setup, the row buffers included.
+
+The second round (``5_4_eco``, as in ``sid_engine_eco_trim``) reads the same figures and takes
+148 delay cells out ahead of 138 header and spare-entry endpoints. It leaves ``head_data[83]``
+at -32.2 ps on its own reading. The trim takes only padding cells whose delay is within 1.3
+times the shortest in the chain, which left the second cell in place, and the repair's HB4xp67
+is not a padding cell. The round also pads 277 endpoints for hold. Its router was
+still running when this record was written, so neither the final database nor a sign-off of
+this RTL exists yet.
+
+Not run on this build: the final stage, the GDS and views, the sign-off, and the project's own
+checks (scan shift, flat timing, Vt mix, clock report, RC correlation and stage margins).

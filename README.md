@@ -21,12 +21,15 @@ signed off (`SIGNOFF PASS`, run `sid_lane_signoff`); the top is not (`SIGNOFF OP
 - Open at the top (`sid_engine_signoff_trim`, `runs/sid_engine_eco_pads.rst`): setup -54.8 ps
   at SS on 19 endpoints, 18 of them the south row's grant copies and one a header bit
   (-8.2 ps). The grant's room waits for the row's count, which is placed 150 um away beside
-  the pop logic it feeds, and the copies' launch and capture clocks part near the root. A
-  registered pop with a copy of the count beside the grant is proven equal to the present
-  merge and passes the bench, coverage and mutant checks at both levels (branch
-  `merge-pop-register`), but placement probes show the count copy following the pops, so
-  the row's control must be split into halves that meet only through registers. No top has
-  been rebuilt from a changed RTL, so `main` keeps the RTL that the layout was built from.
+  the pop logic it feeds, so the path runs there and back in one cycle.
+- In progress (`sid_engine_split`, `runs/sid_engine_split.rst`): each merge row's control is
+  split into a grant half at the lanes and a count half at the east end that meet only
+  through registers (branch `merge-pop-register`, commit 4144617, proven equal to the present
+  merge and passing bench, coverage and mutants). Its top, rebuilt from synthesis, reads the
+  grant copies at +34.3 ps at global route (-95.0 ps before), and after the first ECO round
+  the whole merge meets setup. Its misses are now header inputs only (-56.7 ps at SS after
+  that round), and its second ECO round, final stage and sign-off have not finished. `main`
+  keeps the RTL that the signed-off layout was built from until that build is signed off.
 - Open at both levels: layer RC correlation and stage margins. Flat timing reads seven header
   bits under zero for hold at FF (-3.7 ps worst), which sign-off through the lanes' views
   reads as met.
