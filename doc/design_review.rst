@@ -216,7 +216,7 @@ it. A row whose last column says open has no closing run yet.
      - The south grant copies miss setup from ``grant_q`` by up to 85.7 ps at SS. The grant's room (``count_next != 2``) waits for the row's count, which is placed about 150 um east of the grant register beside the pop logic that it feeds, so the path runs there and back (about 930 ps of logic and wire). Launch and capture part 131 ps after the clock root, so about 575 ps of each clock path is not common, and the derates open 91 ps between the late launch and the early capture, of which reconvergence gives back 16.4 ps (``sid_engine_eco_pads2``)
      - serious
      - ECO: useful skew at the copies whose outputs have slack (41 buffers at 20 of 31 copies). The grant register cannot move, since ``grant_q[3]`` has 16.8 ps of setup at its input. RTL, not yet in the layout: each row takes a registered pop, formed a cycle ahead from the next state of both counts and the skid, and the grant takes its room from a kept copy of the count beside it, so the trip east and the trip back fall in different cycles. A Yosys induction proof of the old merge against the new passes, and the bench, coverage and mutant checks pass at both levels with unchanged latency and throughput (branch ``merge-pop-register``). Placed as probes, it is not enough: the count copy followed the pops to the row choice, and the path still ran there and back (-22.5 ps at placement). The row's control is therefore split into a grant half and a count half that meet only through ``write_count_q`` and ``grant_pop_q``, again proven equal by induction (``make check-merge-proof``) and passing the same checks
-     - open: ``sid_engine_signoff_eco`` -85.7 ps; ``sid_engine_signoff_trim`` -54.8 ps, the skew routed. The split (grant half fixed beside its copies, the grant's pop copy left to the placer) is built in ``sid_engine_split``: copies +42.0 ps at the tree and +34.3 ps at global route (+6.8 and -95.0 ps in ``sid_engine_rebuild2``), and after the first ECO round no merge endpoint under zero; its final and sign-off are not run
+     - open: ``sid_engine_signoff_eco`` -85.7 ps; ``sid_engine_signoff_trim`` -54.8 ps, the skew routed. The split (grant half fixed beside its copies, the grant's pop copy left to the placer) is built in ``sid_engine_split``: copies +42.0 ps at the tree and +34.3 ps at global route (+6.8 and -95.0 ps in ``sid_engine_rebuild2``), and its final stage -9.5 ps at SS on five north row-buffer bits from one copy through the merge chain, no grant copy under zero; its sign-off is not run
    * - CL-22
      - Scan-enable nets of 75 um with 26 SE pins each, driven by BUFx8 repeaters, read 64 ps at the driver and up to 351.6 ps at the far pins on the extracted wires. The global-route repair had judged them inside its 20% margin (``sid_engine_signoff_rebuild2``: 21 pins over 320 ps at SS)
      - moderate

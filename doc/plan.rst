@@ -374,5 +374,5 @@ sign-off and passes, and the tree and global route 77.6 and 70.1 ps below. The g
 own cause lies in the RTL: the grant's room waits for the row's count, which is placed beside
 the pop logic 150 um away. With the row's control split into a grant half and a count half,
 a top rebuilt with the same margins (``sid_engine_split``) reads +16.5, -114.0 and -43.8 ps at
-placement, tree and global route, and -56.7 ps on the extracted top after its first ECO round,
-where the header inputs now set the worst path. The margins are judged again on its sign-off.
+placement, tree and global route, and -9.5 ps at its final stage after two ECO rounds, on the
+flow's constraints. The margins are judged again on its sign-off.

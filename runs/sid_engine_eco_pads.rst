@@ -417,8 +417,8 @@ Next steps
 The next steps, in order:
 
 1. The split of each merge row's control into a grant half and a count half is built in
-   ``sid_engine_split`` (runs/sid_engine_split.rst). Its second ECO round, final stage and
-   sign-off come next, and then the header inputs that it leaves under zero.
+   ``sid_engine_split`` (runs/sid_engine_split.rst), whose final stage reads -9.5 ps at SS.
+   Its sign-off and own checks come next.
 2. Read the stage margins on that build before any margin is changed.
 3. Pad the seven header bits that flat timing reads under zero for hold, if the rebuilt top
    leaves them so.

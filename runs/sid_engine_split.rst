@@ -99,9 +99,30 @@ The second round (``5_4_eco``, as in ``sid_engine_eco_trim``) reads the same fig
 148 delay cells out ahead of 138 header and spare-entry endpoints. It leaves ``head_data[83]``
 at -32.2 ps on its own reading. The trim takes only padding cells whose delay is within 1.3
 times the shortest in the chain, which left the second cell in place, and the repair's HB4xp67
-is not a padding cell. The round also pads 277 endpoints for hold. Its router was
-still running when this record was written, so neither the final database nor a sign-off of
-this RTL exists yet.
+is not a padding cell. The round also pads 277 endpoints for hold. Its router reached no violation in four passes
+(742, 19, 18 and 0), about 40 minutes.
 
-Not run on this build: the final stage, the GDS and views, the sign-off, and the project's own
-checks (scan shift, flat timing, Vt mix, clock report, RC correlation and stage margins).
+The final stage's extraction, on the flow's constraints:
+
+===========================================  ======================  ======================
+figure at SS, final                          ``sid_engine_eco_trim`` ``sid_engine_split``
+===========================================  ======================  ======================
+setup worst slack                            -54.8 ps                -9.5 ps
+setup tns                                    -581.5 ps               -47.2 ps
+hold worst slack at SS and FF                +18.7 and +1.2 ps       +20.9 and -0.5 ps
+worst setup path                             south grant copies      north merge chain
+cells, SLVT share                            55,208, 3.6%            54,979, 4.0%
+===========================================  ======================  ======================
+
+The header inputs all meet setup after the trim. Five endpoints are under zero, all row
+buffers of the north row fed from ``u_merge.u_north.grant_copy_q[1]`` through the merge chain
+(``slot1_q[106]`` worst, -9.5 ps). One endpoint misses hold at FF by 0.5 ps (``in_valid`` into
+``head_valid``), which no padding list names.
+
+The routed top is in runs/sid_engine_split_final.png, drawn from the final database by
+flow/lib/image.tcl and reduced with ``convert -resize 940x -colors 64``, as ``make top-image``
+does for the placement.
+
+Not run on this build when this record was written: the sign-off, the hand-off views and the
+project's own checks (scan shift, flat timing, Vt mix, clock report, RC correlation and stage
+margins).

@@ -25,11 +25,10 @@ signed off (`SIGNOFF PASS`, run `sid_lane_signoff`); the top is not (`SIGNOFF OP
 - In progress (`sid_engine_split`, `runs/sid_engine_split.rst`): each merge row's control is
   split into a grant half at the lanes and a count half at the east end that meet only
   through registers (branch `merge-pop-register`, commit 4144617, proven equal to the present
-  merge and passing bench, coverage and mutants). Its top, rebuilt from synthesis, reads the
-  grant copies at +34.3 ps at global route (-95.0 ps before), and after the first ECO round
-  the whole merge meets setup. Its misses are now header inputs only (-56.7 ps at SS after
-  that round), and its second ECO round, final stage and sign-off have not finished. `main`
-  keeps the RTL that the signed-off layout was built from until that build is signed off.
+  merge and passing bench, coverage and mutants). Its top, rebuilt from synthesis through
+  two ECO rounds, reads -9.5 ps of setup at SS on five north row-buffer bits and -0.5 ps of
+  hold at FF on one flag, on the flow's own extraction (-54.8 ps on the present RTL). It has
+  not been signed off, so `main` keeps the RTL that the signed-off layout was built from.
 - Open at both levels: layer RC correlation and stage margins. Flat timing reads seven header
   bits under zero for hold at FF (-3.7 ps worst), which sign-off through the lanes' views
   reads as met.
