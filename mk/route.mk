@@ -62,15 +62,19 @@ top-eco: top-route
 	$(STAGE) $(TOP)/5_4_eco.hash $(TOP)/logs/5_4_eco.log "$(TOP)/5_4_eco.odb" \
 	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/lib/hold.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_3_eco.hash" \
 	  env LEVEL=sid_engine ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD) flow/lib/eco.tcl
+	$(STAGE) $(TOP)/5_5_eco.hash $(TOP)/logs/5_5_eco.log "$(TOP)/5_5_eco.odb" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/lib/hold.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_4_eco.hash" \
+	  env LEVEL=sid_engine ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD) flow/lib/eco.tcl
 
-# two ECO rounds on the routed top: the router converges there, where on a
+# three ECO rounds on the routed top: the router converges there, where on a
 # top that left detailed route with violations it did not. the second round
-# takes out the delay cells that the first round's count left in excess.
+# takes out the delay cells that the first round's count left in excess, and
+# the third gives the north row buffer's slot gates a later clock.
 top-final: top-eco
 	$(STAGE) $(TOP)/6_final.hash $(TOP)/logs/6_final.log \
 	  "$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_4_eco.hash" \
-	  env LEVEL=sid_engine FINAL_FROM=5_4_eco $(OPENROAD) flow/lib/final.tcl
+	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_5_eco.hash" \
+	  env LEVEL=sid_engine FINAL_FROM=5_5_eco $(OPENROAD) flow/lib/final.tcl
 
 top-gds: top-final lane-gds
 	$(STAGE) $(TOP)/6_gds.hash $(TOP)/logs/6_gds.log "$(TOP)/6_final.gds" \

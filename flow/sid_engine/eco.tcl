@@ -81,3 +81,27 @@ if {$stage eq "5_4_eco"} {
     # session times without wire.
     set eco(hold_trim) {{u_ingress.spare_q*/D head_data*/D} 10 12 1.3}
 }
+
+# third round, on the second round's routed database. the driver swap is
+# not repeated, and the second round's trim is not either.
+if {$stage eq "5_5_eco"} {
+    unset eco(drivers)
+    # the second round's final read -9.5 ps at SS on five bits of the north
+    # row buffer (slot1_q[106] worst), from u_merge.u_north.grant_copy_q[1]
+    # through the merge chain, with the row buffer's gated clock 103 ps
+    # ahead of the copy's (sid_engine_split). the registers behind each
+    # north slot gate read at worst -9.5 and -8.7 ps of setup at their D
+    # pins, 60.3 and 60.5 ps of hold, and 120.0 and 145.7 ps of setup on
+    # their outputs, and the gates' enables 129.4 ps of hold. one delay
+    # buffer of about 24 ps at SS ahead of each gate's clock pin moves the
+    # 704 registers behind it later: about +14 ps of setup at their inputs,
+    # with about 36 ps of hold and 96 ps of setup on their outputs left.
+    set eco(clock_delays) {u_merge.u_north.u_slot0_gate.u_icg/CLK 1 u_merge.u_north.u_slot1_gate.u_icg/CLK 1}
+    set eco(delay_buffer) BUFx4_ASAP7_75t_L
+    # in_valid into head_valid missed hold by 0.5 ps at FF with 49.5 ps of
+    # setup at SS, and in_valid into the ingress ready flag read 0.0 ps, on
+    # no padding list (sid_engine_split). only these two are padded, so that
+    # the header and spare-entry endpoints that the second round settled are
+    # left as they are.
+    set eco(hold_pads) {head_valid*/D u_ingress.ready_q*/D}
+}
