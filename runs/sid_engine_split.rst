@@ -123,6 +123,50 @@ The routed top is in runs/sid_engine_split_final.png, drawn from the final datab
 flow/lib/image.tcl and reduced with ``convert -resize 940x -colors 64``, as ``make top-image``
 does for the placement.
 
-Not run on this build when this record was written: the sign-off, the hand-off views and the
-project's own checks (scan shift, flat timing, Vt mix, clock report, RC correlation and stage
-margins).
+Sign-off of the second round's final
+------------------------------------
+
+The whole sign-off of that final (``sid_engine_signoff_split``, ``make signoff-top
+SIGNOFF_JOBS=11`` in a checkout of the branch at 5802aaa, 80 minutes) read the same setup as
+the flow, -9.455 ps at SS on 13 of 18,812 endpoints (-60.2 ps in all), from
+``u_merge.u_north.grant_copy_q[1]`` into ``u_merge.u_north.slot1_q[106]``. Hold was met at
+every corner (+17.9, +6.5 and +2.1 ps at SS, TT and FF), and port skew read 49.2 ps (at most
+50 ps). 26 checks passed, DRC on 448 windows and LVS among them. The check ``levels`` failed
+because that build folder held no sign-off run of the lane. The lane's run
+(``sid_lane_signoff``) judged the same GDS, and it was copied into the next build folder.
+
+Third ECO round
+---------------
+
+The north row buffer's two slot gates clock 704 registers each. On the second round's routed
+database those registers read -9.5 and -8.7 ps of setup at their inputs, 60.3 and 60.5 ps of
+hold, and 120.0 and 145.7 ps of setup on their outputs, and the gates' enables 129.4 ps of
+hold. The third round (``5_5_eco``, commit 9921d41) puts one BUFx4 delay buffer ahead of each
+gate's clock pin. It also pads the two flags that ``in_valid`` feeds (``head_valid`` at -0.5 ps
+of hold at FF and ``u_ingress.ready_q`` at 0.0 ps), and no other endpoint. Sizing took the
+round's own reading of 55 endpoints under its 10 ps margin from -1.2 to +10.0 ps, with 68 cells
+resized, 63 of them to SLVT. The round touched 135 nets. The router reached no violation in
+two passes (295 and 0), 47 minutes on 14 threads with nothing else running.
+
+The two earlier rounds were not run again. Their settings file gained only a block that is
+read when the stage is ``5_5_eco``, so their stage digests were rewritten in the build folder
+without a rerun. A build from an empty folder runs all three rounds.
+
+===========================================  ======================  ======================
+figure, final stage                          second round            third round
+                                             (``sid_engine_split``)  (``sid_engine_split_eco3``)
+===========================================  ======================  ======================
+setup worst slack at SS                      -9.5 ps                 +1.9 ps
+setup tns at SS                              -47.2 ps                0.0 ps
+hold worst slack at SS and FF                +20.9 and -0.5 ps       +24.8 and +8.3 ps
+worst setup path                             north merge chain       ``in_valid`` into
+                                                                     ``u_ingress.ready_q``
+cells, SLVT share                            54,979, 4.0%            54,985, 4.1%
+===========================================  ======================  ======================
+
+The five worst setup endpoints of the final are ``u_ingress.ready_q`` (+1.9 ps, behind its two
+new delay cells) and four header and spare-entry inputs (+4.8 to +5.3 ps). No row buffer is
+among them.
+
+The routed top is in runs/sid_engine_final.png, drawn from this final as above.
+
