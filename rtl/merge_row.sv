@@ -151,10 +151,13 @@ module merge_row #(
   end
 
 `ifndef SYNTHESIS
-  // copies against their originals, from the first reset on
+  // copies against their originals, from the first reset on. the flag starts low, since a
+  // gate-level run of the lane starts the top's registers at random values.
   logic reset_seen_q;
 
-  always_ff @(posedge clk) begin
+  initial reset_seen_q = 1'b0;
+
+  always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen_q <= 1'b1;
     end

@@ -133,10 +133,13 @@ module result_merge #(
   end
 
 `ifndef SYNTHESIS
-  // registered pops against the present registers, from the first reset on
+  // registered pops against the present registers, from the first reset on. the flag starts
+  // low, since a gate-level run of the lane starts the top's registers at random values.
   logic reset_seen_q;
 
-  always_ff @(posedge clk) begin
+  initial reset_seen_q = 1'b0;
+
+  always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen_q <= 1'b1;
     end
