@@ -166,7 +166,7 @@ it. A row whose last column says open has no closing run yet.
      - No stage margin at the top held sign-off WNS within 30 ps (+2.1, -65.1 and -225.7 ps against -349.7 ps)
      - serious
      - a written setup margin for placement, tree and global route, derived from measured figures on the fitted RC
-     - open: the lane fails at tree and global route (``sid_lane_signoff``); the top with margins of 40, 20 and 15 ps read 43.8, 5.7 and 6.6 ps better than sign-off (``sid_engine_signoff_rebuild``), and with the 95, 35 and 30 ps derived from that, placement 3.5 ps better and the tree and global route 48.4 and 40.9 ps below (``sid_engine_signoff_rebuild2``); against the first ECO round's sign-off, 5.2 ps better and 46.7 and 39.2 ps below, the tree and global route stopping at about -95 ps on the grant copies of CL-21 (``sid_engine_signoff_eco``); against the second round's, placement 25.7 ps below and passing, the tree and global route 77.6 and 70.1 ps below (``sid_engine_signoff_trim``)
+     - open: the lane fails at tree and global route (``sid_lane_signoff``); the top with margins of 40, 20 and 15 ps read 43.8, 5.7 and 6.6 ps better than sign-off (``sid_engine_signoff_rebuild``), and with the 95, 35 and 30 ps derived from that, placement 3.5 ps better and the tree and global route 48.4 and 40.9 ps below (``sid_engine_signoff_rebuild2``); against the first ECO round's sign-off, 5.2 ps better and 46.7 and 39.2 ps below, the tree and global route stopping at about -95 ps on the grant copies of CL-21 (``sid_engine_signoff_eco``); against the second round's, placement 25.7 ps below and passing, the tree and global route 77.6 and 70.1 ps below (``sid_engine_signoff_trim``); on the split top after its third ECO round, 78.9, 149.4 and 74.2 ps below sign-off's +0.4 ps (``sid_engine_signoff_eco3``)
    * - CL-12
      - No single command rebuilt both levels and ran every sign-off check
      - serious
@@ -206,7 +206,7 @@ it. A row whose last column says open has no closing run yet.
      - The lane's views give their pins no transition limit and scalar setup and hold checks, so neither the flow nor sign-off limited the transition at a lane pin: 2,376 lane pins over 320 ps on the routed top of ``sid_engine_rebuild`` (``test_mode`` at 1,267 ps), and ``head_data`` into ``u_lane_3`` at 674 ps, read as met by 65.7 ps through the view and missed by 86.7 ps in flat timing
      - critical
      - the top's constraints set the kit's 320 ps limit on every pin of the design, so the repairs buffer those nets and sign-off checks them; the views' checks stay scalars, taken at no input transition, so flat timing remains the check of the crossings
-     - ``sid_engine_signoff_rebuild2``: no lane pin over the limit and sign-off checks them; flat timing on ``sid_engine_rebuild2``: crossings -29.3 ps at SS (-86.7 ps before), the header broadcast met; open: the views' scalar checks remain optimistic by the delay that a pin's transition adds inside the lane
+     - ``sid_engine_signoff_rebuild2``: no lane pin over the limit and sign-off checks them; flat timing on ``sid_engine_rebuild2``: crossings -29.3 ps at SS (-86.7 ps before), the header broadcast met; open: the views' scalar checks remain optimistic by the delay that a pin's transition adds inside the lane; flat timing on ``sid_engine_split_eco3``: crossings -36.7 ps at SS, ``cfg_addr[1]`` into a lane's table address with 111.9 ps at the lane pin ahead of two input hold cells, where sign-off through the views reads the top met (``sid_engine_signoff_eco3``)
    * - CL-20
      - In the ECO session a net whose pins change loses its extracted parasitics and is timed without wire (EST-0027; the kit has no wire-load model). The ECO's repairs therefore read optimistic setup: its setup repair reported +10.0 ps where the extracted result read -85.7 ps. Its padding, one delay cell a pass, overshot, and 153 header and 118 spare-entry endpoints came out short of setup (``sid_engine_eco_pads2``)
      - serious
@@ -216,12 +216,17 @@ it. A row whose last column says open has no closing run yet.
      - The south grant copies miss setup from ``grant_q`` by up to 85.7 ps at SS. The grant's room (``count_next != 2``) waits for the row's count, which is placed about 150 um east of the grant register beside the pop logic that it feeds, so the path runs there and back (about 930 ps of logic and wire). Launch and capture part 131 ps after the clock root, so about 575 ps of each clock path is not common, and the derates open 91 ps between the late launch and the early capture, of which reconvergence gives back 16.4 ps (``sid_engine_eco_pads2``)
      - serious
      - ECO: useful skew at the copies whose outputs have slack (41 buffers at 20 of 31 copies). The grant register cannot move, since ``grant_q[3]`` has 16.8 ps of setup at its input. RTL, not yet in the layout: each row takes a registered pop, formed a cycle ahead from the next state of both counts and the skid, and the grant takes its room from a kept copy of the count beside it, so the trip east and the trip back fall in different cycles. A Yosys induction proof of the old merge against the new passes, and the bench, coverage and mutant checks pass at both levels with unchanged latency and throughput (branch ``merge-pop-register``). Placed as probes, it is not enough: the count copy followed the pops to the row choice, and the path still ran there and back (-22.5 ps at placement). The row's control is therefore split into a grant half and a count half that meet only through ``write_count_q`` and ``grant_pop_q``, again proven equal by induction (``make check-merge-proof``) and passing the same checks
-     - open: ``sid_engine_signoff_eco`` -85.7 ps; ``sid_engine_signoff_trim`` -54.8 ps, the skew routed. The split (grant half fixed beside its copies, the grant's pop copy left to the placer) is built in ``sid_engine_split``: copies +42.0 ps at the tree and +34.3 ps at global route (+6.8 and -95.0 ps in ``sid_engine_rebuild2``), and its final stage -9.5 ps at SS on five north row-buffer bits from one copy through the merge chain, no grant copy under zero; its sign-off is not run
+     - ``sid_engine_signoff_eco`` -85.7 ps; ``sid_engine_signoff_trim`` -54.8 ps, the skew routed. The split (grant half fixed beside its copies, the grant's pop copy left to the placer) is built in ``sid_engine_split``: copies +42.0 ps at the tree and +34.3 ps at global route (+6.8 and -95.0 ps in ``sid_engine_rebuild2``), and after two ECO rounds -9.5 ps at SS on five north row-buffer bits from one copy through the merge chain (``sid_engine_signoff_split``). A third ECO round delays the clock of the north row buffer's two slot gates by one buffer each: ``sid_engine_signoff_eco3`` passes, setup +0.4 ps at SS
    * - CL-22
      - Scan-enable nets of 75 um with 26 SE pins each, driven by BUFx8 repeaters, read 64 ps at the driver and up to 351.6 ps at the far pins on the extracted wires. The global-route repair had judged them inside its 20% margin (``sid_engine_signoff_rebuild2``: 21 pins over 320 ps at SS)
      - moderate
      - the top's ECO splits each net of 20 um or more whose extracted slew exceeds 280 ps: its far loads get a buffer of their own, and a net with one load gets a stronger driver
      - ``sid_engine_signoff_eco``: one pin left at 320.07 ps, the input of a buffer that the split placed at a single far load; that case now places its buffer halfway. ``sid_engine_signoff_trim``: sign-off ``electrical`` passes, no pin over 320 ps
+   * - CL-23
+     - The merge's simulation checks of its kept copies and registered pops armed themselves on a flag that was set by reset but never cleared. A gate-level run of the lane starts the top's RTL registers at random values, so the flag could start high and the pop check fired at the first clock, before any reset: the lane's sign-off failed ``gatesim`` on 24 of 24 runs (``sid_lane_signoff_gatesim``). The RTL bench starts registers unknown and did not see it
+     - moderate
+     - the flag starts low in simulation. The code is left out of synthesis, and the top's synthesized netlist is unchanged byte for byte
+     - ``sid_lane_signoff_split``
 
 Hand-off review
 ---------------
@@ -242,17 +247,17 @@ repository held after the first full pass.
      - Global-route capacitance within 10% of extracted on 48.1% of the lane's nets over 20 um and 31.3% of the top's (90% required); path wire delay within 10% on 16 and 0 of 200 paths; the lane's own fit reaches only 49.8% on its fitting data
      - serious
      - the error broken down per net (``make rc-breakdown-lane`` and ``rc-breakdown-top``); the capacitance per micron varies with coupling, so the fit is robust and the top keeps the platform's resistance
-     - ``runs/rc_correlation.rst`` (55.5% at the top, 71.9% in the lane on their own data); open: 49.2% on the signed-off lane, 55.2% of nets and 74 of 200 paths on the rebuilt top (``sid_engine_rebuild2``)
+     - ``runs/rc_correlation.rst`` (55.5% at the top, 71.9% in the lane on their own data); open: 49.2% on the signed-off lane, 55.2% of nets and 74 of 200 paths on the rebuilt top (``sid_engine_rebuild2``), 54.9% of nets on the signed-off top, whose 200 worst paths all run through cells of the ECO rounds (``sid_engine_split_eco3``)
    * - HO-2
      - Stage margins are measured on the lane only
      - serious
      - written margins for placement, tree and global route at both levels, derived in the plan
-     - ``sid_lane_signoff``, ``sid_engine_signoff_rebuild`` and ``sid_engine_signoff_rebuild2`` measured; open: both levels fail, the top's derived margins (95, 35 and 30 ps) read 3.5 ps better at placement and 48.4 and 40.9 ps below at the tree and global route
+     - ``sid_lane_signoff``, ``sid_engine_signoff_rebuild``, ``sid_engine_signoff_rebuild2`` and ``sid_engine_signoff_eco3`` measured; open: both levels fail, the top's derived margins (95, 35 and 30 ps) read 78.9, 149.4 and 74.2 ps below sign-off's +0.4 ps at placement, the tree and global route (``sid_engine_signoff_eco3``)
    * - HO-3
      - Hand-off views exist for the lane only
      - serious
      - ``make views`` writes GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC of each level
-     - ``make top-views`` on the final database of ``sid_engine_eco_trim``, whose sign-off (``sid_engine_signoff_trim``) is open on setup only
+     - ``make top-views`` on the final database of ``sid_engine_split_eco3``, signed off in ``sid_engine_signoff_eco3``
    * - HO-4
      - No integration note for the team that places ``sid_engine``
      - serious
@@ -267,7 +272,7 @@ repository held after the first full pass.
      - The exit criteria were not checked on one run
      - serious
      - each criterion checked on the final run and recorded
-     - open: the release run
+     - ``runs/exit_criteria.rst`` on the signed-off levels: don't-use cells and the hand-off pass, requirements 6 and 7 fail; open: the build from a clean checkout, which is the release run
    * - HO-7
      - No release had been made
      - serious

@@ -216,9 +216,9 @@ clock pin. The SDC names as reference pin the register whose clock arrives neare
 mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``). The chip's tree must
 therefore clock the parser's and the rewrite stage's registers together with that mean,
 which lies later than the ``clk`` pin by the insertion delay below. These arrivals were
-measured by ``make clock-report-top`` on the final database of run ``sid_engine_eco_trim``
-(the tree of ``sid_engine_rebuild2`` after two ECO rounds), whose tree feeds the lanes from an
-early branch (``runs/sid_engine_cts.rst``). The lanes' clk pins are reached 313.2 to 323.2 ps
+measured by ``make clock-report-top`` on the final database of run ``sid_engine_split_eco3``
+(the tree of ``sid_engine_split`` after three ECO rounds), whose tree feeds the lanes from an
+early branch (``runs/sid_engine_cts.rst``). The lanes' clk pins are reached 322.0 to 336.7 ps
 before the register mean at SS. Skew is that of all registers
 of the clock, set by the ungated group.
 
@@ -231,28 +231,28 @@ of the clock, set by the ungated group.
      - skew (ps)
    * - ``clk``
      - SS
-     - 663.2
-     - 122.0
+     - 686.6
+     - 90.4
    * - ``clk``
      - TT
-     - 498.9
-     - 87.5
+     - 515.1
+     - 66.4
    * - ``clk``
      - FF
-     - 405.4
-     - 72.2
+     - 417.1
+     - 52.9
    * - ``apb_pclk``
      - SS
-     - 314.6
-     - 25.4
+     - 365.1
+     - 47.5
    * - ``apb_pclk``
      - TT
-     - 237.3
-     - 19.4
+     - 272.1
+     - 37.7
    * - ``apb_pclk``
      - FF
-     - 193.6
-     - 15.8
+     - 219.2
+     - 32.6
 
 The functional budgets are set in ``constraints/sid_engine/func.sdc``. Minimum delays are 0
 on all ports. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
@@ -321,9 +321,8 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift
 (``constraints/sid_engine/shift.sdc``) they are held at 1, both clocks run at 10 ns, and all
 ports have 5,000 ps on either side.
 
-The last whole sign-off run of the top (``sid_engine_signoff_trim``) missed setup on the
-paths below. Hold at every corner, slew, clock skew, clock-pin slew, static IR drop, routing,
-DRC and LVS passed in that run.
+The whole sign-off run of the top (``sid_engine_signoff_eco3``) passed. Its timing and the
+project's flat timing across both levels are below.
 
 .. list-table::
    :header-rows: 1
@@ -333,23 +332,33 @@ DRC and LVS passed in that run.
      - measured
      - limit
      - run
-   * - setup at SS, worst path from ``u_merge.u_south.grant_q[1]`` into a grant copy; also
-       ``in_data[103]`` into ``head_data[103]``
-     - -54.8 ps, 19 endpoints
+   * - setup at SS, worst path ``in_valid`` into ``u_ingress.ready_q``
+     - +0.4 ps
      - 0
-     - ``sid_engine_signoff_trim``
+     - ``sid_engine_signoff_eco3``
    * - hold at SS, TT and FF
-     - +19.5, +18.8 and +3.9 ps
+     - +26.1, +20.0 and +9.2 ps
      - 0
-     - ``sid_engine_signoff_trim``
+     - ``sid_engine_signoff_eco3``
+   * - port skew and clock-pin slew
+     - 44.0 ps and 33.0 ps
+     - 50 and 60 ps
+     - ``sid_engine_signoff_eco3``
    * - flat timing of paths between lanes and top, setup at SS and hold at FF
-     - -9.7 ps and +48.5 ps
+     - -36.7 ps and +30.7 ps
      - 0
-     - ``sid_engine_eco_trim``
-   * - flat timing inside the top, hold at FF, ``in_data[104]`` into ``head_data[104]``
-     - -3.7 ps
+     - ``sid_engine_split_eco3``
+   * - flat timing inside the top, setup at SS and hold at FF, port paths
+     - -11.1 ps and -4.5 ps
      - 0
-     - ``sid_engine_eco_trim``
+     - ``sid_engine_split_eco3``
+
+Flat timing counts the port budgets from the mean clock arrival of every register, the lanes'
+included (665.2 ps at SS and 404.0 ps at FF), where sign-off counts them from the top's own
+registers (686.6 and 417.1 ps). Its two port paths under zero (``ready_q`` into ``in_ready``
+and ``in_data[25]`` into ``head_data[25]``) lie within that difference. Its worst crossing,
+``cfg_addr[1]`` into the table address of ``u_lane_0``, reaches the lane pin with 111.9 ps of
+transition ahead of two input hold cells of the lane, which take 146.6 and 84.0 ps there.
 
 The top's constraints set the kit's 320 ps transition limit on every pin of the design,
 the lanes' pins included, whose views carry no limit of their own. The views' setup and hold
@@ -516,12 +525,12 @@ estimates.
      - ``sid_lane_final_eco2``
    * - ``sid_engine``, from the bumps to the lane pins
      - 2.5%
-     - VDD 1.786%, VSS 4.383%
-     - 244.2 mW with each lane at 28.47 mW
-     - ``sid_engine_signoff``
+     - VDD 1.788%, VSS 2.268%
+     - 247.8 mW with the lanes
+     - ``sid_engine_signoff_eco3``
 
-The VSS drop of the top is over its share. The cells over the limit sit in the three rows
-that touch a lane halo, and the fix in the top's grid has no run yet.
+The top's worst drops lie at ``u_lane_2`` (VDD, 12.5 mV) and ``u_lane_6`` (VSS, 15.9 mV),
+within the top's share.
 
 Scan
 ----
@@ -545,26 +554,24 @@ the current build on each chain ends in the top flip-flop nearest its ``scan_out
    * - 0 to 3
      - ``clk``
      - 5
-     - 3,540
-   * - 4 and 5
+     - 3,542
+   * - 4 to 9
      - ``clk``
      - 4
-     - 3,388
-   * - 6 to 14
+     - 3,396
+   * - 10 to 14
      - ``clk``
      - 4
-     - 3,387
+     - 3,395
    * - 15
      - ``apb_pclk``
      -
      - 271
 
-These lengths are those of run ``sid_engine_final``. The merge change adds flip-flops to the
-top, and each chain now ends in a top flip-flop. The final run will give other lengths.
-``SDFHx1`` has only an inverted output. Each stage inverts, and a chain of odd length
+These lengths are those of run ``sid_engine_split_eco3``. ``SDFHx1`` has only an inverted output. Each stage inverts, and a chain of odd length
 returns its data inverted. ``make scan-shift-top`` shifts one pseudo-random stream through
-every chain in a zero-delay simulation, and passed on run ``sid_engine_final`` (Verilator,
-two random initial states). Shift timing is left to timing analysis in the shift mode.
+every chain in a zero-delay simulation, and passed on run ``sid_engine_split_eco3``
+(Verilator, two random initial states). Shift timing is left to timing analysis in the shift mode.
 
 Views
 -----
@@ -618,10 +625,11 @@ views carry the lane's tree, and the top's tree reads each lane's insertion dela
 For its build the top takes the same views through ``make lane-abstract``
 (``mk/top.mk``) into ``build/sid_lane/abstract``, from the final lane by default
 (``LANE_VIEW_STAGE`` 6_final). ``make top-final`` writes the top's final database from its
-two ECO rounds on the routed database (``make top-eco``, ``5_3_eco`` and ``5_4_eco``).
+three ECO rounds on the routed database (``make top-eco``, ``5_3_eco``, ``5_4_eco`` and
+``5_5_eco``).
 ``make top-views`` writes the top's LEF and its Liberty at SS, TT and FF in the same way as the
-lane's. The top's views in ``build/`` come from ``sid_engine_eco_trim``, whose sign-off is open
-on setup alone (``sid_engine_signoff_trim``).
+lane's. The top's views in ``build/`` come from ``sid_engine_split_eco3``, signed off in
+``sid_engine_signoff_eco3``.
 
 ``flow/lib/final.tcl`` also writes ``6_final.sdc``. Because it is written from the flow's
 SDC and not from a mode's, it cuts the setup of ``scan_en`` and ``test_mode`` and holds no
@@ -891,11 +899,10 @@ fixed by clocking the table later.
      - 30.6, fail
      - 18.9, pass
 
-The top's stage figures come from the stages of run ``sid_engine_rebuild2``, whose routed
-database the two ECO rounds of ``sid_engine_eco_pads3`` and ``sid_engine_eco_trim`` changed.
-They are judged against the sign-off WNS of that final database, -54.8 ps (run
-``sid_engine_signoff_trim``, ``make stage-margins-top``). A negative figure below sign-off means that the stage read better than
-sign-off.
+The top's stage figures come from the stages of run ``sid_engine_split``, whose routed
+database three ECO rounds changed into the final of ``sid_engine_split_eco3``. They are
+judged against the sign-off WNS of that final database, +0.4 ps (run
+``sid_engine_signoff_eco3``, ``make stage-margins-top``).
 
 .. list-table::
    :header-rows: 1
@@ -904,26 +911,33 @@ sign-off.
      - margin (ps)
      - stage WNS at SS (ps)
      - with the margin (ps)
-     - below -54.8 ps (ps)
+     - below +0.4 ps (ps)
      - result
    * - placement
      - 95
-     - +14.5
-     - -80.5
-     - 25.7
-     - pass
+     - +16.5
+     - -78.5
+     - 78.9
+     - fail
    * - clock tree
      - 35
-     - -97.4
-     - -132.4
-     - 77.6
+     - -114.0
+     - -149.0
+     - 149.4
      - fail
    * - global route
      - 30
-     - -94.9
-     - -124.9
-     - 70.1
+     - -43.8
+     - -73.8
+     - 74.2
      - fail
+
+The tree's worst paths are header inputs into the spare entry, which the padding at global
+route and the ECO rounds after detailed route take up, and the last 10 ps of the north row
+buffer were closed only by the third ECO round's clock delay. Every stage therefore reads
+below sign-off by more than its margin can cover. On the earlier top of ``sid_engine_rebuild2``,
+judged against its sign-off of -54.8 ps (``sid_engine_signoff_trim``), the same margins left
+placement 25.7 ps below, and the tree and global route 77.6 and 70.1 ps below.
 
 With the margins of 40, 20 and 15 ps, run ``sid_engine_rebuild`` read 43.8, 5.7 and 6.6 ps
 better than its sign-off (-67.2 ps). The margins of 95, 35 and 30 ps derived from those figures
@@ -937,11 +951,10 @@ paths are not the same, so a margin taken from one build does not carry over to 
 Figures from earlier runs
 -------------------------
 
-The figures in this note that name a run come from runs before the current top build. The
-lane is also built again in the final run, after the root table was moved clear of the node
-table. ``make signoff`` rebuilds both levels from a clean checkout and runs the checks
-that give these figures again. Until that run is recorded the following stay open or will be
-replaced:
+The figures in this note come from the runs that each names. The clock, sign-off, flat
+timing, scan and stage-margin figures of the top come from ``sid_engine_split_eco3`` and its
+sign-off ``sid_engine_signoff_eco3``. Others come from earlier runs and are made again by
+``make signoff`` from a clean checkout:
 
 .. list-table::
    :header-rows: 1
@@ -950,33 +963,15 @@ replaced:
    * - figures
      - run so far
      - made again by
-   * - insertion delay and skew of both clocks
-     - ``sid_engine_final``
-     - ``make clock-report-top`` at 6_final
-   * - port timing, skew and clock-pin slew at the top
-     - ``sid_engine_signoff``
-     - the top's whole sign-off run
-   * - flat timing between lanes and top
-     - ``sid_engine_final``
-     - ``make flat-timing``
-   * - IR drop and power of both levels
-     - ``sid_lane_final_eco2``, ``sid_engine_signoff``
-     - both levels' whole sign-off runs
-   * - scan chain lengths
-     - ``sid_engine_final``
-     - ``make scan-shift-top`` at 6_final
-   * - RC correlation of both levels
-     - ``sid_lane_final``, ``sid_lane_final_eco2``, ``sid_engine_final``
-     - ``make rc-correlation-lane``, ``make rc-correlation-top``
-   * - stage margins of both levels
-     - ``sid_lane_final``, ``sid_lane_final_eco2``, ``sid_engine_grt_strips``, ``sid_engine_signoff``
-     - ``make stage-margins-lane``, ``make stage-margins-top``
-   * - LEF and Liberty of ``sid_engine``
-     - none
-     - open
-   * - written stage margins of the top
-     - none
-     - open
+   * - IR drop and power of the lane
+     - ``sid_lane_final_eco2``, ``sid_lane_signoff_split``
+     - the lane's whole sign-off run
+   * - RC correlation of the lane
+     - ``sid_lane_final``, ``sid_lane_final_eco2``, ``sid_lane_signoff``
+     - ``make rc-correlation-lane``
+   * - stage margins of the lane
+     - ``sid_lane_final``, ``sid_lane_final_eco2``, ``sid_lane_signoff``
+     - ``make stage-margins-lane``
 
 The fitted layer RC tables stay as they are until a level is fitted again. Pin positions,
 lane positions, the grid and the bump arrays are set by the floorplan and grid scripts and do

@@ -375,4 +375,9 @@ own cause lies in the RTL: the grant's room waits for the row's count, which is 
 the pop logic 150 um away. With the row's control split into a grant half and a count half,
 a top rebuilt with the same margins (``sid_engine_split``) reads +16.5, -114.0 and -43.8 ps at
 placement, tree and global route, and -9.5 ps at its final stage after two ECO rounds, on the
-flow's constraints. The margins are judged again on its sign-off.
+flow's constraints. A third ECO round closes it, and its sign-off (``sid_engine_signoff_eco3``)
+reads +0.4 ps. Against that figure the three stages read 78.9, 149.4 and 74.2 ps below with
+their margins, so none of them passes. The tree's worst paths are header inputs into the
+spare entry, which only the padding at global route and the ECO rounds take up. A margin
+that brought the tree within 30 ps would have to be negative, so the margins stay as derived
+and the target stays open.

@@ -62,3 +62,7 @@ sid_engine_split_pinned,a2e566a,sid_engine,cts,-0.0992,-2.1016,-0.0542,,,6607.0,
 sid_engine_split,4144617,sid_engine,final,-0.0095,-0.0472,-0.0005,0,0,6878.8,54979,"top rebuilt from synthesis with the split merge-row control (branch merge-pop-register) on the lane views of sid_lane_signoff, margins 95/35/30 ps and the ECO settings of sid_engine_eco_trim: placement +16.5 ps (copies +106.3 ps), tree -114.0 ps (copies +42.0 ps, worst in_data into spare_q), global route no overflow after 12 extra rounds, -43.8 ps setup and -2.2/-7.0 ps hold after repair (copies +34.3 ps, -95.0 ps in sid_engine_rebuild2); router 20,223, 4,628, 3,186, 162, 29, 0 (85 min); routed and extracted -40.1 ps (merge chain into the north row buffer); after the first ECO round (2,393 delay cells at 1,274 endpoints) -56.7 ps, all misses header inputs; second round 148 cells out at 138 endpoints, router 742, 19, 18, 0; final on the flow's constraints -9.5 ps setup at SS on 5 north row-buffer bits from grant_copy_q[1], hold +20.9 ps at SS and -0.5 ps at FF (in_valid into head_valid); not signed off"
 sid_engine_signoff_split,4144617,sid_engine,signoff,-0.0095,-0.0602,0.0021,,0,6878.8,54979,"whole sign-off on the final of sid_engine_split (make signoff-top SIGNOFF_JOBS=11 in a checkout of 5802aaa, same flow and RTL as 4144617): SIGNOFF FAIL, 26 passed, slack open (-9.455 ps at SS on 13 of 18,812 endpoints, grant_copy_q[1] into the north row buffer), levels failed (no lane sign-off run in that build folder); hold +17.9, +6.5 and +2.1 ps at SS, TT and FF; port skew 49.2 ps; DRC on 448 windows and LVS pass; 80 min"
 sid_engine_split_eco3,9921d41,sid_engine,final,0.0019,0.0000,0.0083,0,0,6879.4,54985,"third top ECO round (5_5_eco) on the routed database of sid_engine_split: one BUFx4 delay buffer ahead of each north slot gate's clock pin, in_valid's flags head_valid and u_ingress.ready_q padded (4 delay cells), sizing 68 cells (63 to SLVT); 135 nets touched; router 295, 0 (47 min); final on the flow's constraints +1.9 ps setup at SS (in_valid into ready_q), hold +24.8 ps at SS and +8.3 ps at FF; SLVT 4.1%; rounds 1 and 2 kept from sid_engine_split with their digests rewritten"
+sid_engine_signoff_eco3_try,3f15e45,sid_engine,signoff,0.0004,0.0000,0.0092,,0,6879.4,54985,"whole sign-off on the final of sid_engine_split_eco3 (make signoff-top SIGNOFF_JOBS=11 in a checkout outside the project root, so lock was not compared): SIGNOFF FAIL, 27 passed, levels failed (the lane's run in the build folder predated the merge RTL); setup +0.4 ps at SS, hold +26.1, +20.0 and +9.2 ps at SS, TT and FF; port skew 44.0 ps; IR VDD 1.79%, VSS 2.27%; power 247.8 mW; 83 min"
+sid_lane_signoff_gatesim,6b8a6fb,sid_lane,signoff,0.025,,0.006,,0,3880.6,23937,"the lane's whole sign-off again on the GDS of sid_lane_signoff, after the merge RTL change: SIGNOFF FAIL, 27 passed, gatesim failed on 24 of 24 runs (the merge's pop check in the top's RTL fired before the first reset from a random initial state); 10 min"
+sid_lane_signoff_split,7fe9247,sid_lane,signoff,0.025,,0.006,,0,3880.6,23937,"the lane's whole sign-off again on the GDS of sid_lane_signoff, with the merge's simulation checks fixed: SIGNOFF PASS, 28 passed (lock compared); setup +25.5 ps, hold +6.1 ps, power 28.4 mW, IR 0.34%; 11 min"
+sid_engine_signoff_eco3,7fe9247,sid_engine,signoff,0.0004,0.0000,0.0092,,0,6879.4,54985,"whole sign-off on the final of sid_engine_split_eco3 from the project's root after the lane's sign-off of sid_lane_signoff_split (make signoff-top SIGNOFF_JOBS=11): SIGNOFF PASS, 29 passed (lock and levels included); setup +0.4 ps at SS, hold +26.1, +20.0 and +9.2 ps at SS, TT and FF; port skew 44.0 ps, clock-pin slew 33.0 ps; IR VDD 1.79%, VSS 2.27%; power 247.8 mW; DRC on 448 windows and LVS pass; 74 min"

@@ -170,3 +170,51 @@ among them.
 
 The routed top is in runs/sid_engine_final.png, drawn from this final as above.
 
+
+Sign-off of the third round's final
+-----------------------------------
+
+A first whole sign-off of this final (``sid_engine_signoff_eco3_try``, in a checkout of
+3f15e45) passed every check but ``levels``. Setup read +0.374 ps at SS, where the flow read
++1.9 ps. The lane's sign-off run in that build folder had judged the same GDS, but before the
+merge's RTL changed, and ``levels`` takes the RTL of both levels into account. The lane's sign-off was
+therefore run again on its unchanged GDS. That run (``sid_lane_signoff_gatesim``) failed
+``gatesim`` on every run: the merge's simulation checks fired before the first reset, since a
+gate-level run of the lane starts the top's RTL registers at random values (review row CL-23).
+The checks' flag now starts low (commit 7fe9247). Yosys gives the same netlist byte for byte, so
+the top's stage digests were rewritten without a rerun. Both levels were then signed off again
+from the project's root, the lane first.
+
+===========================================  ==============================
+figure at sign-off                           ``sid_engine_signoff_eco3``
+===========================================  ==============================
+setup worst slack at SS, TT and FF           +0.4, +65.3 and +97.5 ps
+hold worst slack at SS, TT and FF            +26.1, +20.0 and +9.2 ps
+port skew, clock-pin slew                    44.0 ps, 33.0 ps
+static IR drop, VDD and VSS                  1.79% and 2.27%
+power at TT, workload                        247.8 mW
+DRC, judged markers on 448 windows           0
+===========================================  ==============================
+
+The project's own checks on this final:
+
+* ``make signoff-scan-top``: 16 chains of 271 to 3,542 flip-flops shift, from two random
+  initial states.
+* ``make signoff-vt-mix``: SLVT 4.10% of 54,985 cells.
+* ``make signoff-clock-top``: register insertion 686.6 ps at SS with 90.4 ps of skew, lane
+  clock pins 322.0 to 336.7 ps ahead of the register mean.
+* ``make flat-timing``: lanes +41.6 ps setup at SS and +6.3 ps hold at FF; crossings -36.7 ps
+  setup at SS (``cfg_addr[1]`` into ``u_lane_0``'s table address) and +30.7 ps hold at FF; top
+  -11.1 ps setup at SS and -4.5 ps hold at FF on port paths. Flat timing counts the port
+  budgets from the mean clock arrival of all registers, lanes included, which lies 21.4 ps
+  earlier at SS and 13.1 ps earlier at FF than the top's own mean that sign-off uses. The
+  crossing reaches the lane pin with 111.9 ps of transition into two input hold cells. The
+  lane view's setup check there is a scalar taken at no input transition (-88.8 ps), where
+  flat timing allows about 40 ps after the lane's clock.
+* ``make rc-correlation-top``: 54.9% of 16,694 nets within 10%, and none of the 200 worst
+  setup paths is found at global route, since each runs through cells of the ECO rounds.
+* ``make stage-margins-top``: placement, tree and global route 78.9, 149.4 and 74.2 ps below
+  sign-off with their margins.
+* ``make top-views``: the top's LEF and Liberty at SS, TT and FF.
+
+RC correlation, stage margins and flat timing stay open in ``signoff/pending``.

@@ -6,32 +6,24 @@ identical lanes (`sid_lane`, four SRAMs each), and merges the 704-bit results on
 bus. Tables are written over APB. The design is built in ASAP7 as two levels, the lane
 partition and the top `sid_engine`, on one flow library.
 
-![routed top, run sid_engine_eco_trim](runs/sid_engine_final.png)
+![routed top, run sid_engine_split_eco3](runs/sid_engine_final.png)
 
-The design is **not signed off**, and no release has been made. The lane partition is
-signed off (`SIGNOFF PASS`, run `sid_lane_signoff`); the top is not (`SIGNOFF OPEN`, run
-`sid_engine_signoff_trim`, 28 checks passed, slack open).
+Both levels are signed off (`SIGNOFF PASS`) by the sign-off command: the lane in run
+`sid_lane_signoff_split` and the top in run `sid_engine_signoff_eco3`. The top was built from
+synthesis with the split merge-row control (commit 4144617) and closed by a third ECO round on
+its routed database (commit 9921d41). Its setup slack at SS is +0.4 ps. No release has been
+made.
 
-- Closed: function at both levels (bench, coverage and mutants); the lane, whose rebuilt final
-  database passes every sign-off check (setup +25.5 ps, hold +6.1 ps); at the top, after two
-  ECO rounds on the routed database: hold at every corner, slew, capacitance and fanout,
-  routing, DRC on the judged windows, LVS, the clock tree (port skew and clock-pin slew),
-  static IR drop, placement, power grid, crossings, constraints, structure, the lane's LEF,
-  and scan shift through all 16 chains.
-- Open at the top (`sid_engine_signoff_trim`, `runs/sid_engine_eco_pads.rst`): setup -54.8 ps
-  at SS on 19 endpoints, 18 of them the south row's grant copies and one a header bit
-  (-8.2 ps). The grant's room waits for the row's count, which is placed 150 um away beside
-  the pop logic it feeds, so the path runs there and back in one cycle.
-- In progress (`sid_engine_split`, `runs/sid_engine_split.rst`): each merge row's control is
-  split into a grant half at the lanes and a count half at the east end that meet only
-  through registers (branch `merge-pop-register`, commit 4144617, proven equal to the present
-  merge and passing bench, coverage and mutants). Its top, rebuilt from synthesis through
-  two ECO rounds, reads -9.5 ps of setup at SS on five north row-buffer bits and -0.5 ps of
-  hold at FF on one flag, on the flow's own extraction (-54.8 ps on the present RTL). It has
-  not been signed off, so `main` keeps the RTL that the signed-off layout was built from.
-- Open at both levels: layer RC correlation and stage margins. Flat timing reads seven header
-  bits under zero for hold at FF (-3.7 ps worst), which sign-off through the lanes' views
-  reads as met.
+- Closed: function at both levels (bench, coverage and mutants); every sign-off check at both
+  levels, among them setup and hold at every corner, slew, capacitance and fanout, routing,
+  DRC on the judged windows, LVS, the clock tree (port skew and clock-pin slew), static IR
+  drop, placement, power grid, crossings and constraints; scan shift through all 16 chains of
+  the top; the Vt mix.
+- Open, the project's own targets: layer RC correlation and stage margins at both levels.
+  Flat timing across both levels reads -36.7 ps of setup at SS from `cfg_addr[1]` into a
+  lane's table address, which the lanes' views, whose input arcs are written for an ideal
+  input slew, read as met. It also reads two port paths of the top under zero, because it
+  counts the port budgets from a mean clock arrival that includes the lanes' registers.
 
 Every open item stands in `signoff/pending` with its best figure and cause.
 
@@ -43,24 +35,24 @@ sign-off command's bench runs on the RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +25.5 ps, hold +6.1 ps | `sid_lane_signoff` |
-| top timing at 1.0 GHz, sign-off | as above | setup -54.8 ps at SS (19 of 18,804 endpoints); hold met, +19.5, +18.8 and +3.9 ps at SS, TT and FF | `sid_engine_signoff_trim` |
-| size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis; the top synthesis has 26,170 cells with the merge chain (23,268 before) | `sid_engine_synth`, `runs/function.rst` |
-| SLVT share | at most 32% of cells | lane 0.9%, top 3.6% | `sid_lane_final`, `sid_engine_eco_trim` |
+| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +25.5 ps, hold +6.1 ps | `sid_lane_signoff_split` |
+| top timing at 1.0 GHz, sign-off | as above | setup +0.4 ps at SS; hold +26.1, +20.0 and +9.2 ps at SS, TT and FF | `sid_engine_signoff_eco3` |
+| size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis; the top synthesis has 26,194 cells with the split merge rows | `sid_engine_synth`, `sid_engine_signoff_eco3` |
+| SLVT share | at most 32% of cells | lane 0.9%, top 4.1% | `sid_lane_final`, `sid_engine_split_eco3` |
 | lane outline and utilization | about 1:2, 53% at the start; at most 11,926 um2 | 77.22 x 154.44 um (11,926 um2), 56.3% placed, 61.9% final | `sid_lane_signoff` |
 | top outline | about 1.2:1, channels at most 12 um; at most 216,630 um2 | 513.00 x 422.28 um (216,630 um2, 1.21:1), 10.908 um channels | `sid_engine_grt_strips` |
 | latency | 12 cycles, 4 a further step | 11 and 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 97.6% and 96.2%, lane 100% | `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 20, lane 29 and 19 | `runs/function.rst` |
-| routing and GDS | no violation | lane none; top none after the ECO rounds: no router violation, no judged DRC marker on 448 windows, no LVS short or open | `sid_lane_signoff`, `sid_engine_signoff_trim` |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane passes; top passes, VDD 1.79% and VSS 2.26% | `sid_lane_signoff`, `sid_engine_signoff_trim` |
-| clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top register insertion 663.2 ps at SS (was 969 ps placed) | `sid_lane_signoff`, `sid_engine_signoff_trim`, `runs/sid_engine_cts.rst` |
-| power | from the workload, 3 mW per SRAM | lane 28.4 mW, top 247.4 mW | `sid_lane_signoff`, `sid_engine_signoff_trim` |
-| scan shift through every chain | every chain | both final levels pass, the top on 16 chains | `sid_lane_signoff`, `sid_engine_eco_trim` |
-| stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes; top fails with margins of 95, 35 and 30 ps: placement 25.7 ps below -54.8 ps passes, tree and global route 77.6 and 70.1 ps below | `sid_lane_signoff`, `sid_engine_signoff_trim` |
-| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 49.2% of nets, 24 of 200 paths; top 55.0% of nets, 74 of 200 paths before the ECO rounds (after them, 5 of the 200 worst are found at global route) | `sid_lane_signoff`, `sid_engine_rebuild2`, `sid_engine_eco_trim` |
-| flat timing across both levels | run on the final levels | lanes +41.6 ps setup at SS; crossings -9.7 ps at SS; top hold -3.7 ps at FF on a header bit | `sid_engine_eco_trim` |
+| routing and GDS | no violation | both levels: no router violation, no judged DRC marker on 448 windows at the top, no LVS short or open | `sid_lane_signoff_split`, `sid_engine_signoff_eco3` |
+| static IR drop | 0.5% in a lane, 2.5% at the top | both pass; top 2.27% on the worse rail | `sid_lane_signoff_split`, `sid_engine_signoff_eco3` |
+| clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top clock-pin slew 33.0 ps, port skew 44.0 ps, register insertion 686.6 ps at SS (was 969 ps placed) | `sid_lane_signoff_split`, `sid_engine_signoff_eco3`, `runs/sid_engine_cts.rst` |
+| power | from the workload, 3 mW per SRAM | lane 28.4 mW, top 247.8 mW | `sid_lane_signoff_split`, `sid_engine_signoff_eco3` |
+| scan shift through every chain | every chain | both final levels pass, the top on 16 chains of 271 to 3,542 flops | `sid_lane_signoff`, `sid_engine_split_eco3` |
+| stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes; top fails with margins of 95, 35 and 30 ps: placement, tree and global route 78.9, 149.4 and 74.2 ps below +0.4 ps | `sid_lane_signoff`, `sid_engine_signoff_eco3` |
+| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 49.2% of nets, 24 of 200 paths; top 54.9% of nets, and none of the 200 worst paths is found at global route, since they run through cells of the ECO rounds (74 of 200 before them) | `sid_lane_signoff`, `sid_engine_split_eco3`, `sid_engine_rebuild2` |
+| flat timing across both levels | run on the final levels | lanes +41.6 ps setup at SS and +6.3 ps hold at FF; crossings -36.7 ps setup at SS; top -11.1 ps setup at SS and -4.5 ps hold at FF on port paths | `sid_engine_split_eco3` |
 
 ## RTL freeze
 
@@ -91,8 +83,9 @@ half at the east end, which meet only through the kept registers `write_count_q`
 
 Ports and cycle timing are unchanged by all three changes, and the bench, coverage and mutant
 checks pass at both levels (`runs/function.rst`). The third change touched no file of the lane,
-whose checks were therefore not run again. The layout runs in this README were built before
-the second change. A later change to `rtl/` needs a reason from a report, a review or a
+and the lane's whole sign-off was run again on its unchanged GDS (`sid_lane_signoff_split`). The
+top's layout runs from `sid_engine_split` on were built from the third change, and the earlier
+ones before the second. A later change to `rtl/` needs a reason from a report, a review or a
 failing test, named in its commit, and the bench, coverage and mutant checks run again at both
 levels.
 
@@ -145,5 +138,5 @@ while the lane is building is given `LANE_VIEW_TARGET=` so that it does not rebu
 A running stage's scripts must not be edited, since OpenROAD reads a script as it runs it.
 
 The sign-off command is run from the project's root, for example
-`signoff run signoff/sid_lane.toml --only lock,design,bench`. The lane's whole run passes; the
-top's fails on the items in `signoff/pending`. Their main figures are in `runs/signoff.csv`.
+`signoff run signoff/sid_lane.toml --only lock,design,bench`. The whole run of each level
+passes. Their main figures are in `runs/signoff.csv`.
