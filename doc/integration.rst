@@ -362,8 +362,9 @@ transition ahead of two input hold cells of the lane, which take 146.6 and 84.0 
 
 The top's constraints set the kit's 320 ps transition limit on every pin of the design,
 the lanes' pins included, whose views carry no limit of their own. The views' setup and hold
-checks are scalars taken at no input transition, so the chip's nets into a lane must keep
-that limit, and flat timing is the check of the crossings.
+checks are scalars taken at no input transition and without the lane's OCV (see the list of
+what the views do not model), so the chip's nets into a lane must keep that limit, and flat
+timing is the check of the crossings.
 
 Resets
 ------
@@ -620,7 +621,8 @@ The files of a level lie in ``build/sid_lane`` or ``build/sid_engine``. Each Lib
 written in a session that reads one corner only, because a view written with several corners
 loaded gets the slow clock-to-output at all corners. The lane's views are written from
 ``constraints/sid_engine/lane_views.sdc``, which keeps the lane's clock and derates and gives
-no driving cell and no uncertainty, since the top applies them at the lane pins. The
+no driving cell and no uncertainty, since the top applies them at the lane pins. The derates
+do not reach the views (see below). The
 views carry the lane's tree, and the top's tree reads each lane's insertion delay from them.
 For its build the top takes the same views through ``make lane-abstract``
 (``mk/top.mk``) into ``build/sid_lane/abstract``, from the final lane by default
@@ -646,9 +648,19 @@ The views do not model the following:
   corner, and the same parasitics serve SS, TT and FF.
 * The Liberty views hold timing only, with no power data. Chip-level power must take the
   figures in `Power`_ or the netlists with the chip's activity.
-* The lane's Liberty views carry the lane's derates, and the top derates the lanes'
-  clock-to-output arcs by 5% once more. That is pessimistic by about 10 ps on a 200 ps arc
-  (run ``sid_engine_place``).
+* The lane's Liberty views carry no OCV inside the lane. ``write_timing_model`` sets the
+  derates aside while it builds the model: views written with and without the derates of
+  ``lane_views.sdc`` are identical (run ``sid_lane_views_slew``, ``runs/lane_view_margins.rst``).
+  The top's 5% cell derate applies to the lanes' clock-to-output arcs, which are cell arcs,
+  but not to their setup and hold checks. At ``cfg_addr[1]`` into ``u_lane_0`` this leaves
+  26.3 ps of the lane's OCV out of the setup check at SS.
+* The views' setup and hold checks are scalars taken at an ideal transition on every pin,
+  ``clk`` included. At ``cfg_addr[1]`` the 111.9 ps that the top delivers costs 30.6 ps of setup
+  inside the lane, and the 55 ps on the lane's ``clk`` gives back 12.0 ps. Sign-off through the
+  views reads that path met by 12.4 ps, flat timing reads it missed by 36.7 ps, and these
+  terms make up the difference. The chip's timing of the lane inputs should therefore rest on
+  flat timing, or on views written at a budgeted input transition together with setup and
+  hold uncertainty at the lanes' clock pins for the lane's OCV (about 27 ps at SS).
 * The kit ships no layout for its SRAMs. Their cells in the GDS are empty, and DRC and LVS
   see them as abstracts. The kit also ships no simulation model of ``fakeram7_64x256``, and
   the project's model is in ``rtl/models``.

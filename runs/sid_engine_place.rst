@@ -23,9 +23,14 @@ Lane views
 each in an OpenROAD session that reads only that corner. The views are written from
 ``constraints/sid_engine/lane_views.sdc``: the lane's clock and derates, no driving cell on any
 input and no uncertainty, since the top applies its own. The lane's derates, including the 10%
-on its SRAMs, are therefore inside the views. No SRAM lies on a lane port path, because every
+on its SRAMs, were taken to be inside the views. No SRAM lies on a lane port path, because every
 lane port is registered. The top's 5% cell derate applies once more to the lanes'
 clock-to-output arcs, which is pessimistic by about 10 ps on a 200 ps arc.
+
+(Later finding, run ``sid_lane_views_slew``, ``runs/lane_view_margins.rst``: the views are
+identical with and without the derates, since ``write_timing_model`` sets them aside. The
+views carry no OCV inside the lane, the top's derate applies once to the output arcs, and the
+input checks carry none.)
 
 The LEF gives 77.22 x 154.44 um, with M1 to M6 blocked and the supply pins on M6. The same
 session traces the lane's eight scan chains at 708 flops each and records them for the top's

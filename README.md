@@ -8,8 +8,10 @@ partition and the top `sid_engine`, on one flow library.
 
 ![routed top, run sid_engine_split_eco3](runs/sid_engine_final.png)
 
-Both levels are signed off (`SIGNOFF PASS`) by the sign-off command: the lane in run
-`sid_lane_signoff_split` and the top in run `sid_engine_signoff_eco3`. The top was built from
+The sign-off command passes at both levels (`SIGNOFF PASS`): the lane in run
+`sid_lane_signoff_split` and the top in run `sid_engine_signoff_eco3`. The design is not
+signed off at all of its targets, since three of the project's own checks fail: flat timing,
+layer RC correlation and stage margins (below). The top was built from
 synthesis with the split merge-row control (commit 4144617) and closed by a third ECO round on
 its routed database (commit 9921d41). Its setup slack at SS is +0.4 ps. No release has been
 made.
@@ -21,8 +23,9 @@ made.
   the top; the Vt mix.
 - Open, the project's own targets: layer RC correlation and stage margins at both levels.
   Flat timing across both levels reads -36.7 ps of setup at SS from `cfg_addr[1]` into a
-  lane's table address, which the lanes' views, whose input arcs are written for an ideal
-  input slew, read as met. It also reads two port paths of the top under zero, because it
+  lane's table address, which sign-off through the lanes' views reads as met by 12.4 ps: the
+  views' input checks are taken at an ideal input transition and carry no OCV inside the
+  lane (`runs/lane_view_margins.rst`). It also reads two port paths of the top under zero, because it
   counts the port budgets from a mean clock arrival that includes the lanes' registers.
 
 Every open item stands in `signoff/pending` with its best figure and cause.
