@@ -8,7 +8,7 @@ LANE_ROUTE_INPUTS = flow/lib/common.tcl flow/sid_lane/setup.tcl flow/sid_lane/la
 TOP_ROUTE_INPUTS = flow/lib/common.tcl flow/sid_engine/setup.tcl flow/sid_engine/layer_rc.tcl $(TOP_SDC) \
   $(ABSTRACT)/SS.hash $(ABSTRACT)/FF.hash
 
-.PHONY: lane-grt lane-route lane-eco lane-final lane-gds top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: lane-grt lane-route lane-eco lane-final lane-gds top-cts top-grt top-route top-eco top-flat-eco top-final top-gds
 
 lane-grt: lane-cts
 	$(STAGE) $(LANE)/5_1_grt.hash $(LANE)/logs/5_1_grt.log "$(LANE)/5_1_grt.odb" \
@@ -66,15 +66,23 @@ top-eco: top-route
 	  "$(TOP_ROUTE_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/fill.tcl flow/lib/hold.tcl flow/sid_engine/route.tcl flow/sid_engine/eco.tcl $(TOP)/5_4_eco.hash" \
 	  env LEVEL=sid_engine ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD) flow/lib/eco.tcl
 
+# threshold-voltage swaps chosen on flat timing with the routed lanes
+top-flat-eco: top-eco lane-final
+	$(STAGE) $(TOP)/5_6_flat.hash $(TOP)/logs/5_6_flat.log "$(TOP)/5_6_flat.odb $(TOP)/5_6_flat_swaps.txt" \
+	  "$(TOP_ROUTE_INPUTS) flow/lib/flat_eco.tcl flow/lib/flat_swap.tcl flow/lib/extract.tcl flow/sid_engine/flat_eco.tcl \
+	  constraints/sid_engine/func.sdc $(TOP)/5_5_eco.hash $(LANE)/6_final.hash" \
+	  env LEVEL=sid_engine ECO_FROM=5_5_eco ECO_TO=5_6_flat FLAT_LANE_NETLIST=$(LANE)/6_final.v \
+	  FLAT_LANE_SPEF=$(LANE)/6_final.spef $(OPENROAD) flow/lib/flat_eco.tcl
+
 # three ECO rounds on the routed top: the router converges there, where on a
 # top that left detailed route with violations it did not. the second round
 # takes out the delay cells that the first round's count left in excess, and
 # the third gives the north row buffer's slot gates a later clock.
-top-final: top-eco
+top-final: top-flat-eco
 	$(STAGE) $(TOP)/6_final.hash $(TOP)/logs/6_final.log \
 	  "$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
-	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_5_eco.hash" \
-	  env LEVEL=sid_engine FINAL_FROM=5_5_eco $(OPENROAD) flow/lib/final.tcl
+	  "$(TOP_ROUTE_INPUTS) flow/lib/final.tcl $(TOP)/5_6_flat.hash" \
+	  env LEVEL=sid_engine FINAL_FROM=5_6_flat $(OPENROAD) flow/lib/final.tcl
 
 top-gds: top-final lane-gds
 	$(STAGE) $(TOP)/6_gds.hash $(TOP)/logs/6_gds.log "$(TOP)/6_final.gds" \
