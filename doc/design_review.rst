@@ -230,8 +230,8 @@ it. A row whose last column says open has no closing run yet.
    * - CL-24
      - The lane views' setup and hold checks carry no OCV inside the lane: ``write_timing_model`` sets the derates aside, and views written with and without them are identical. With the ideal input transition of CL-19 this puts sign-off through the views 49.1 ps above flat timing on ``cfg_addr[1]`` into ``u_lane_0`` (+12.4 against -36.7 ps at SS): 30.6 ps from the pin's 111.9 ps of transition, 26.3 ps from the lane's OCV, 12.0 ps back from the clock's transition at the lane pin (``sid_lane_views_slew``)
      - serious
-     - views written at a budgeted input transition, that transition held at the lane pins by ``set_max_transition``, and setup and hold uncertainty at the lanes' clock pins for the lane's OCV (about 27 ps at SS); until a build carries them, flat timing is the check of the crossings and the integration note states both gaps
-     - open: ``sid_lane_views_slew`` (run 5 of ``runs/lane_view_margins.rst``) reads 17 lane input endpoints under zero on the released top with such constraints, -45.2 ps at worst; not built
+     - the crossings are closed on flat timing: a last top stage (``5_6_flat``) gives the top's cells on each flat path under 5 ps at SS their SLVT flavour, which keeps the layout, and takes back swaps that leave hold under 10 ps at FF. The views stay as written, and the integration note states both gaps. Views at a budgeted input transition with uncertainty at the lanes' clock pins for the lane's OCV (about 27 ps at SS) were probed and not built: 4,012 of 5,872 lane input pins carry more than 100 ps (270.3 ps at worst), so one budget does not fit them
+     - ``sid_engine_flat_eco``: flat crossings +5.6 ps at SS (-36.7 ps in ``sid_engine_split_eco3``), hold unchanged, 56 swaps; probes in ``sid_lane_views_slew``
 
 Hand-off review
 ---------------

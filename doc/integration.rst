@@ -321,7 +321,8 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift
 (``constraints/sid_engine/shift.sdc``) they are held at 1, both clocks run at 10 ns, and all
 ports have 5,000 ps on either side.
 
-The whole sign-off run of the top (``sid_engine_signoff_eco3``) passed. Its timing and the
+The whole sign-off run of the top's final (``sid_engine_signoff_flat``) passed, with the same
+figures as the sign-off of that final before its last stage (``sid_engine_signoff_eco3``). Its timing and the
 project's flat timing across both levels are below.
 
 .. list-table::
@@ -335,30 +336,33 @@ project's flat timing across both levels are below.
    * - setup at SS, worst path ``in_valid`` into ``u_ingress.ready_q``
      - +0.4 ps
      - 0
-     - ``sid_engine_signoff_eco3``
+     - ``sid_engine_signoff_flat``
    * - hold at SS, TT and FF
      - +26.1, +20.0 and +9.2 ps
      - 0
-     - ``sid_engine_signoff_eco3``
+     - ``sid_engine_signoff_flat``
    * - port skew and clock-pin slew
      - 44.0 ps and 33.0 ps
      - 50 and 60 ps
-     - ``sid_engine_signoff_eco3``
+     - ``sid_engine_signoff_flat``
    * - flat timing of paths between lanes and top, setup at SS and hold at FF
-     - -36.7 ps and +30.7 ps
+     - +5.6 ps and +30.7 ps (-36.7 ps setup before the last stage)
      - 0
-     - ``sid_engine_split_eco3``
+     - ``sid_engine_flat_eco``
    * - flat timing inside the top, setup at SS and hold at FF, port paths
      - -11.1 ps and -4.5 ps
      - 0
-     - ``sid_engine_split_eco3``
+     - ``sid_engine_flat_eco``
 
 Flat timing counts the port budgets from the mean clock arrival of every register, the lanes'
 included (665.2 ps at SS and 404.0 ps at FF), where sign-off counts them from the top's own
 registers (686.6 and 417.1 ps). Its two port paths under zero (``ready_q`` into ``in_ready``
-and ``in_data[25]`` into ``head_data[25]``) lie within that difference. Its worst crossing,
-``cfg_addr[1]`` into the table address of ``u_lane_0``, reaches the lane pin with 111.9 ps of
-transition ahead of two input hold cells of the lane, which take 146.6 and 84.0 ps there.
+and ``in_data[25]`` into ``head_data[25]``) lie within that difference. Before the last
+stage its worst crossing was ``cfg_addr[1]`` into the table address of ``u_lane_0``
+(-36.7 ps), which reaches the lane pin with 111.9 ps of transition ahead of two input hold
+cells of the lane (146.6 and 84.0 ps there). The last stage gives 56 cells on such paths
+their SLVT flavour, and the worst crossing is then a result of ``u_lane_4`` into the south
+row buffer (+5.6 ps).
 
 The top's constraints set the kit's 320 ps transition limit on every pin of the design,
 the lanes' pins included, whose views carry no limit of their own. The views' setup and hold
@@ -528,7 +532,7 @@ estimates.
      - 2.5%
      - VDD 1.788%, VSS 2.268%
      - 247.8 mW with the lanes
-     - ``sid_engine_signoff_eco3``
+     - ``sid_engine_signoff_flat``
 
 The top's worst drops lie at ``u_lane_2`` (VDD, 12.5 mV) and ``u_lane_6`` (VSS, 15.9 mV),
 within the top's share.
@@ -571,8 +575,8 @@ the current build on each chain ends in the top flip-flop nearest its ``scan_out
 
 These lengths are those of run ``sid_engine_split_eco3``. ``SDFHx1`` has only an inverted output. Each stage inverts, and a chain of odd length
 returns its data inverted. ``make scan-shift-top`` shifts one pseudo-random stream through
-every chain in a zero-delay simulation, and passed on run ``sid_engine_split_eco3``
-(Verilator, two random initial states). Shift timing is left to timing analysis in the shift mode.
+every chain in a zero-delay simulation, and passed on runs ``sid_engine_split_eco3`` and
+``sid_engine_flat_eco`` (Verilator, two random initial states). Shift timing is left to timing analysis in the shift mode.
 
 Views
 -----
@@ -628,10 +632,14 @@ For its build the top takes the same views through ``make lane-abstract``
 (``mk/top.mk``) into ``build/sid_lane/abstract``, from the final lane by default
 (``LANE_VIEW_STAGE`` 6_final). ``make top-final`` writes the top's final database from its
 three ECO rounds on the routed database (``make top-eco``, ``5_3_eco``, ``5_4_eco`` and
-``5_5_eco``).
+``5_5_eco``) and a last stage, ``5_6_flat`` (``make top-flat-eco``), which gives cells of the
+top a faster threshold-voltage flavour where flat timing with the routed lanes reads a path
+under 5 ps at SS. A swap keeps the cell's layout, so the routed wires stand. Swaps that would
+leave hold under 10 ps at FF are taken back (``flow/lib/flat_eco.tcl``,
+``flow/lib/flat_swap.tcl``, ``flow/sid_engine/flat_eco.tcl``).
 ``make top-views`` writes the top's LEF and its Liberty at SS, TT and FF in the same way as the
-lane's. The top's views in ``build/`` come from ``sid_engine_split_eco3``, signed off in
-``sid_engine_signoff_eco3``.
+lane's. The top's views in ``build/`` come from ``sid_engine_flat_eco``, signed off in
+``sid_engine_signoff_flat``.
 
 ``flow/lib/final.tcl`` also writes ``6_final.sdc``. Because it is written from the flow's
 SDC and not from a mode's, it cuts the setup of ``scan_en`` and ``test_mode`` and holds no
@@ -963,9 +971,11 @@ paths are not the same, so a margin taken from one build does not carry over to 
 Figures from earlier runs
 -------------------------
 
-The figures in this note come from the runs that each names. The clock, sign-off, flat
-timing, scan and stage-margin figures of the top come from ``sid_engine_split_eco3`` and its
-sign-off ``sid_engine_signoff_eco3``. Others come from earlier runs and are made again by
+The figures in this note come from the runs that each names. The clock and stage-margin
+figures of the top come from ``sid_engine_split_eco3`` and its sign-off
+``sid_engine_signoff_eco3``, and its sign-off, flat timing and scan figures from the final of
+``sid_engine_flat_eco``, which differs from it only by the last stage's 56 swaps, and its
+sign-off ``sid_engine_signoff_flat``. Others come from earlier runs and are made again by
 ``make signoff`` from a clean checkout:
 
 .. list-table::

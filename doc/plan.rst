@@ -308,6 +308,12 @@ The lane's port budget is 600 ps outside and 400 ps inside the lane, for every h
 table and result port. The top's side of each crossing is a flip-flop, the spine or strip
 wiring and its repeaters.
 
+The top is built and signed off on the lane's views, whose input checks are taken at an ideal
+transition and without the lane's OCV. A crossing can therefore read up to about 50 ps better
+there than in flat timing, where most lane input pins carry 100 to 270 ps of transition. The
+last stage of the top's flow closes the crossings on flat timing, by giving the top's cells
+on each path under 5 ps at SS their SLVT flavour (``runs/sid_engine_flat_eco.rst``).
+
 Static IR drop is at most 3% per rail, shared as 0.5% inside a lane and 2.5% from the bumps
 to the lane pins, with each SRAM counted at 3 mW.
 

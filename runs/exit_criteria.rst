@@ -21,8 +21,11 @@ sessions, so the first criterion is not shown by them.
        from an empty folder in ``sid_lane_signoff``. The top's final came from a folder whose
        early stages were built in one pass and whose third ECO round was added later, and the
        digests of its earlier stages were rewritten where only simulation code or a block
-       read by the later round changed (``runs/sid_engine_split.rst``). A build from an empty
-       folder is the release run, ``make signoff``, which has not been made.
+       read by the later round changed (``runs/sid_engine_split.rst``). The release run,
+       ``make signoff`` from a fresh clone and an empty folder, has built the lane to its
+       sign-off (SIGNOFF PASS, every lane database byte for byte as signed off) and the top
+       to its global route (byte for byte as in ``sid_engine_split``), and has not ended
+       (``runs/release.rst``).
    * - no don't-use cell in any netlist
      - pass
      - ``make check-dont-use`` on both levels' synthesis, final and power netlists: 0 of 222

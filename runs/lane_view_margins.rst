@@ -37,6 +37,8 @@ Runs
    (about 27 ps, see below) added as setup uncertainty at the lanes' clock pins:
    ``set_clock_uncertainty -setup 57 [get_pins u_lane_*/clk]``.
 6. The top's final at FF on a FF view written as in run 1, for hold.
+7. The worst transition at SS on every lane input pin of the top's final (``slew_max`` of
+   each pin but ``clk``).
 
 Each view took about 3 minutes and each top timing about 4 minutes on 4 threads.
 
@@ -104,15 +106,16 @@ What follows
 ------------
 
 Sign-off of the top through the lane views is optimistic at the lane inputs by the delay
-that a pin's transition adds inside the lane and by the lane's OCV on its input paths. Flat
-timing stays the check of the crossings, and it fails. A build that closes them needs both
-in the views' use at the top: views written at a budgeted input transition, with the top
-holding that transition at the lane pins by ``set_max_transition``, and setup and hold
-uncertainty at the lanes' clock pins for the lane's OCV (5% of the lane's clock latency plus
-its slowest input path, about 27 ps at SS here). The top then has the paths of run 5 to close,
-for example by a stronger driver or a buffer near lanes 0 and 4 on ``cfg_addr[1]``. None of
-this was built or signed off; the release build is made on the views as they are. Review row
-CL-24 and the pending row ``flat_timing`` carry the item.
+that a pin's transition adds inside the lane and by the lane's OCV on its input paths, so
+flat timing is the check of the crossings. One transition budget for the views does not fit
+the top as built. On its final, 4,012 of the 5,872 lane input pins carry more than 100 ps at
+SS and 2,323 more than 150 ps, up to 270.3 ps (``u_lane_6/cfg_addr[1]``), against 112 ps in
+run 1. Holding them to such a budget would buffer most of the header bus again.
+
+The crossings are instead closed on flat timing itself, by a last stage of the top's flow
+that gives the top's cells on each path under 5 ps at SS their SLVT flavour
+(``runs/sid_engine_flat_eco.rst``). The views are left as they are, and the integration note
+states what they leave out. Review row CL-24 carries the item.
 
 Not done or not checked
 -----------------------

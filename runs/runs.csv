@@ -67,3 +67,5 @@ sid_lane_signoff_gatesim,6b8a6fb,sid_lane,signoff,0.025,,0.006,,0,3880.6,23937,"
 sid_lane_signoff_split,7fe9247,sid_lane,signoff,0.025,,0.006,,0,3880.6,23937,"the lane's whole sign-off again on the GDS of sid_lane_signoff, with the merge's simulation checks fixed: SIGNOFF PASS, 28 passed (lock compared); setup +25.5 ps, hold +6.1 ps, power 28.4 mW, IR 0.34%; 11 min"
 sid_engine_signoff_eco3,7fe9247,sid_engine,signoff,0.0004,0.0000,0.0092,,0,6879.4,54985,"whole sign-off on the final of sid_engine_split_eco3 from the project's root after the lane's sign-off of sid_lane_signoff_split (make signoff-top SIGNOFF_JOBS=11): SIGNOFF PASS, 29 passed (lock and levels included); setup +0.4 ps at SS, hold +26.1, +20.0 and +9.2 ps at SS, TT and FF; port skew 44.0 ps, clock-pin slew 33.0 ps; IR VDD 1.79%, VSS 2.27%; power 247.8 mW; DRC on 448 windows and LVS pass; 74 min"
 sid_lane_views_slew,1e7241d,sid_engine,views,-0.0182,-0.0361,0.0083,,,,,"lane views probed on the signed-off databases with scratch SDCs (runs/lane_view_margins.rst): a lane SS view at 112 ps of input transition reads cfg_addr[1] into u_lane_0 at -18.2 ps (+12.4 ps on the build's views); views with and without derates are identical, so the lanes' input checks carry no OCV (26.3 ps on that path); with 57 ps of setup uncertainty at the lanes' clock pins, 17 lane input endpoints read under zero, -45.2 ps at worst; hold at FF +8.3 ps; flat timing reads -36.7 ps"
+sid_engine_flat_eco,23a8f7b,sid_engine,final,0.0019,0.0000,0.0083,,,6879.4,54985,"last top stage 5_6_flat (make top-flat-eco) on the routed database of sid_engine_split_eco3: 56 cells of the top given their SLVT flavour where flat timing with the routed lanes read a path under 5 ps at SS (60 chosen, 4 registers taken back for hold under 10 ps at FF; a second pass added none), no wire routed again, 20 minutes; flat timing crossings +5.6 ps setup at SS (-36.7 before) and +30.7 ps hold at FF, lanes +41.6/+6.3 ps, top port paths -11.1/-4.5 ps as before; SLVT 4.2%; scan shift PASS on 16 chains; flow's final report unchanged"
+sid_engine_signoff_flat,23a8f7b,sid_engine,signoff,0.0004,0.0000,0.0092,,0,6879.4,54985,"whole sign-off on the final of sid_engine_flat_eco (make signoff-top SIGNOFF_JOBS=8 in a checkout outside the project root, so lock was not compared; lane run of sid_lane_signoff_split): SIGNOFF PASS, 28 passed; setup +0.374 ps at SS, hold +26.1/+20.0/+9.2 ps at SS/TT/FF, port skew 44.0 ps, clock-pin slew 33.0 ps, IR VDD 1.79% VSS 2.27%, power 247.8 mW, DRC 448 windows 0 judged markers, LVS pass; 93 minutes beside the release build"

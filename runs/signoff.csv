@@ -14,7 +14,7 @@ sid_engine,exceptions,14
 sid_engine,hold_slack_ns,0.009194
 sid_engine,max_delays_ns,52.1034
 sid_engine,period_ns,1
-sid_engine,power_mw,247.814
+sid_engine,power_mw,247.822
 sid_engine,setup_slack_ns,0.000374
 sid_engine,synth_cells,26194
 sid_engine,timed_endpoints,39142

@@ -1,0 +1,44 @@
+Release build, first start
+==========================
+
+The release is one ``make signoff`` from an empty ``build/`` in a fresh clone. It takes
+longer than one working session (about 2 hours for the lane with its sign-off, about 6 for
+the top, 1.5 for the top's sign-off and half an hour for the project's checks), so it resumes
+from the stage digests when it is started again in the same build folder. This record covers
+its first start. No release has been made yet.
+
+Run
+---
+
+* Started from a clone of commit 1e7241d with ``build/`` linked to an empty folder, and
+  ``make signoff`` with the default thread counts.
+* Every lane stage came out byte for byte as in the signed-off build (``1_synth.v``, the
+  databases from floorplan to ``6_final.odb``). The lane's GDS differs only in the 856 bytes of
+  its structure timestamps. The lane's sign-off in this run passed with the lock compared:
+
+  .. code-block:: text
+
+     SIGNOFF PASS sid_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* The top's synthesis, floorplan, placement, tree and global route came out byte for byte as
+  in the build of ``sid_engine_split``.
+* During the top's global route the clone was moved to commit 23a8f7b, which adds the last
+  top stage (``5_6_flat``, ``runs/sid_engine_flat_eco.rst``). That commit changes no input of
+  any stage built by then, and their digests stayed current. The make in progress kept the
+  rules it had read.
+* The top's detailed route was killed by the kernel's out-of-memory killer 4 minutes into
+  its first pass (openroad at 16.9 GB), while the sign-off of ``sid_engine_flat_eco`` and a
+  scan shift simulation ran beside it. The steps after it failed for want of the top's
+  database (``signoff: 7 passed, 10 failed``, 13,079 s).
+* ``make signoff`` was started again in the same clone and folder. It found every stage up to
+  the top's global route current, ran the lane's sign-off again and resumed at the top's
+  detailed route, with nothing else running beside the router.
+
+What is left
+------------
+
+The top's detailed route, its three ECO rounds, the last stage, the final database, GDS and
+views, the top's sign-off and the project's checks. They are resumed by ``make signoff`` from
+a fresh clone of the release commit with ``build/`` linked to the same folder. The release is
+marked in the README only when that run has ended, with its commit, its run time and the
+outcome of each level and each check.

@@ -9,12 +9,15 @@ partition and the top `sid_engine`, on one flow library.
 ![routed top, run sid_engine_split_eco3](runs/sid_engine_final.png)
 
 The sign-off command passes at both levels (`SIGNOFF PASS`): the lane in run
-`sid_lane_signoff_split` and the top in run `sid_engine_signoff_eco3`. The design is not
-signed off at all of its targets, since three of the project's own checks fail: flat timing,
-layer RC correlation and stage margins (below). The top was built from
-synthesis with the split merge-row control (commit 4144617) and closed by a third ECO round on
-its routed database (commit 9921d41). Its setup slack at SS is +0.4 ps. No release has been
-made.
+`sid_lane_signoff_split` and the top in run `sid_engine_signoff_flat`. The design is not
+signed off at all of its targets, since three of the project's own checks fail: flat timing
+on two port paths, layer RC correlation and stage margins (below). The top was built from
+synthesis with the split merge-row control (commit 4144617), closed by three ECO rounds on
+its routed database (the third at commit 9921d41) and by a last stage that gives cells on the
+flat crossings their SLVT flavour (commit 23a8f7b). Its setup slack at SS is +0.4 ps. No
+release has been made. The release build (`make signoff` from a fresh clone) has rebuilt
+the lane and its sign-off byte for byte and the top to its global route, and has not ended
+(`runs/release.rst`).
 
 - Closed: function at both levels (bench, coverage and mutants); every sign-off check at both
   levels, among them setup and hold at every corner, slew, capacitance and fanout, routing,
@@ -22,11 +25,12 @@ made.
   drop, placement, power grid, crossings and constraints; scan shift through all 16 chains of
   the top; the Vt mix.
 - Open, the project's own targets: layer RC correlation and stage margins at both levels.
-  Flat timing across both levels reads -36.7 ps of setup at SS from `cfg_addr[1]` into a
-  lane's table address, which sign-off through the lanes' views reads as met by 12.4 ps: the
-  views' input checks are taken at an ideal input transition and carry no OCV inside the
-  lane (`runs/lane_view_margins.rst`). It also reads two port paths of the top under zero, because it
-  counts the port budgets from a mean clock arrival that includes the lanes' registers.
+  Flat timing across both levels reads two port paths of the top under zero (-11.1 ps of
+  setup at SS and -4.5 ps of hold at FF), because it counts the port budgets from a mean
+  clock arrival that includes the lanes' registers. Its crossings between lanes and top read
+  +5.6 ps at SS after the last stage (-36.7 ps before it), since sign-off through the lanes'
+  views, whose input checks carry no OCV and no pin transition, reads them up to about 50 ps
+  better (`runs/lane_view_margins.rst`, `runs/sid_engine_flat_eco.rst`).
 
 Every open item stands in `signoff/pending` with its best figure and cause.
 
@@ -39,23 +43,23 @@ sign-off command's bench runs on the RTL.
 | target | limit | measured | run |
 |---|---|---|---|
 | lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +25.5 ps, hold +6.1 ps | `sid_lane_signoff_split` |
-| top timing at 1.0 GHz, sign-off | as above | setup +0.4 ps at SS; hold +26.1, +20.0 and +9.2 ps at SS, TT and FF | `sid_engine_signoff_eco3` |
-| size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis; the top synthesis has 26,194 cells with the split merge rows | `sid_engine_synth`, `sid_engine_signoff_eco3` |
-| SLVT share | at most 32% of cells | lane 0.9%, top 4.1% | `sid_lane_final`, `sid_engine_split_eco3` |
+| top timing at 1.0 GHz, sign-off | as above | setup +0.4 ps at SS; hold +26.1, +20.0 and +9.2 ps at SS, TT and FF | `sid_engine_signoff_flat` |
+| size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis; the top synthesis has 26,194 cells with the split merge rows | `sid_engine_synth`, `sid_engine_signoff_flat` |
+| SLVT share | at most 32% of cells | lane 0.9%, top 4.2% | `sid_lane_final`, `sid_engine_flat_eco` |
 | lane outline and utilization | about 1:2, 53% at the start; at most 11,926 um2 | 77.22 x 154.44 um (11,926 um2), 56.3% placed, 61.9% final | `sid_lane_signoff` |
 | top outline | about 1.2:1, channels at most 12 um; at most 216,630 um2 | 513.00 x 422.28 um (216,630 um2, 1.21:1), 10.908 um channels | `sid_engine_grt_strips` |
 | latency | 12 cycles, 4 a further step | 11 and 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 97.6% and 96.2%, lane 100% | `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 20, lane 29 and 19 | `runs/function.rst` |
-| routing and GDS | no violation | both levels: no router violation, no judged DRC marker on 448 windows at the top, no LVS short or open | `sid_lane_signoff_split`, `sid_engine_signoff_eco3` |
-| static IR drop | 0.5% in a lane, 2.5% at the top | both pass; top 2.27% on the worse rail | `sid_lane_signoff_split`, `sid_engine_signoff_eco3` |
-| clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top clock-pin slew 33.0 ps, port skew 44.0 ps, register insertion 686.6 ps at SS (was 969 ps placed) | `sid_lane_signoff_split`, `sid_engine_signoff_eco3`, `runs/sid_engine_cts.rst` |
-| power | from the workload, 3 mW per SRAM | lane 28.4 mW, top 247.8 mW | `sid_lane_signoff_split`, `sid_engine_signoff_eco3` |
-| scan shift through every chain | every chain | both final levels pass, the top on 16 chains of 271 to 3,542 flops | `sid_lane_signoff`, `sid_engine_split_eco3` |
+| routing and GDS | no violation | both levels: no router violation, no judged DRC marker on 448 windows at the top, no LVS short or open | `sid_lane_signoff_split`, `sid_engine_signoff_flat` |
+| static IR drop | 0.5% in a lane, 2.5% at the top | both pass; top 2.27% on the worse rail | `sid_lane_signoff_split`, `sid_engine_signoff_flat` |
+| clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top clock-pin slew 33.0 ps, port skew 44.0 ps, register insertion 686.6 ps at SS (was 969 ps placed) | `sid_lane_signoff_split`, `sid_engine_signoff_flat`, `runs/sid_engine_cts.rst` |
+| power | from the workload, 3 mW per SRAM | lane 28.4 mW, top 247.8 mW | `sid_lane_signoff_split`, `sid_engine_signoff_flat` |
+| scan shift through every chain | every chain | both final levels pass, the top on 16 chains of 271 to 3,542 flops | `sid_lane_signoff`, `sid_engine_flat_eco` |
 | stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes; top fails with margins of 95, 35 and 30 ps: placement, tree and global route 78.9, 149.4 and 74.2 ps below +0.4 ps | `sid_lane_signoff`, `sid_engine_signoff_eco3` |
 | layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 49.2% of nets, 24 of 200 paths; top 54.9% of nets, and none of the 200 worst paths is found at global route, since they run through cells of the ECO rounds (74 of 200 before them) | `sid_lane_signoff`, `sid_engine_split_eco3`, `sid_engine_rebuild2` |
-| flat timing across both levels | run on the final levels | lanes +41.6 ps setup at SS and +6.3 ps hold at FF; crossings -36.7 ps setup at SS; top -11.1 ps setup at SS and -4.5 ps hold at FF on port paths | `sid_engine_split_eco3` |
+| flat timing across both levels | run on the final levels | lanes +41.6 ps setup at SS and +6.3 ps hold at FF; crossings +5.6 ps setup at SS and +30.7 ps hold at FF (-36.7 ps setup before the last stage); top -11.1 ps setup at SS and -4.5 ps hold at FF on port paths | `sid_engine_flat_eco`, `sid_engine_split_eco3` |
 
 ## RTL freeze
 
@@ -123,8 +127,8 @@ project's own checks (floorplan and scan targets, reset simulation, don't-use ce
 utilization, scan shift of the placed lane), each also on a bad input that must fail.
 
 `make signoff` is the whole sign-off from an empty `build/`, outside CI: it builds the lane
-through its two ECO rounds to GDS and hand-off views, the top on the final lane's views to
-GDS and views, runs `signoff run` on both levels (into build/signoff/sid_lane_run and
+through its two ECO rounds to GDS and hand-off views, the top on the final lane's views
+through its three ECO rounds and the flat-timing swap stage to GDS and views, runs `signoff run` on both levels (into build/signoff/sid_lane_run and
 sid_engine_run, with `--record`), and runs the project's own checks on the final databases
 (scan shift, the reset simulation, don't-use cells, Vt mix, utilization, flat timing, clock
 skew, insertion and slew, RC correlation and stage margins). It fails where any of them fails.
