@@ -16,8 +16,8 @@ synthesis with the split merge-row control (commit 4144617), closed by three ECO
 its routed database (the third at commit 9921d41) and by a last stage that gives cells on the
 flat crossings their SLVT flavour (commit 23a8f7b). Its setup slack at SS is +0.4 ps. No
 release has been made. The release build (`make signoff` from a fresh clone) has rebuilt
-the lane and its sign-off byte for byte and the top to its global route, and has not ended
-(`runs/release.rst`).
+the lane byte for byte and passed its sign-off, has built the top to its global route, and
+has not ended (`runs/release.rst`).
 
 - Closed: function at both levels (bench, coverage and mutants); every sign-off check at both
   levels, among them setup and hold at every corner, slew, capacitance and fanout, routing,
@@ -27,10 +27,11 @@ the lane and its sign-off byte for byte and the top to its global route, and has
 - Open, the project's own targets: layer RC correlation and stage margins at both levels.
   Flat timing across both levels reads two port paths of the top under zero (-11.1 ps of
   setup at SS and -4.5 ps of hold at FF), because it counts the port budgets from a mean
-  clock arrival that includes the lanes' registers. Its crossings between lanes and top read
-  +5.6 ps at SS after the last stage (-36.7 ps before it), since sign-off through the lanes'
-  views, whose input checks carry no OCV and no pin transition, reads them up to about 50 ps
-  better (`runs/lane_view_margins.rst`, `runs/sid_engine_flat_eco.rst`).
+  clock arrival that includes the lanes' registers. Sign-off through the lanes' views reads
+  the crossings between lanes and top up to about 50 ps better than flat timing, because the
+  views' input checks carry no OCV and no pin transition. Flat timing reads them at +5.6 ps
+  at SS after the last stage, and at -36.7 ps before it (`runs/lane_view_margins.rst`,
+  `runs/sid_engine_flat_eco.rst`).
 
 Every open item stands in `signoff/pending` with its best figure and cause.
 
