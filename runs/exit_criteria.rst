@@ -24,7 +24,7 @@ sessions, so the first criterion is not shown by them.
        read by the later round changed (``runs/sid_engine_split.rst``). The release run,
        ``make signoff`` from a fresh clone and an empty folder, has built the lane to its
        sign-off (SIGNOFF PASS, every lane database byte for byte as signed off) and the top
-       to its global route (byte for byte as in ``sid_engine_split``), and has not ended
+       to its detailed route (byte for byte as in ``sid_engine_split``), and has not ended
        (``runs/release.rst``).
    * - no don't-use cell in any netlist
      - pass

@@ -32,13 +32,15 @@ Run
   database (``signoff: 7 passed, 10 failed``, 13,079 s).
 * ``make signoff`` was started again in the same clone and folder. It found every stage up to
   the top's global route current, ran the lane's sign-off again and resumed at the top's
-  detailed route, with nothing else running beside the router.
+  detailed route. The route ended with no violation in 69 minutes (peak 22.7 GB), and its
+  database is byte for byte that of ``sid_engine_split``. The first ECO round had started
+  when this record was written, and the run was stopped there.
 
 What is left
 ------------
 
-The top's detailed route, its three ECO rounds, the last stage, the final database, GDS and
-views, the top's sign-off and the project's checks. They are resumed by ``make signoff`` from
+The top's three ECO rounds, the last stage, the final database, GDS and views, the top's
+sign-off and the project's checks. They are resumed by ``make signoff`` from
 a fresh clone of the release commit with ``build/`` linked to the same folder. The release is
 marked in the README only when that run has ended, with its commit, its run time and the
 outcome of each level and each check.

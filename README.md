@@ -16,8 +16,8 @@ synthesis with the split merge-row control (commit 4144617), closed by three ECO
 its routed database (the third at commit 9921d41) and by a last stage that gives cells on the
 flat crossings their SLVT flavour (commit 23a8f7b). Its setup slack at SS is +0.4 ps. No
 release has been made. The release build (`make signoff` from a fresh clone) has rebuilt
-the lane byte for byte and passed its sign-off, has built the top to its global route, and
-has not ended (`runs/release.rst`).
+the lane byte for byte and passed its sign-off, has built the top byte for byte to its
+detailed route, and has not ended (`runs/release.rst`).
 
 - Closed: function at both levels (bench, coverage and mutants); every sign-off check at both
   levels, among them setup and hold at every corner, slew, capacitance and fanout, routing,
