@@ -57,7 +57,7 @@ module apb_regs #(
   logic [63:0] wdata_q;
   logic [63:0] rdata_q;
   logic        failed_q;
-  logic        settle_q;
+  logic        req_q;
   logic        command_read_q;
   logic [31:0] read_value;
   logic        read_error;
@@ -92,7 +92,7 @@ module apb_regs #(
     read_error = 1'b0;
     case (word)
       ID_WORD:       read_value = 32'h5349_4401;
-      STATUS_WORD:   read_value = {30'd0, settle_q | (state != IDLE), failed_q};
+      STATUS_WORD:   read_value = {30'd0, state != IDLE, failed_q};
       LANES_WORD:    read_value = 32'(LANES);
       CMD_ADDR_WORD: read_value = {13'd0, lane_q, 2'd0, part_q, 1'b0, table_q, address_q};
       WDATA_LO_WORD: read_value = wdata_q[31:0];
@@ -127,7 +127,7 @@ module apb_regs #(
   always_ff @(posedge apb_pclk) begin
     if (!rst_n) begin
       state <= IDLE;
-      req <= 1'b0;
+      req_q <= 1'b0;
       pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
@@ -137,7 +137,6 @@ module apb_regs #(
       lane_q <= 3'd0;
       wdata_q <= 64'd0;
       failed_q <= 1'b0;
-      settle_q <= 1'b1;
       command_read_q <= 1'b0;
     end else begin
       // the response holds until the access phase ends
@@ -145,10 +144,6 @@ module apb_regs #(
         pready_q <= 1'b0;
         apb_pslverr <= 1'b0;
         apb_prdata <= 32'd0;
-      end
-      // after an APB reset the bridge may still hold ack from a command whose outcome is lost
-      if (!ack_seen) begin
-        settle_q <= 1'b0;
       end
       case (state)
         IDLE: begin
@@ -192,7 +187,8 @@ module apb_regs #(
             end
           end
         end
-        // the staged fields settle for a cycle before req rises
+        // the staged fields settle for a cycle before req rises. after an APB reset the
+        // bridge may still hold ack from a command whose outcome is lost, so req waits for it to fall.
         LAUNCH: begin
           if (!core_up) begin
             pready_q <= 1'b1;
@@ -200,7 +196,7 @@ module apb_regs #(
             failed_q <= 1'b1;
             state <= IDLE;
           end else if (!ack_seen) begin
-            req <= 1'b1;
+            req_q <= 1'b1;
             state <= WAIT_ACK;
           end
         end
@@ -209,13 +205,13 @@ module apb_regs #(
             pready_q <= 1'b1;
             apb_pslverr <= 1'b1;
             failed_q <= 1'b1;
-            req <= 1'b0;
+            req_q <= 1'b0;
             state <= IDLE;
           end else if (ack_seen) begin
             pready_q <= 1'b1;
             apb_pslverr <= result_error;
             failed_q <= result_error;
-            req <= 1'b0;
+            req_q <= 1'b0;
             state <= IDLE;
           end
         end
@@ -227,6 +223,13 @@ module apb_regs #(
   end
 
   assign apb_pready = pready_q & rst_n_async;
+
+  // rst_n_async falls with apb_presetn, without a clock edge, and rst_n one or two edges later,
+  // so an access taken on those edges still raises req_q. Masking req with rst_n_async keeps every
+  // request raised at or after the fall of apb_presetn from the bridge, whatever the delays of the
+  // two reset paths into clk. An APB reset of the rated length clears req_q before rst_n_async
+  // rises again.
+  assign req = req_q & rst_n_async;
 
   // staged command, no reset so that an APB reset cannot change it under the clk side
   clock_gate u_stage_gate (

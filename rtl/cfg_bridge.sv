@@ -79,7 +79,9 @@ module cfg_bridge #(
     .q   (apb_up)
   );
 
-  // the command fields are held by the APB side from before req rises until ack is seen
+  // the command fields are held by the APB side from before req rises until ack is seen. req
+  // falls at once when apb_presetn falls, so apb_up only keeps the bridge from starting a
+  // command while the APB side is in reset.
   assign capture = (state == IDLE) & req_seen & lanes_ready & apb_up;
 
   clock_gate u_command_gate (
@@ -153,7 +155,6 @@ module cfg_bridge #(
     if (!rst_n) begin
       state <= NEED_LOW;
       ack <= 1'b0;
-      result_error <= 1'b0;
       cfg_valid <= '0;
       pending_q <= '0;
       done_q <= '0;
@@ -174,15 +175,13 @@ module cfg_bridge #(
           if (capture) begin
             state <= CHECK;
             dropped_q <= 1'b0;
-            result_error <= 1'b0;
           end
         end
         CHECK: begin
+          // a rejected part ends here, through finish, with result_error set
           if (counters) begin
             state <= COUNT;
-          end else if (rejected) begin
-            result_error <= 1'b1;
-          end else begin
+          end else if (!rejected) begin
             cfg_valid <= lane_mask;
             pending_q <= lane_mask;
             state <= WAIT;
@@ -217,7 +216,19 @@ module cfg_bridge #(
 
   assign counter_select = cfg_addr[1:0];
 
-  // result, held while ack is high
+  // the error holds from the acknowledge until the APB side has taken it or failed the access.
+  // A core reset clears ack, which may already be in the APB side's synchroniser, so the error
+  // has no reset and changes only as a command is captured or its last part rejected.
+  always_ff @(posedge clk) begin
+    if (rst_n && capture) begin
+      result_error <= 1'b0;
+    end else if (rst_n && (state == CHECK) && !counters && rejected) begin
+      result_error <= 1'b1;
+    end
+  end
+
+  // result, loaded only in WAIT and COUNT, so that it holds from the acknowledge until the
+  // bridge captures the next command, a core reset included
   assign result_load = ((state == WAIT) & !cfg_write & done_q[lane_q]) | ((state == COUNT) & counter_settled);
 
   clock_gate u_result_gate (

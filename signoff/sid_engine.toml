@@ -72,12 +72,12 @@ reason = "each domain's synchronised reset reaches the other domain through a sy
 [[crossing]]
 scheme = "qualified"
 from = ["cmd_addr", "cmd_lane", "cmd_part", "cmd_table", "cmd_wdata", "cmd_write"]
-reason = "command fields, held stable by the APB side from request to acknowledge and loaded by the bridge on the synchronised request"
+reason = "command fields, staged by the APB side a cycle before the request rises and held until the acknowledge, loaded by the bridge on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["result_data", "result_error"]
-reason = "completion data and error, held stable by the bridge until the acknowledge and loaded by the APB side on the synchronised acknowledge"
+reason = "completion data and error, held by the bridge from the acknowledge until it captures the next command, which needs the request to fall first, a core reset included (neither has a reset), and loaded by the APB side on the synchronised acknowledge"
 
 [[crossing]]
 scheme = "static"

@@ -81,9 +81,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # asynchronous resets
 # rst_n and apb_presetn are asserted and released at any time and enter only
 # the asynchronous clear of their own synchronizer (and its bypass in test
-# mode). the two stages absorb a release near the clock edge, so each path
-# is bounded to the pin's input delay plus one period of its clock, and its
-# removal is not checked.
+# mode), whose output also masks in_ready, out_valid, apb_pready and the
+# command request at once. the two stages absorb a release near the clock
+# edge, so each path is bounded to the pin's input delay plus one period of
+# its clock, and its removal is not checked.
 # the input delay counts from the mean register clock arrival, which these
 # bounds ignore at the capture end, so each bound carries that arrival too.
 # without it the reset's test-mode bypass into the first retime flop missed
