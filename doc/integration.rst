@@ -183,8 +183,8 @@ result bits on M4.
      - 24 straps each
      - see `Power`_
 
-``out_data[683]`` and ``out_data[703:689]`` are always 0 (the top bit of the drop code and
-the reserved bits), although they come from flip-flops like the other result bits.
+``out_data[683]`` and ``out_data[703:689]`` are 0 in every result (the top bit of the drop code
+and the reserved bits), although they come from flip-flops like the other result bits.
 
 Clocks and port timing
 ----------------------
@@ -392,11 +392,11 @@ at the ports are specified in the interface document (Leszno-SID interface, Rese
      - 20 ns, with ``clk`` and ``apb_pclk`` running
      - 40 ns, with ``clk`` and ``apb_pclk`` running
    * - while asserted
-     - ``in_ready`` and ``out_valid`` low at once, without a clock edge, and APB accesses end with PSLVERR
+     - ``in_ready`` and ``out_valid`` low at once, without a clock edge, and APB accesses end with PSLVERR, except that one starting within 4 cycles of ``apb_pclk`` after the fall may complete normally
      - ``apb_pready`` low, and no access is taken
    * - after release
      - ``in_ready`` rises within 16 cycles of ``clk``, and an APB access that starts within 4 cycles of ``apb_pclk`` may end with PSLVERR
-     - an access waits up to 6 cycles of ``apb_pclk``, then completes normally
+     - an access waits up to 6 cycles of ``apb_pclk``, then completes normally, or with PSLVERR while the core is in reset
    * - cleared
      - up to 64 headers in flight (discarded without results), counters, row buffer tag
      - registers, row buffer tag

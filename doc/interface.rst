@@ -83,7 +83,7 @@ Ports
    * - ``apb_pslverr``
      - out
      - ``apb_pclk``
-     - the access failed and had no effect, valid with ``apb_pready``
+     - the access failed and had no effect on the tables, valid with ``apb_pready``
    * - ``scan_en``
      - in
      - ``clk``, ``apb_pclk``
@@ -365,13 +365,13 @@ Lanes and order
 ---------------
 
 A header goes to lane ``(h * LANES) >> 16``, where h is the XOR of the eight 16-bit slices of
-the DA, flow label bits 15:0 and flow label bits 19:16 (zero-extended). With 8 lanes that
-is ``h[15:13]``. Each lane holds up to four waiting headers and resolves one at a time, in
-arrival order, so the results of one flow leave in arrival order. Results of different
-lanes leave in any order, but none waits for ever. Lanes 0 to 3 form the north row and
-lanes 4 to 7 the south row. Within a row the lanes with a waiting result are served in
-round-robin order, and when both rows hold results the output takes one from each row in
-turn. A header waits at the input while its lane is full, and the
+the DA as it arrives (before headend packing), flow label bits 15:0 and flow label bits 19:16
+(zero-extended). With 8 lanes that is ``h[15:13]``. Each lane holds up to four waiting
+headers and resolves one at a time, in arrival order, so the results of one flow leave in
+arrival order. Results of different lanes leave in any order, but none waits for ever.
+Lanes 0 to 3 form the north row and lanes 4 to 7 the south row. Within a row the lanes with
+a waiting result are served in round-robin order, and when both rows hold results the output
+takes one from each row in turn. A header waits at the input while its lane is full, and the
 headers behind it wait too.
 
 Timing
@@ -382,7 +382,7 @@ with an empty engine and ``out_ready`` high. A header that ends after one loop s
 11 cycles, and one with the headend bit 12. Each further step adds 4 cycles. A header that
 ends in packing (EMPTY_POLICY) takes at most 16. A busy lane starts a header's first step in the
 cycle after the previous header's last step, so eight lanes resolve up to 2.0 steps per
-cycle.
+cycle. A header that ends in packing holds its lane for four cycles.
 
 Tables
 ------
@@ -464,7 +464,8 @@ Counters
    * - 4 to 255
      - reserved, fail with PSLVERR
 
-Counters are 64 bits, wrap, and are cleared by the core reset. A read returns the count as
+The counters count at the engine's ports, and a read returns the same count whatever lane it
+names. They are 64 bits, wrap, and are cleared by the core reset. A read returns the count as
 of a cycle between the start and the end of the access.
 
 Registers
@@ -485,7 +486,7 @@ Registers
    * - 0x004
      - STATUS
      - RO
-     - bit 0 the last table command failed, bit 1 a command is in progress
+     - bit 0 the last table command failed, bit 1 a command is in progress, which no access sees (it reads 0)
    * - 0x008
      - LANES
      - RO
@@ -516,7 +517,8 @@ Registers
      - bits 63:32 of the last part read
 
 RW registers reset to 0 on ``apb_presetn``. Writes to RO registers and accesses to other
-addresses complete with PSLVERR and have no effect. Unused bits read as 0.
+addresses complete with PSLVERR and have no effect. Unused bits read as 0, and writes to them
+are ignored.
 
 A write to CMD starts a table command and holds the access phase (``apb_pready`` low) until
 the command is done in every lane concerned. It then completes with PSLVERR if:
@@ -526,9 +528,9 @@ the command is done in every lane concerned. It then completes with PSLVERR if:
 * a read names a lane of ``LANES`` or above,
 * the row buffer rejected the last part.
 
-A command that fails before it reaches the lanes has no effect. A command that a core
-reset interrupts may have reached some lanes and not others, so software must write the word
-again. A successful read leaves the part in RDATA. Every other access while the core is in
+A command that fails before it reaches the lanes has no effect on the tables. A command that
+a core reset interrupts may have reached some lanes and not others, so software must write the
+word again. A successful read leaves the part in RDATA. Every other access while the core is in
 reset, to any address, also completes with PSLVERR and has no effect, one cycle after its
 setup phase.
 
@@ -569,14 +571,14 @@ Both resets are asserted asynchronously and released synchronously inside the en
      - discarded without results, at most 64
      - not affected
    * - APB
-     - every access completes with PSLVERR and no effect
+     - every access completes with PSLVERR and no effect on the tables
      - no access is taken; ``apb_pready`` is low
    * - a table command in flight
-     - completes with PSLVERR; some lanes may hold the new word
+     - completes with PSLVERR (some lanes may hold the new word), or normally if every lane concerned had done it before the reset
      - the command runs to the end in every lane or in none; its outcome is lost
    * - row buffer tag
-     - cleared
-     - cleared
+     - cleared, also of a part that the reset cuts
+     - cleared, also of a part that the reset cuts
    * - tables, locator block
      - kept
      - kept
@@ -589,10 +591,10 @@ Both resets are asserted asynchronously and released synchronously inside the en
 
 ``in_ready`` rises no later than 16 cycles of ``clk`` after ``rst_n`` rises. A header
 offered before that waits. An APB access that starts within four cycles of ``apb_pclk``
-after ``rst_n`` rises can end either with PSLVERR and no effect or normally; later ones
-complete normally. After ``apb_presetn`` rises, an access waits with ``apb_pready`` low for
-up to six cycles of ``apb_pclk`` and then completes normally. Neither reset makes the other
-side start a command.
+after ``rst_n`` falls or rises can end either with PSLVERR and no effect or normally, and one
+that starts later after the rise completes normally. After ``apb_presetn`` rises, an access
+waits with ``apb_pready`` low for up to six cycles of ``apb_pclk`` and then completes normally,
+or with PSLVERR while the core is in reset. Neither reset makes the other side start a command.
 
 The 64 headers that a core reset can discard are the two in the input skid register, seven
 in each lane, four in the two row buffers of the merge, and two in the output skid register.
