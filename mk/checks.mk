@@ -11,12 +11,13 @@ LANE_UTIL_MAX ?= 60
 # a bad-input target passes only when its check fails with the expected message
 expect_failure = $(1) > $(2) 2>&1; test $$? -ne 0 && grep -q $(3) $(2); status=$$?; cat $(2); exit $$status
 
-.PHONY: checks checks-bad check-xcheck check-xcheck-bad check-merge-proof check-dont-use check-dont-use-bad \
-  check-vt-mix check-vt-mix-bad check-utilization check-utilization-bad check-gds-bad
+.PHONY: checks checks-bad check-xcheck check-xcheck-bad check-cmd-crossing check-cmd-crossing-bad check-merge-proof \
+  check-dont-use check-dont-use-bad check-vt-mix check-vt-mix-bad check-utilization check-utilization-bad check-gds-bad
 
-checks: check-xcheck check-dont-use check-vt-mix check-utilization
+checks: check-xcheck check-cmd-crossing check-dont-use check-vt-mix check-utilization
 
-checks-bad: check-xcheck-bad check-dont-use-bad check-vt-mix-bad check-utilization-bad check-gds-bad
+checks-bad: check-xcheck-bad check-cmd-crossing-bad check-dont-use-bad check-vt-mix-bad check-utilization-bad \
+  check-gds-bad
 
 # reset simulation
 XCHECK = python3 scripts/reset_xcheck.py --top $(TOP_JSON) --lane $(LANE_JSON)
@@ -36,6 +37,27 @@ check-xcheck-bad:
 	  if cmp -s rtl/$$name.sv $$copy/rtl/$$name.sv; then echo "$$case changes nothing"; exit 1; fi; \
 	  echo "== $$case"; \
 	  ( $(call expect_failure,$(XCHECK) --rtl $$copy/rtl --work $$copy/work,$$copy/xcheck.log,'^xcheck sid_[a-z]*: FAIL') ) \
+	    || exit 1; \
+	done
+
+# table commands with the APB reset falling as a command starts, and reaching the bridge up to
+# 1 ns late. zero-delay simulation of the whole top cannot show a request that slips past it.
+CMD_CROSSING = python3 scripts/cmd_crossing.py
+
+check-cmd-crossing:
+	$(CMD_CROSSING) --work $(CHECKS)/cmd_crossing
+
+# cases are sed scripts named after the RTL file that they edit, as for check-xcheck-bad
+check-cmd-crossing-bad:
+	@test -n "$(wildcard tests/cases/cmd_crossing/*.sed)" || { echo "no cases in tests/cases/cmd_crossing"; exit 1; }
+	@for case in $(wildcard tests/cases/cmd_crossing/*.sed); do \
+	  name=$$(basename $$case .sed); \
+	  copy=$(CHECKS)/cmd_crossing_$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/rtl || exit 1; \
+	  sed -i -f $$case $$copy/rtl/$$name.sv || exit 1; \
+	  if cmp -s rtl/$$name.sv $$copy/rtl/$$name.sv; then echo "$$case changes nothing"; exit 1; fi; \
+	  echo "== $$case"; \
+	  ( $(call expect_failure,$(CMD_CROSSING) --rtl $$copy/rtl --work $$copy/work,$$copy/cmd_crossing.log,'^cmd_crossing: FAIL. [0-9]* of [0-9]* cases wrote a lane') ) \
 	    || exit 1; \
 	done
 

@@ -141,12 +141,14 @@ module sid_engine_tb;
   // errors
   longint cycle = 0;
   int error_count = 0;
+  string first_error = "";
 
   function automatic void fail(input string message);
     error_count = error_count + 1;
+    if (first_error == "") first_error = message;
     $display("ERROR at %0.3f ns, cycle %0d, test %s: %s", $realtime, cycle, test_name, message);
     if (error_count >= MAX_ERRORS) begin
-      $display("BENCH FAIL: %0d errors", error_count);
+      $display("BENCH FAIL: %0d errors, the first: %s", error_count, first_error);
       $finish;
     end
   endfunction
@@ -1941,6 +1943,20 @@ module sid_engine_tb;
       expect_table(TABLE_ROOT, 0, 0, iteration % LANES, root_zero);
     end
     stop_traffic();
+
+    // STATUS as the first access after an idle APB reset, its setup phase in the first to the
+    // seventh apb_pclk cycle after the release
+    for (int lag = 0; lag <= 6; lag++) begin
+      repeat (50) @(posedge apb_pclk);
+      apb_reset_pulse(40.0);
+      repeat (lag) @(posedge apb_pclk);
+      apb_read(REG_STATUS, read_value, slave_error);
+      if (slave_error)
+        fail($sformatf("STATUS read ended with PSLVERR as the first access, %0d cycles after an idle APB reset", lag));
+      else if (read_value !== 32'h0)
+        fail($sformatf("STATUS reads %08x as the first access, %0d cycles after an idle APB reset", read_value, lag));
+      if (apb_waits > 6) fail($sformatf("the first access after the APB reset waited %0d cycles", apb_waits));
+    end
     check_counters();
   endtask
 
@@ -1952,11 +1968,49 @@ module sid_engine_tb;
     $display("a table read command takes %0.1f ns from its setup phase", duration);
   endtask
 
+  // registers for a last part that the row buffer rejects, with new data each time
+  task automatic stage_rejected_part(input int table_code, input int address);
+    if (table_code == TABLE_POLICY) table_write(TABLE_POLICY, address + 1, 0, {random32(), random32()});
+    expect_write(REG_CMD_ADDR, command_address(table_code, address, parts_of(table_code) - 1, 0), 0);
+    expect_write(REG_WDATA_LO, random32(), 0);
+    expect_write(REG_WDATA_HI, random32(), 0);
+  endtask
+
+  // a rejected last part with rst_n falling `delay` ns after its setup phase
+  task automatic rejected_core_reset(input int table_code, input int address, input real delay);
+    string name;
+    string error_text;
+    int setups_before;
+    bit slave_error;
+    logic [31:0] status;
+    name = table_code == TABLE_NODE ? "node part 1" : "policy part 3";
+    stage_rejected_part(table_code, address);
+    setups_before = apb_setup_count;
+    fork
+      apb_write(REG_CMD, 1, slave_error);
+      begin
+        wait (apb_setup_count > setups_before);
+        #(delay);
+        core_reset_pulse(20.0);
+      end
+    join
+    if (!slave_error)
+      fail($sformatf("a rejected %s ended without PSLVERR, rst_n fell %0.1f ns after its setup phase", name, delay));
+    settle();
+    apb_read(REG_STATUS, status, slave_error);
+    error_text = "";
+    if (slave_error) error_text = " with PSLVERR";
+    if (slave_error || status !== 32'h1)
+      fail($sformatf("STATUS reads %08x%s after a rejected %s hit by a core reset %0.1f ns in", status, error_text,
+                     name, delay));
+  endtask
+
   task automatic run_command_core_reset();
     logic [63:0] old_value;
     logic [63:0] new_value;
     logic [63:0] data;
     logic [255:0] node_old;
+    logic [255:0] policy_old;
     bit slave_error;
     real duration;
     real delay;
@@ -2023,6 +2077,31 @@ module sid_engine_tb;
              failed, mixed);
     if (failed == 0) fail("no table write hit by a core reset ended with PSLVERR");
     stop_traffic();
+
+    // rejected last parts, a node part 1 with no part 0 and a policy part 3 whose tag names word 31.
+    // Tables survive the core reset, so the words are read back once after every case.
+    node_old = {8{random32()}};
+    write_word(TABLE_NODE, 8'h60, node_old);
+    policy_old = {8{random32()}};
+    write_word(TABLE_POLICY, 30, policy_old);
+    stage_rejected_part(TABLE_NODE, 8'h60);
+    expect_write(REG_CMD, 1, 1);
+    duration = apb_end_time - apb_start_time;
+    stage_rejected_part(TABLE_POLICY, 30);
+    expect_write(REG_CMD, 1, 1);
+    if (apb_end_time - apb_start_time > duration) duration = apb_end_time - apb_start_time;
+    iteration = 0;
+    for (delay = 0.0; delay < duration + 1.0; delay = delay + 1.0) begin
+      rejected_core_reset(TABLE_NODE, 8'h60, delay);
+      rejected_core_reset(TABLE_POLICY, 30, delay);
+      iteration = iteration + 1;
+    end
+    $display("%0d rejected node and policy last parts each hit by a core reset, 1 ns apart over a %0.1f ns command",
+             iteration, duration);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_word(TABLE_NODE, 8'h60, lane, node_old);
+      expect_word(TABLE_POLICY, 30, lane, policy_old);
+    end
     check_counters();
   endtask
 
@@ -2203,7 +2282,7 @@ module sid_engine_tb;
     $display("handles delivered %0d, discarded by resets %0d, most in flight %0d, cycles %0d",
              total_delivered, total_discarded, max_in_flight, cycle);
     if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", error_count);
+    else $display("BENCH FAIL: %0d errors, the first: %s", error_count, first_error);
     $finish;
   end
 

@@ -1,0 +1,1 @@
+s/^\([[:space:]]*assign req = req_q\) & rst_n_async;/\1;/
