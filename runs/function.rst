@@ -402,3 +402,76 @@ Two new paths must be timed in layout. ``out_ready`` now reaches ``grant_pop_q``
 after the port's 450 ps input delay, and the pops' next state now crosses to the west within a
 cycle, 200 to 400 um of wire that this estimate leaves out. No layout has been built from this
 RTL.
+
+Table-command crossing
+----------------------
+
+Three faults of the table-command path were mended at commit 4877b40. A rejected last part
+whose acknowledge had reached the APB side lost its error to a core reset that fell 8 to
+17.5 ns after the CMD access's setup phase, because the bridge reset ``result_error`` with
+``ack``. STATUS read 0x00000002 as the first access after an idle APB reset, from the reset
+value of a settling flag. An access taken on the edges between the fall of ``apb_presetn``
+and its synchronized reset still raised ``req``, which the bridge captured when its copy of
+the APB reset arrived late. The bridge's error now has no reset and changes only as a command
+is captured or rejected, ``req`` is masked by the asynchronous APB reset, and STATUS bit 1
+reads the APB side's state alone.
+
+The tests (commit 99f2e4b) were run on the mended RTL and on that of commit bd60e2e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - bd60e2e
+     - 4877b40
+   * - ``cmd_core_reset``: rejected node part 1 and policy part 3, ``rst_n`` falling at each
+       1 ns step over the 29 ns command, PSLVERR, STATUS bit 0 and the old words in 8 lanes
+     - fails at 12.0 ns (no PSLVERR, STATUS reads 0)
+     - passes, 31 steps each
+   * - ``apb_reset``: STATUS as the first access 0 to 6 cycles after an idle APB reset
+     - fails, 0x00000002 at cycles 0 to 3
+     - passes
+   * - ``make check-cmd-crossing``: Icarus, both reset synchronizers, ``apb_regs`` and
+       ``cfg_bridge``, 0 to 1.0 ns on ``apb_rst_n`` into the bridge, 80 cases
+     - fails, 44 of 80 cases write a lane
+     - passes
+
+The crossing check fails also on the bad case ``tests/cases/cmd_crossing/apb_regs.sed``,
+which takes the mask out of ``req`` (44 of 80). A lane is written in every case whose reset
+delay exceeds the clk phase after the ``apb_pclk`` edge, and in none at zero delay. The check
+models the late reset as a pure delay. A metastable first stage and delay on ``req`` are not
+simulated. It needs Icarus 13; with the Icarus 12 of ``/usr/bin`` first on the path the kit's
+clock gate model does not clock and the check fails.
+
+``--only lock,design,bench,coverage,mutants`` at both levels on the RTL of commit 99f2e4b
+(runs ``fn_top`` on 4 jobs and ``fn_lane`` on 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 79f482e
+     - commit 99f2e4b
+   * - bench figures (latency, step, workload, random rate, cycles)
+     - 11, 4, 2,000, 1,402, 5,077
+     - 11, 4, 2,000, 1,402, 5,077
+   * - lines covered, top
+     - 97.5% (548 of 562)
+     - 98.3% (576 of 586)
+   * - branches covered, top
+     - 96.0% (214 of 223)
+     - 97.0% (229 of 236)
+   * - lines and branches covered, lane
+     - 100% and 100%
+     - 100% (216 of 216) and 100% (77 of 77)
+   * - mutants caught, top
+     - 28 of 30 and 20 of 20
+     - 28 of 30 and 20 of 20
+   * - mutants caught, lane
+     - 29 of 30 and 19 of 20
+     - 29 of 30 and 19 of 20
+
+The twelve runs take 8.3 s together on the RTL. The top's two survivors are those above (the
+inverted clock of a queue carrier gate and ``packing_q[0]`` stuck at 0 in
+``empty_policy_q``), and the lane's the two known ones. No mutant of the draw lies in the
+mended lines. The bench's failure line now names the first error.
