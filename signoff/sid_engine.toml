@@ -2,9 +2,13 @@ include = ["signoff/sid_engine.limits.toml", "signoff/sid_engine.power.toml"]
 design = "design.json"
 patience = 4
 
+# stage = 3_place (-D) runs netlist checks such as crossings on a placed top
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/sid_engine/1_synth.v"
-odb = "build/sid_engine/6_final.odb"
+odb = "build/sid_engine/$stage.odb"
 gds = "build/sid_engine/6_final.gds"
 
 [[mode]]

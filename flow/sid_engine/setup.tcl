@@ -1,5 +1,5 @@
 set flow(design) sid_engine
-set flow(threads) 6
+set flow(threads) 10
 set flow(period_ps) 1000
 set flow(sdc) constraints/sid_engine/flow.sdc
 set flow(vts) {LVT SLVT}
