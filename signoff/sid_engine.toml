@@ -53,8 +53,9 @@ reason = "registers are 32-bit words, so the byte address bits are ignored"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["req", "ack"]
-reason = "the command request into clk and its acknowledge back into apb_pclk, each through a two-stage synchroniser (Architecture, Clocks, resets and test)"
+from = ["u_apb.req_q", "ack"]
+gated_by = ["u_apb_reset.hold[1]"]
+reason = "the command request into clk and its acknowledge back into apb_pclk, each through a two-stage synchroniser (Architecture, Clocks, resets and test). The request leaves through an AND with the APB reset synchroniser's asynchronous output, which withdraws it as apb_presetn falls, so that no request raised during the APB reset reaches the bridge"
 
 [[crossing]]
 scheme = "reset"
@@ -67,6 +68,12 @@ scheme = "reset"
 from = ["apb_presetn"]
 to = ["u_apb_reset.hold"]
 reason = "the APB reset, asserted asynchronously and released through its two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.hold[1]"]
+to = ["u_bridge.u_req_sync.stage"]
+reason = "the APB reset's asynchronous output, which masks the command request and so reaches the request's two-stage synchroniser in clk, falling at any time and rising only while the request is low"
 
 [[crossing]]
 scheme = "reset"
