@@ -1,11 +1,11 @@
-Release build, first start
-==========================
+Release build
+=============
 
-The release is one ``make signoff`` from an empty ``build/`` in a fresh clone. It takes
+The release is one ``make signoff`` from an empty ``build/`` in a fresh clone. It has taken
 longer than one working session (about 2 hours for the lane with its sign-off, about 6 for
 the top, 1.5 for the top's sign-off and half an hour for the project's checks), so it resumes
 from the stage digests when it is started again in the same build folder. This record covers
-its first start. No release has been made yet.
+its first start and what became of it. No release has been made yet.
 
 Run
 ---
@@ -44,3 +44,14 @@ sign-off and the project's checks. They are resumed by ``make signoff`` from
 a fresh clone of the release commit with ``build/`` linked to the same folder. The release is
 marked in the README only when that run has ended, with its commit, its run time and the
 outcome of each level and each check.
+
+Build folder lost
+-----------------
+
+The machine that held the release build's folder was replaced before the run was resumed, and
+the folder went with it. The top's RTL has changed since (commit 4877b40), so that build
+would not have served the release in any case. The build of ``runs/sid_engine_cmd.rst`` was
+started from an empty folder: the lane came out with the figures of its signed-off build, and
+its sign-off passed with the lock compared. The release is ``make signoff`` from a fresh clone
+of the commit that holds the mended top's closure, in an empty folder, and has not been
+started again.

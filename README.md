@@ -8,19 +8,24 @@ partition and the top `sid_engine`, on one flow library.
 
 ![routed top, run sid_engine_split_eco3](runs/sid_engine_final.png)
 
-The sign-off command passes at both levels (`SIGNOFF PASS`): the lane in run
-`sid_lane_signoff_split` and the top in run `sid_engine_signoff_flat`. The design is not
-signed off at all of its targets, since three of the project's own checks fail: flat timing
-on two port paths, layer RC correlation and stage margins (below). The top was built from
-synthesis with the split merge-row control (commit 4144617), closed by three ECO rounds on
-its routed database (the third at commit 9921d41) and by a last stage that gives cells on the
-flat crossings their SLVT flavour (commit 23a8f7b). Its setup slack at SS is +0.4 ps. No
-release has been made. The release build (`make signoff` from a fresh clone) has rebuilt
-the lane byte for byte and passed its sign-off, has built the top byte for byte to its
-detailed route, and has not ended (`runs/release.rst`).
+The top's RTL changed at commit 4877b40, which mends three faults of the table-command path
+between `apb_pclk` and `clk` (`runs/function.rst`, "Table-command crossing"). The sign-off
+command passed at both levels on the design before that change: the lane in run
+`sid_lane_signoff_split` and the top in run `sid_engine_signoff_flat`. The lane's RTL did not
+change, and the lane rebuilt from an empty build folder passed again with the same figures
+(`sid_lane_signoff_cmd`). The mended top is being built again from synthesis
+(`runs/sid_engine_cmd.rst`). It has not reached its final database, so its sign-off has not
+been run, and the design as it stands is not signed off. The top's layout figures below are
+those of the top before the change, which was built from synthesis with the split merge-row
+control (commit 4144617), closed by three ECO rounds on its routed database (the third at
+commit 9921d41) and by a last stage that gives cells on the flat crossings their SLVT flavour
+(commit 23a8f7b). On that top three of the project's own checks fail: flat timing on two port
+paths, layer RC correlation and stage margins (below). No release has been made. The release
+build's folder was lost with the machine it was on, so the release starts again from an empty
+folder (`runs/release.rst`).
 
-- Closed: function at both levels (bench, coverage and mutants); every sign-off check at both
-  levels, among them setup and hold at every corner, slew, capacitance and fanout, routing,
+- Closed: function at both levels (bench, coverage and mutants) on the mended RTL; on the
+  design before the mend, every sign-off check at both levels, among them setup and hold at every corner, slew, capacitance and fanout, routing,
   DRC on the judged windows, LVS, the clock tree (port skew and clock-pin slew), static IR
   drop, placement, power grid, crossings and constraints; scan shift through all 16 chains of
   the top; the Vt mix.
@@ -37,7 +42,8 @@ Every open item stands in `signoff/pending` with its best figure and cause.
 
 ## Targets and results
 
-Each run's commit is in `runs/runs.csv`. Timing through the SRAMs rests on their typical-only
+Each run's commit is in `runs/runs.csv`. The top's layout figures are of the top before the
+table-command mend. Timing through the SRAMs rests on their typical-only
 views, so those figures, the power and the IR drop are estimates. Bench figures come from the
 sign-off command's bench runs on the RTL.
 
@@ -51,8 +57,8 @@ sign-off command's bench runs on the RTL.
 | top outline | about 1.2:1, channels at most 12 um; at most 216,630 um2 | 513.00 x 422.28 um (216,630 um2, 1.21:1), 10.908 um channels | `sid_engine_grt_strips` |
 | latency | 12 cycles, 4 a further step | 11 and 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
-| coverage | 90% of lines and branches | top 97.6% and 96.2%, lane 100% | `runs/function.rst` |
-| mutants | 26 of 30 and 14 of 20 | top 28 and 20, lane 29 and 19 | `runs/function.rst` |
+| coverage | 90% of lines and branches | top 98.3% and 97.0%, lane 100% | `fn_top`, `fn_lane` in `runs/function.rst` |
+| mutants | 26 of 30 and 14 of 20 | top 28 and 20, lane 29 and 19 | `fn_top`, `fn_lane` in `runs/function.rst` |
 | routing and GDS | no violation | both levels: no router violation, no judged DRC marker on 448 windows at the top, no LVS short or open | `sid_lane_signoff_split`, `sid_engine_signoff_flat` |
 | static IR drop | 0.5% in a lane, 2.5% at the top | both pass; top 2.27% on the worse rail | `sid_lane_signoff_split`, `sid_engine_signoff_flat` |
 | clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top clock-pin slew 33.0 ps, port skew 44.0 ps, register insertion 686.6 ps at SS (was 969 ps placed) | `sid_lane_signoff_split`, `sid_engine_signoff_flat`, `runs/sid_engine_cts.rst` |
@@ -64,8 +70,8 @@ sign-off command's bench runs on the RTL.
 
 ## RTL freeze
 
-The RTL was frozen at commit b5b645f. Three changes have been made since, each for a reason
-from a top layout run. The first, at commit 7bf5dfb, answers `sid_engine_signoff`: the
+The RTL was frozen at commit b5b645f. Four changes have been made since, the first three for a
+reason from a top layout run. The first, at commit 7bf5dfb, answers `sid_engine_signoff`: the
 grant register of each merge row drove the selects of all 704 bits from one flop (222 loads on
 one buffer, the worst setup path), the row's OR was one reduction that nothing held at its
 lanes, and synthesis had merged the eight per-lane reset flops into one. Each row's merge is
@@ -89,11 +95,19 @@ the grant copies. Each row's control is now split into a grant half at the lanes
 half at the east end, which meet only through the kept registers `write_count_q` and
 `grant_pop_q`. The proof of the merge against the one before is `make check-merge-proof`.
 
-Ports and cycle timing are unchanged by all three changes, and the bench, coverage and mutant
-checks pass at both levels (`runs/function.rst`). The third change touched no file of the lane,
-and the lane's whole sign-off was run again on its unchanged GDS (`sid_lane_signoff_split`). The
-top's layout runs from `sid_engine_split` on were built from the third change, and the earlier
-ones before the second. A later change to `rtl/` needs a reason from a report, a review or a
+The fourth, at commit 4877b40, mends the table-command path, and its tests are in commit
+99f2e4b. The bridge's `result_error` has no reset, so that a rejected last part still ends
+with PSLVERR when a core reset clears `ack` after it reached the APB side. The request into
+`clk` is masked by the APB reset synchronizer's asynchronous output, so that no request raised
+while `apb_presetn` is low reaches the bridge, whatever the delays of the two reset paths
+(`make check-cmd-crossing`). STATUS bit 1 reads only the APB side's state.
+
+Ports and cycle timing are unchanged by all four changes, and the bench, coverage and mutant
+checks pass at both levels (`runs/function.rst`). The third and fourth changes touched no file
+of the lane, and the lane's whole sign-off was run again on its unchanged GDS
+(`sid_lane_signoff_split`, and `sid_lane_signoff_cmd` on a lane rebuilt from an empty folder).
+The top's layout runs from `sid_engine_split` to `sid_engine_signoff_flat` were built from the
+third change, the earlier ones before the second, and `sid_engine_cmd` from the fourth. A later change to `rtl/` needs a reason from a report, a review or a
 failing test, named in its commit, and the bench, coverage and mutant checks run again at both
 levels.
 
@@ -124,7 +138,8 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 the flow through placement of the lane, the early constraint checks at both levels, and the
-project's own checks (floorplan and scan targets, reset simulation, don't-use cells, Vt mix,
+project's own checks (floorplan and scan targets, reset simulation, the table-command crossing
+with a late APB reset, don't-use cells, Vt mix,
 utilization, scan shift of the placed lane), each also on a bad input that must fail.
 
 `make signoff` is the whole sign-off from an empty `build/`, outside CI: it builds the lane
