@@ -25,7 +25,10 @@ sessions, so the first criterion is not shown by them.
        ``make signoff`` from a fresh clone and an empty folder, has built the lane to its
        sign-off (SIGNOFF PASS, every lane database byte for byte as signed off) and the top
        to its detailed route (byte for byte as in ``sid_engine_split``), and has not ended
-       (``runs/release.rst``).
+       (``runs/release.rst``). Its folder was lost with its machine. A later build from an
+       empty folder (``runs/sid_engine_cmd.rst``) passed the lane's sign-off with the
+       signed-off figures and built the mended top from synthesis, which had not reached its
+       final database when it was recorded.
    * - no don't-use cell in any netlist
      - pass
      - ``make check-dont-use`` on both levels' synthesis, final and power netlists: 0 of 222
