@@ -40,20 +40,46 @@ global route, cells and SLVT share           52,448, 3.8%            52,043, 3.3
 detailed route passes to no violation        6, 85 minutes           8, 38 minutes
 routed and extracted, setup                  -40.1 ps                -72.9 ps
 routed and extracted, hold at SS and FF      -23.5 and -21.8 ps      -18.4 and -21.0 ps
+first ECO round, setup worst slack, tns      -56.7 ps, -1,536.9 ps   -37.4 ps, -1,758.4 ps
+first ECO round, hold at SS and FF           +18.8 and -0.5 ps       +12.3 and +4.2 ps
+second ECO round, setup worst slack, tns     -9.5 ps, -47.2 ps       -12.5 ps, -12.7 ps
+second ECO round, hold at SS and FF          +20.9 and -0.5 ps       +12.3 and +0.7 ps
+final, setup worst slack, tns                +1.9 ps, 0.0 ps         -1.1 ps, -1.1 ps
+final, hold at SS and FF                     +24.8 and +8.3 ps       +17.2 and +3.7 ps
+final, cells and SLVT share                  54,985, 4.2%            54,244, 3.9%
 ===========================================  ======================  ======================
 
 The worst setup path at global route and after detailed route is the core reset into
 ``in_ready`` (``rst_n`` through the port's buffers and the AND with ``ready_q``), which
-``sid_engine_split`` also had at global route (-43.8 ps) and which its ECO rounds closed. The
-routed top is in ``runs/sid_engine_cmd_route.png`` (``flow/lib/image.tcl`` on
-``5_2_route.odb``, reduced with ``convert -resize 940x -colors 64``).
+``sid_engine_split`` also had at global route (-43.8 ps) and which the ECO rounds close
+(+80.5 ps at the final).
 
 The first ECO round resized 238 cells (188 to SLVT) and took the round's own setup reading
 from -72.9 to +10.3 ps, padded 1,253 of the 1,435 named hold pins with 2,095 delay cells,
 strengthened 22 drivers over 280 ps of slew and touched 3,841 nets. Its detailed route stopped
 twice with DRT-1231 (a pin without an access point) on nets the round had not touched
 (``u_ingress.spare_q[283]/SI``, then ``u_merge.u_north.grant_copy_q[16]/SE``), 23 minutes an
-attempt, and the stage ran it again with those nets cleared.
+attempt, and the stage ran it again with those nets cleared. The third attempt reached no
+violation after 7 passes, and the round ended at 20:39, 79 minutes after it started.
+
+The final column of ``sid_engine_split`` is that of ``sid_engine_flat_eco`` (its third round
+and last stage). The second round took 102 padding cells out ahead of header and spare-entry endpoints,
+resized 181 cells (162 to SLVT), padded 249 of 1,436 hold pins and touched 963 nets. Its
+router reached no violation in one attempt, and the round took 29 minutes. The figures of the
+second round are read by the third round at its start, on the extraction of the routed
+database (for ``sid_engine_split``, by the final stage).
+
+The third round put one delay buffer ahead of each north slot gate's clock pin, resized 17
+cells (14 to SLVT), padded one pin and touched 45 nets. Its router reached no violation in one
+attempt, 29 minutes. The last stage (``5_6_flat``) gave 35 cells their SLVT flavour in two
+passes, after 6 head registers were taken back for hold at FF. Final, GDS and views ended at
+21:51, 3 hours 41 minutes after synthesis started.
+
+The final misses setup by 1.1 ps at SS on one endpoint, the header input ``in_data[159]`` into
+``head_data[159]``, which carries two hold padding cells (a BUFx2 and an HB1xp67). Hold is
+met at both corners, +3.7 ps at FF at worst. The routed top is in
+``runs/sid_engine_cmd_final.png`` (``flow/lib/image.tcl`` on ``6_final.odb``, reduced with
+``convert -resize 940x -colors 64``).
 
 Crossings on the placed top
 ---------------------------
@@ -74,10 +100,50 @@ The synchronizer's entry now names ``u_apb.req_q`` with ``gated_by`` the reset o
 reset entry takes ``u_apb_reset.hold[1]`` into that synchronizer (commit 1460b8d). Crossings
 then passed, 10 of 10.
 
+Sign-off timing
+---------------
+
+``signoff run signoff/sid_engine.toml --only timing,crossings -j 8`` on the final
+(``cmd_timing``, 8 minutes) passed every check it ran, 9 of 9, with the lane views of
+``sid_lane_rebuild_cmd``:
+
+.. code-block:: text
+
+   setup/func/SS      0.000235 ns (at least 0), in_data[159] to head_data[159]$_DFF_P_/D
+   hold/func/SS       0.018967 ns (at least 0), in_data[574] to head_data[574]$_DFF_P_/D
+   output_setup/func/SS 0.047741 ns (at least 0), u_ingress.ready_q$_SDFF_PN0_/QN to in_ready
+   port_skew/func/SS/clk 0.026146 ns (at most 0.05); 0 of 2033 port registers over
+   slew/func/TT       36.466 ps (at most 60), u_apb.part_q[1]$_SDFFE_PN0P_/CLK
+   figures: setup_slack_ns=0.000235 hold_slack_ns=0.008183 timed_endpoints=39138
+
+The flow's final reads the same endpoint 1.1 ps under zero, and sign-off 0.2 ps over it. The
+margin is a fraction of a picosecond.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final levels (20 minutes):
+
+.. code-block:: text
+
+                     setup     setup     setup      hold      hold      hold
+   corner mode       lanes  crossing       top     lanes  crossing       top
+   SS     func        41.6       6.0      10.8      15.6      58.5     -12.1
+   TT     func       211.4     183.1      77.2      12.4      39.1      -6.7
+   FF     func           -         -         -       6.3      25.1     -12.3
+
+Setup is met everywhere, the top's port paths included (-11.1 ps on the top before the mend).
+The three negative figures are header inputs in hold (``in_data[574]`` into ``head_data[574]``
+at SS, ``in_data[375]`` into ``u_ingress.spare_q[375]`` at FF). Flat timing counts their input
+budgets from the mean clock arrival of every register, lanes included (644.9 ps at SS and
+393.6 ps at FF), where sign-off counts from the top's own (676.9 and 413.4 ps) and passes
+them. The shift mode has no negative figure.
+
 Not done
 --------
 
-The remaining ECO rounds, the flat-timing stage, the final database, GDS and views, the top's
-whole sign-off and the project's checks on the final levels (scan shift, flat timing, clock
-report, Vt mix, RC correlation, stage margins) were not run on the mended top when this record
-was written.
+The top's whole sign-off (gatesim, equivalence, structure, layout checks, power, IR, DRC and
+LVS among them) and the project's other checks on the final levels (scan shift, clock report,
+Vt mix, RC correlation, stage margins) were not run on the mended top when this record was
+written. The build folder is ``/var/cache/leszno-sid/build``, outside the checkout, and
+``make signoff`` resumes in it from the stage digests.

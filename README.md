@@ -13,9 +13,10 @@ between `apb_pclk` and `clk` (`runs/function.rst`, "Table-command crossing"). Th
 command passed at both levels on the design before that change: the lane in run
 `sid_lane_signoff_split` and the top in run `sid_engine_signoff_flat`. The lane's RTL did not
 change, and the lane rebuilt from an empty build folder passed again with the same figures
-(`sid_lane_signoff_cmd`). The mended top is being built again from synthesis
-(`runs/sid_engine_cmd.rst`). It has not reached its final database, so its sign-off has not
-been run, and the design as it stands is not signed off. The top's layout figures below are
+(`sid_lane_signoff_cmd`). The mended top was built again from synthesis to its final
+database, GDS and views (`runs/sid_engine_cmd.rst`), and the sign-off command's timing and
+crossing checks pass on it (setup +0.2 ps at SS, hold +8.2 ps, run `cmd_timing`). Its whole
+sign-off has not been run, so the design as it stands is not signed off. The top's layout figures below are
 those of the top before the change, which was built from synthesis with the split merge-row
 control (commit 4144617), closed by three ECO rounds on its routed database (the third at
 commit 9921d41) and by a last stage that gives cells on the flat crossings their SLVT flavour
