@@ -37,7 +37,9 @@ folder (`runs/release.rst`).
   the crossings between lanes and top up to about 50 ps better than flat timing, because the
   views' input checks carry no OCV and no pin transition. Flat timing reads them at +5.6 ps
   at SS after the last stage, and at -36.7 ps before it (`runs/lane_view_margins.rst`,
-  `runs/sid_engine_flat_eco.rst`).
+  `runs/sid_engine_flat_eco.rst`). On the mended top, flat timing meets setup everywhere and
+  reads the top's header inputs under zero in hold (-12.1 ps at SS, -12.3 ps at FF), for the
+  same reason (`runs/sid_engine_cmd.rst`).
 
 Every open item stands in `signoff/pending` with its best figure and cause.
 
