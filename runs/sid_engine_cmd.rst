@@ -139,11 +139,26 @@ budgets from the mean clock arrival of every register, lanes included (644.9 ps 
 393.6 ps at FF), where sign-off counts from the top's own (676.9 and 413.4 ps) and passes
 them. The shift mode has no negative figure.
 
+Vt mix and don't-use cells
+--------------------------
+
+``make signoff-vt-mix`` passes (SLVT 3.87% of 54,244 cells of the top, at most 32%), and
+``make check-dont-use`` passes on every netlist in the build folder.
+
+Scan shift and clock tree
+-------------------------
+
+``make signoff-scan-top`` passes on the final (``scan_shift sid_engine_6_final: PASS, 16
+chains of 270 to 3542 flops``). ``make signoff-clock-top`` reads the register tree of ``clk``
+at SS at 616.8 to 707.5 ps of insertion (mean 676.9 ps, skew 90.7 ps), at FF at a mean of
+413.4 ps (skew 66.1 ps), and ``apb_pclk`` at a mean of 340.0 ps at SS (skew 14.4 ps). The worst
+register clock-pin slew is 42.5 ps at SS and 36.5 ps at TT.
+
 Not done
 --------
 
 The top's whole sign-off (gatesim, equivalence, structure, layout checks, power, IR, DRC and
-LVS among them) and the project's other checks on the final levels (scan shift, clock report,
-Vt mix, RC correlation, stage margins) were not run on the mended top when this record was
+LVS among them) and the project's other checks on the final levels (RC correlation and stage
+margins) were not run on the mended top when this record was
 written. The build folder is ``/var/cache/leszno-sid/build``, outside the checkout, and
 ``make signoff`` resumes in it from the stage digests.
