@@ -154,11 +154,90 @@ at SS at 616.8 to 707.5 ps of insertion (mean 676.9 ps, skew 90.7 ps), at FF at 
 413.4 ps (skew 66.1 ps), and ``apb_pclk`` at a mean of 340.0 ps at SS (skew 14.4 ps). The worst
 register clock-pin slew is 42.5 ps at SS and 36.5 ps at TT.
 
+Whole sign-off
+--------------
+
+``make signoff-top SIGNOFF_JOBS=13`` (run ``sid_engine_signoff_cmd``, commit 820f2c6, from
+the project's root, so the lock was compared) ran on the final of ``sid_engine_cmd`` with the
+lane's sign-off of ``sid_lane_signoff_cmd`` beside it. It passed every check, 29 of 29, in 34
+minutes (DRC the last, at 2,048 s):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 219 s
+   PASS  ir           2 of 2 items passed, 880 s
+   PASS  routing      6 of 6 items passed, 1546 s
+   PASS  drc          3 of 3 items passed, 2048 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sid_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   setup/func/SS      0.000235 ns, in_data[159] to head_data[159]$_DFF_P_/D
+   hold/func/SS       0.018967 ns, in_data[574] to head_data[574]$_DFF_P_/D
+   hold/func/TT       0.014931 ns, in_data[375] to u_ingress.spare_q[375]$_DFF_P_/D
+   hold/func/FF       0.008183 ns, in_data[375] to u_ingress.spare_q[375]$_DFF_P_/D
+   drop/VDD           1.7877 % (at most 2.5), 12.5 mV at u_lane_2
+   drop/VSS           2.2617 % (at most 2.5), 15.8 mV at u_lane_6
+   total              247.4 mW on the run test=workload, mode func, corner TT
+
+Against the sign-off of the top before the mend (``sid_engine_signoff_flat``):
+
+======================================  ==============================  ==============================
+figure                                  ``sid_engine_signoff_flat``     ``sid_engine_signoff_cmd``
+======================================  ==============================  ==============================
+setup at SS                             +0.374 ps                       +0.235 ps
+hold at SS, TT and FF                   +26.1, +20.0 and +9.2 ps        +19.0, +14.9 and +8.2 ps
+port skew, clock-pin slew at TT         44.0 ps, 33.0 ps                26.1 ps, 36.5 ps
+IR drop, VDD and VSS                    1.79%, 2.27%                    1.79%, 2.26%
+power at TT                             247.8 mW                        247.4 mW
+cells, cell area                        54,985, 6,879.4 um2             54,244, 6,829.0 um2
+wire length                             1,566,760 um                    1,556,279 um
+======================================  ==============================  ==============================
+
+``runs/signoff.csv`` holds the figures that the run recorded.
+
+The project's own checks
+------------------------
+
+``scripts/steps.sh`` ran the own-check targets of ``make signoff`` on the finals of
+``sid_lane_rebuild_cmd`` and ``sid_engine_cmd`` after both sign-off runs (run
+``sid_engine_cmd_checks``, commit 820f2c6). Flat timing is that of the section above.
+
+======================================  ======  ==================================================
+check                                   result  figures
+======================================  ======  ==================================================
+scan shift, lane and top                pass    8 chains of 708 flops; 16 chains of 270 to 3,542
+four-state reset simulation             pass    176 samples at each level
+don't-use cells                         pass    every netlist in the build folder
+Vt mix                                  pass    SLVT 0.90% in the lane, 3.87% at the top
+utilization                             pass    lane 56.3% placed, band 50% to 60%
+clock skew, insertion and slew          report  top 676.9 ps mean at SS, skew 90.7 ps; lane 323.5 ps, 103.4 ps
+RC correlation, lane                    fail    49.2% of nets, 24 of 200 paths, wire delay 0.804
+RC correlation, top                     fail    54.8% of nets, 5 of 200 paths found again, wire delay 0.582
+stage margins, lane                     fail    tree and global route 61.8 and 82.2 ps below +25.5 ps
+stage margins, top                      fail    placement, tree, global route 78.3, 86.4, 93.7 ps below +0.2 ps
+flat timing                             fail    top header inputs in hold, -12.1, -6.7 and -12.3 ps
+======================================  ======  ==================================================
+
+The lane's figures are those of ``sid_lane_signoff`` to the last digit, since the lane rebuilt
+byte for byte. At the top the RC correlation reads global route (``5_1_grt.odb``) against the
+final's extraction: the capacitance median is 1.021 of extracted (5% and 95% at 0.851 and
+1.635), and only 5 of the final's 200 worst setup paths exist at global route, because they
+run through cells that the ECO rounds added; the wire delay of those 5 reads 40.4 ps at global
+route against 69.4 ps extracted. The stage margins are judged against the sign-off WNS of
+``sid_engine_signoff_cmd`` (+0.2 ps) with the margins of 95, 35 and 30 ps:
+
+.. code-block:: text
+
+   stage    WNS ps  margin  with it   below  result
+   place      16.9    95.0    -78.1    78.3  FAIL
+   cts       -51.2    35.0    -86.2    86.4  FAIL
+   grt       -63.5    30.0    -93.5    93.7  FAIL
+
+As on the top before the mend, the ECO rounds after detailed route close what placement, the
+tree and global route leave, so no stage reads within 30 ps of sign-off.
+
 Not done
 --------
 
-The top's whole sign-off (gatesim, equivalence, structure, layout checks, power, IR, DRC and
-LVS among them) and the project's other checks on the final levels (RC correlation and stage
-margins) were not run on the mended top when this record was
-written. The build folder is ``/var/cache/leszno-sid/build``, outside the checkout, and
-``make signoff`` resumes in it from the stage digests.
+No release run was made: the release builds from a fresh clone in an empty folder, about
+6 h 40 min on this machine, and did not fit between the start of this work and its landing.
