@@ -7,11 +7,12 @@ edge router. The chip receives it as one hard block of 513.00 x 422.28 um in ASA
 ports is specified in the interface document (Leszno-SID interface) and the implementation in
 the plan (Leszno-SID plan).
 
-The block is not signed off. Each measured figure here names the run that made it, by its
-name in the runs table of the repository or by its sign-off output folder. The runs named
-so far come before the current build of the top, which has the merge chain of commit 7bf5dfb,
-the fitted top layer RC and the final lane's views. Their figures will be replaced by those of
-the final run, which is open (see `Figures from earlier runs`_).
+The sign-off command passes at both levels, in runs ``sid_lane_signoff_cmd`` and
+``sid_engine_signoff_cmd``. Three of the project's own targets are missed: layer RC
+correlation and stage margins at both levels, and flat timing on the top's header inputs in
+hold. The block is therefore not signed off as a whole. Each measured figure here names the
+run that made it, by its name in the runs table of the repository or by its sign-off output
+folder (see `Figures from earlier runs`_).
 
 Outline and placement
 ---------------------
@@ -216,10 +217,10 @@ clock pin. The SDC names as reference pin the register whose clock arrives neare
 mean (``at_mean_arrival``, from the sign-off command's ``sdc.tcl``). The chip's tree must
 therefore clock the parser's and the rewrite stage's registers together with that mean,
 which lies later than the ``clk`` pin by the insertion delay below. These arrivals were
-measured by ``make clock-report-top`` on the final database of run ``sid_engine_split_eco3``
-(the tree of ``sid_engine_split`` after three ECO rounds), whose tree feeds the lanes from an
-early branch (``runs/sid_engine_cts.rst``). The lanes' clk pins are reached 322.0 to 336.7 ps
-before the register mean at SS. Skew is that of all registers
+measured by ``make clock-report-top`` on the final database of run ``sid_engine_cmd``
+(run ``sid_engine_cmd_checks``), whose tree feeds the lanes from an early branch
+(``runs/sid_engine_cts.rst``). The lanes' clk pins are reached 329.8 to 351.2 ps before the
+register mean at SS. Skew is that of all registers
 of the clock, set by the ungated group.
 
 .. list-table::
@@ -231,28 +232,28 @@ of the clock, set by the ungated group.
      - skew (ps)
    * - ``clk``
      - SS
-     - 686.6
-     - 90.4
+     - 676.9
+     - 90.7
    * - ``clk``
      - TT
-     - 515.1
-     - 66.4
+     - 509.3
+     - 73.7
    * - ``clk``
      - FF
-     - 417.1
-     - 52.9
+     - 413.4
+     - 66.1
    * - ``apb_pclk``
      - SS
-     - 365.1
-     - 47.5
+     - 340.0
+     - 14.4
    * - ``apb_pclk``
      - TT
-     - 272.1
-     - 37.7
+     - 254.7
+     - 12.4
    * - ``apb_pclk``
      - FF
-     - 219.2
-     - 32.6
+     - 206.1
+     - 11.7
 
 The functional budgets are set in ``constraints/sid_engine/func.sdc``. Minimum delays are 0
 on all ports. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
@@ -321,9 +322,9 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift
 (``constraints/sid_engine/shift.sdc``) they are held at 1, both clocks run at 10 ns, and all
 ports have 5,000 ps on either side.
 
-The whole sign-off run of the top's final (``sid_engine_signoff_flat``) passed, with the same
-figures as the sign-off of that final before its last stage (``sid_engine_signoff_eco3``). Its timing and the
-project's flat timing across both levels are below.
+The whole sign-off run of the top's final (``sid_engine_signoff_cmd``) passed. Its timing and
+the project's flat timing across both levels (``make flat-timing`` on the final of
+``sid_engine_cmd``) are below.
 
 .. list-table::
    :header-rows: 1
@@ -333,36 +334,42 @@ project's flat timing across both levels are below.
      - measured
      - limit
      - run
-   * - setup at SS, worst path ``in_valid`` into ``u_ingress.ready_q``
-     - +0.4 ps
+   * - setup at SS, worst path ``in_data[159]`` into ``head_data[159]``
+     - +0.2 ps
      - 0
-     - ``sid_engine_signoff_flat``
+     - ``sid_engine_signoff_cmd``
    * - hold at SS, TT and FF
-     - +26.1, +20.0 and +9.2 ps
+     - +19.0, +14.9 and +8.2 ps
      - 0
-     - ``sid_engine_signoff_flat``
+     - ``sid_engine_signoff_cmd``
    * - port skew and clock-pin slew
-     - 44.0 ps and 33.0 ps
+     - 26.1 ps and 36.5 ps
      - 50 and 60 ps
-     - ``sid_engine_signoff_flat``
+     - ``sid_engine_signoff_cmd``
    * - flat timing of paths between lanes and top, setup at SS and hold at FF
-     - +5.6 ps and +30.7 ps (-36.7 ps setup before the last stage)
+     - +6.0 ps and +25.1 ps
      - 0
-     - ``sid_engine_flat_eco``
-   * - flat timing inside the top, setup at SS and hold at FF, port paths
-     - -11.1 ps and -4.5 ps
+     - ``sid_engine_cmd``
+   * - flat timing inside the top, setup at SS
+     - +10.8 ps
      - 0
-     - ``sid_engine_flat_eco``
+     - ``sid_engine_cmd``
+   * - flat timing inside the top, hold at SS, TT and FF, header inputs
+     - -12.1, -6.7 and -12.3 ps
+     - 0
+     - ``sid_engine_cmd``
 
 Flat timing counts the port budgets from the mean clock arrival of every register, the lanes'
-included (665.2 ps at SS and 404.0 ps at FF), where sign-off counts them from the top's own
-registers (686.6 and 417.1 ps). Its two port paths under zero (``ready_q`` into ``in_ready``
-and ``in_data[25]`` into ``head_data[25]``) lie within that difference. Before the last
-stage its worst crossing was ``cfg_addr[1]`` into the table address of ``u_lane_0``
-(-36.7 ps), which reaches the lane pin with 111.9 ps of transition ahead of two input hold
-cells of the lane (146.6 and 84.0 ps there). The last stage gives 56 cells on such paths
-their SLVT flavour, and the worst crossing is then a result of ``u_lane_4`` into the south
-row buffer (+5.6 ps).
+included (644.9 ps at SS and 393.6 ps at FF), where sign-off counts them from the top's own
+registers (676.9 and 413.4 ps). Its header inputs under zero in hold (``in_data[574]`` into
+``head_data[574]`` at SS, ``in_data[375]`` into ``u_ingress.spare_q[375]`` at FF) lie within
+that difference, and sign-off passes them. Its worst crossing in setup is ``cfg_table[1]``
+into the table select of ``u_lane_7`` (+6.0 ps at SS). The last stage of the top's flow gives
+cells on crossings that flat timing reads under 5 ps at SS their SLVT flavour (35 cells in
+``sid_engine_cmd``). Without it, crossings into a lane's table address read up to 36.7 ps
+under zero on the top before the table-command mend (``sid_engine_split_eco3``), since such
+a path reaches the lane pin with over 100 ps of transition ahead of the lane's input hold
+cells.
 
 The top's constraints set the kit's 320 ps transition limit on every pin of the design,
 the lanes' pins included, whose views carry no limit of their own. The views' setup and hold
@@ -530,11 +537,11 @@ estimates.
      - ``sid_lane_final_eco2``
    * - ``sid_engine``, from the bumps to the lane pins
      - 2.5%
-     - VDD 1.788%, VSS 2.268%
-     - 247.8 mW with the lanes
-     - ``sid_engine_signoff_flat``
+     - VDD 1.788%, VSS 2.262%
+     - 247.4 mW with the lanes
+     - ``sid_engine_signoff_cmd``
 
-The top's worst drops lie at ``u_lane_2`` (VDD, 12.5 mV) and ``u_lane_6`` (VSS, 15.9 mV),
+The top's worst drops lie at ``u_lane_2`` (VDD, 12.5 mV) and ``u_lane_6`` (VSS, 15.8 mV),
 within the top's share.
 
 Scan
@@ -571,12 +578,12 @@ the current build on each chain ends in the top flip-flop nearest its ``scan_out
    * - 15
      - ``apb_pclk``
      -
-     - 271
+     - 270
 
-These lengths are those of run ``sid_engine_split_eco3``. ``SDFHx1`` has only an inverted output. Each stage inverts, and a chain of odd length
+These lengths are those of run ``sid_engine_cmd``. ``SDFHx1`` has only an inverted output. Each stage inverts, and a chain of odd length
 returns its data inverted. ``make scan-shift-top`` shifts one pseudo-random stream through
-every chain in a zero-delay simulation, and passed on runs ``sid_engine_split_eco3`` and
-``sid_engine_flat_eco`` (Verilator, two random initial states). Shift timing is left to timing analysis in the shift mode.
+every chain in a zero-delay simulation, and passed on the final of ``sid_engine_cmd`` (run
+``sid_engine_cmd_checks``, Verilator, two random initial states). Shift timing is left to timing analysis in the shift mode.
 
 Views
 -----
@@ -638,8 +645,8 @@ under 5 ps at SS. A swap keeps the cell's layout, so the routed wires stand. Swa
 leave hold under 10 ps at FF are taken back (``flow/lib/flat_eco.tcl``,
 ``flow/lib/flat_swap.tcl``, ``flow/sid_engine/flat_eco.tcl``).
 ``make top-views`` writes the top's LEF and its Liberty at SS, TT and FF in the same way as the
-lane's. The top's views in ``build/`` come from ``sid_engine_flat_eco``, signed off in
-``sid_engine_signoff_flat``.
+lane's. The top's views in ``build/`` come from ``sid_engine_cmd``, signed off in
+``sid_engine_signoff_cmd``.
 
 ``flow/lib/final.tcl`` also writes ``6_final.sdc``. Because it is written from the flow's
 SDC and not from a mode's, it cuts the setup of ``scan_en`` and ``test_mode`` and holds no
@@ -869,11 +876,19 @@ Both levels miss it on all runs so far.
      - 200 of 200
      - 51 of 200
      - 0.838
+   * - ``sid_engine``, ``sid_engine_cmd`` (run ``sid_engine_cmd_checks``)
+     - robust fit
+     - 54.8% (9,078 of 16,566 nets)
+     - 1.021 (0.851, 1.635)
+     - 5 of 200
+     - 0 of 200
+     - 0.582
 
 At both levels global route sees about three quarters of the extracted wire delay on the worst
 paths. In the lane only 94 of the 200 worst paths could be timed again at global route. Of the
 others, 95 pass through pins that global route does not have (cells added later) and 11 take
-another path there. The top's fitted RC has not yet been measured against a top built on it.
+another path there. On the final top of ``sid_engine_cmd`` only 5 of the 200 worst paths exist at global route, since the
+others run through cells that the ECO rounds added, so its path figures rest on those 5.
 
 Placement, clock tree and global route each repair setup to a written margin, so that a
 stage's worst slack less its margin predicts the sign-off WNS. ``make stage-margins-lane`` and
@@ -919,10 +934,10 @@ fixed by clocking the table later.
      - 30.6, fail
      - 18.9, pass
 
-The top's stage figures come from the stages of run ``sid_engine_split``, whose routed
-database three ECO rounds changed into the final of ``sid_engine_split_eco3``. They are
-judged against the sign-off WNS of that final database, +0.4 ps (run
-``sid_engine_signoff_eco3``, ``make stage-margins-top``).
+The top's stage figures come from the stages of run ``sid_engine_cmd``, whose routed
+database three ECO rounds and the last stage changed into its final. They are judged against
+the sign-off WNS of that final, +0.2 ps (run ``sid_engine_signoff_cmd``, ``make
+stage-margins-top`` in run ``sid_engine_cmd_checks``).
 
 .. list-table::
    :header-rows: 1
@@ -931,33 +946,35 @@ judged against the sign-off WNS of that final database, +0.4 ps (run
      - margin (ps)
      - stage WNS at SS (ps)
      - with the margin (ps)
-     - below +0.4 ps (ps)
+     - below +0.2 ps (ps)
      - result
    * - placement
      - 95
-     - +16.5
-     - -78.5
-     - 78.9
+     - +16.9
+     - -78.1
+     - 78.3
      - fail
    * - clock tree
      - 35
-     - -114.0
-     - -149.0
-     - 149.4
+     - -51.2
+     - -86.2
+     - 86.4
      - fail
    * - global route
      - 30
-     - -43.8
-     - -73.8
-     - 74.2
+     - -63.5
+     - -93.5
+     - 93.7
      - fail
 
-The tree's worst paths are header inputs into the spare entry, which the padding at global
-route and the ECO rounds after detailed route take up, and the last 10 ps of the north row
-buffer were closed only by the third ECO round's clock delay. Every stage therefore reads
-below sign-off by more than its margin can cover. On the earlier top of ``sid_engine_rebuild2``,
-judged against its sign-off of -54.8 ps (``sid_engine_signoff_trim``), the same margins left
-placement 25.7 ps below, and the tree and global route 77.6 and 70.1 ps below.
+The worst path of the tree and global route is the core reset ``rst_n`` into ``in_ready``
+through the port's buffers and the AND with ``ready_q``, which the repairs of those stages
+leave and the first ECO round after detailed route closes (+80.5 ps at the final). Every
+stage therefore reads below sign-off by more than its margin can cover. On the top before the
+table-command mend (``sid_engine_split``, judged against +0.4 ps in
+``sid_engine_signoff_eco3``) the same margins left placement, the tree and global route 78.9,
+149.4 and 74.2 ps below, and on the earlier top of ``sid_engine_rebuild2``, judged against its
+sign-off of -54.8 ps (``sid_engine_signoff_trim``), 25.7, 77.6 and 70.1 ps below.
 
 With the margins of 40, 20 and 15 ps, run ``sid_engine_rebuild`` read 43.8, 5.7 and 6.6 ps
 better than its sign-off (-67.2 ps). The margins of 95, 35 and 30 ps derived from those figures
@@ -971,12 +988,11 @@ paths are not the same, so a margin taken from one build does not carry over to 
 Figures from earlier runs
 -------------------------
 
-The figures in this note come from the runs that each names. The clock and stage-margin
-figures of the top come from ``sid_engine_split_eco3`` and its sign-off
-``sid_engine_signoff_eco3``, and its sign-off, flat timing and scan figures from the final of
-``sid_engine_flat_eco``, which differs from it only by the last stage's 56 swaps, and its
-sign-off ``sid_engine_signoff_flat``. Others come from earlier runs and are made again by
-``make signoff`` from a clean checkout:
+The figures in this note come from the runs that each names. The top's figures come from the
+final of ``sid_engine_cmd``, its sign-off ``sid_engine_signoff_cmd`` and the project's checks
+on it (``sid_engine_cmd_checks``), except where a row or paragraph names an earlier run for
+comparison. Others come from earlier runs and are made again by ``make signoff`` from a clean
+checkout:
 
 .. list-table::
    :header-rows: 1

@@ -383,7 +383,11 @@ a top rebuilt with the same margins (``sid_engine_split``) reads +16.5, -114.0 a
 placement, tree and global route, and -9.5 ps at its final stage after two ECO rounds, on the
 flow's constraints. A third ECO round closes it, and its sign-off (``sid_engine_signoff_eco3``)
 reads +0.4 ps. Against that figure the three stages read 78.9, 149.4 and 74.2 ps below with
-their margins, so none of them passes. The tree's worst paths are header inputs into the
-spare entry, which only the padding at global route and the ECO rounds take up. A margin
-that brought the tree within 30 ps would have to be negative, so the margins stay as derived
-and the target stays open.
+their margins, so none of them passes. The tree's worst paths there are header inputs into
+the spare entry, which only the padding at global route and the ECO rounds take up. The top
+rebuilt on the mended table-command RTL (``sid_engine_cmd``, signed off at +0.2 ps in
+``sid_engine_signoff_cmd``) reads +16.9, -51.2 and -63.5 ps at the three stages, 78.3, 86.4
+and 93.7 ps below with the margins, and the worst path of its tree and global route is the
+core reset into ``in_ready``, which the first ECO round closes. A margin that brought the
+tree within 30 ps would have to be negative, so the margins stay as derived and the target
+stays open.

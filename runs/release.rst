@@ -1,9 +1,10 @@
 Release build
 =============
 
-The release is one ``make signoff`` from an empty ``build/`` in a fresh clone. It has taken
-longer than one working session (about 2 hours for the lane with its sign-off, about 6 for
-the top, 1.5 for the top's sign-off and half an hour for the project's checks), so it resumes
+The release is one ``make signoff`` from an empty ``build/`` in a fresh clone. On the build of
+``runs/sid_engine_cmd.rst`` it takes about 80 minutes for the lane, 25 for the lane's
+sign-off, 3 hours 41 minutes for the top, 34 minutes for the top's sign-off
+(``sid_engine_signoff_cmd``) and about half an hour for the project's checks, so it resumes
 from the stage digests when it is started again in the same build folder. This record covers
 its first start and what became of it. No release has been made yet.
 

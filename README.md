@@ -6,70 +6,55 @@ identical lanes (`sid_lane`, four SRAMs each), and merges the 704-bit results on
 bus. Tables are written over APB. The design is built in ASAP7 as two levels, the lane
 partition and the top `sid_engine`, on one flow library.
 
-![routed top, run sid_engine_split_eco3](runs/sid_engine_final.png)
+![routed top, run sid_engine_cmd](runs/sid_engine_cmd_final.png)
 
-The top's RTL changed at commit 4877b40, which mends three faults of the table-command path
-between `apb_pclk` and `clk` (`runs/function.rst`, "Table-command crossing"). The sign-off
-command passed at both levels on the design before that change: the lane in run
-`sid_lane_signoff_split` and the top in run `sid_engine_signoff_flat`. The lane's RTL did not
-change, and the lane rebuilt from an empty build folder passed again with the same figures
-(`sid_lane_signoff_cmd`). The mended top was built again from synthesis to its final
-database, GDS and views (`runs/sid_engine_cmd.rst`), and the sign-off command's timing and
-crossing checks pass on it (setup +0.2 ps at SS, hold +8.2 ps, run `cmd_timing`). Its whole
-sign-off has not been run, so the design as it stands is not signed off. The top's layout figures below are
-those of the top before the change, which was built from synthesis with the split merge-row
-control (commit 4144617), closed by three ECO rounds on its routed database (the third at
-commit 9921d41) and by a last stage that gives cells on the flat crossings their SLVT flavour
-(commit 23a8f7b). On that top three of the project's own checks fail: flat timing on two port
-paths, layer RC correlation and stage margins (below). No release has been made. The release
-build's folder was lost with the machine it was on, so the release starts again from an empty
-folder (`runs/release.rst`).
+The sign-off command passes at both levels on the design as it stands (commit 820f2c6): the
+lane in run `sid_lane_signoff_cmd` and the top in run `sid_engine_signoff_cmd`, each with
+SIGNOFF PASS. The top is built from synthesis on the RTL of commit 4877b40, through three ECO
+rounds on its routed database and a last stage that gives cells on the flat crossings their
+SLVT flavour (`runs/sid_engine_cmd.rst`). Every ECO stage in the tree runs in that build.
+Three of the project's own targets are missed (below), so the design is not signed off as a
+whole. No release has been made (`runs/release.rst`).
 
-- Closed: function at both levels (bench, coverage and mutants) on the mended RTL; on the
-  design before the mend, every sign-off check at both levels, among them setup and hold at every corner, slew, capacitance and fanout, routing,
+- Closed: function at both levels (bench, coverage and mutants); every sign-off check at both
+  levels, among them setup and hold at every corner, slew, capacitance and fanout, routing,
   DRC on the judged windows, LVS, the clock tree (port skew and clock-pin slew), static IR
-  drop, placement, power grid, crossings and constraints; scan shift through all 16 chains of
-  the top; the Vt mix.
-- Open, the project's own targets: layer RC correlation and stage margins at both levels.
-  Flat timing across both levels reads two port paths of the top under zero (-11.1 ps of
-  setup at SS and -4.5 ps of hold at FF), because it counts the port budgets from a mean
-  clock arrival that includes the lanes' registers. Sign-off through the lanes' views reads
-  the crossings between lanes and top up to about 50 ps better than flat timing, because the
-  views' input checks carry no OCV and no pin transition. Flat timing reads them at +5.6 ps
-  at SS after the last stage, and at -36.7 ps before it (`runs/lane_view_margins.rst`,
-  `runs/sid_engine_flat_eco.rst`). On the mended top, flat timing meets setup everywhere and
-  reads the top's header inputs under zero in hold (-12.1 ps at SS, -12.3 ps at FF), for the
-  same reason (`runs/sid_engine_cmd.rst`).
+  drop, placement, power grid, crossings and constraints; and the project's own scan shift
+  through every chain, four-state reset simulation, don't-use cells, Vt mix and utilization.
+- Open, the project's own targets: layer RC correlation and stage margins at both levels, and
+  flat timing across both levels on the top's header inputs in hold (-12.1 ps at SS, -12.3 ps
+  at FF). Flat timing counts the port budgets from a mean clock arrival that includes the
+  lanes' registers, 32 ps earlier at SS than the top's own, from which sign-off counts and
+  passes the same paths. Setup is met everywhere in flat timing.
 
 Every open item stands in `signoff/pending` with its best figure and cause.
 
 ## Targets and results
 
-Each run's commit is in `runs/runs.csv`. The top's layout figures are of the top before the
-table-command mend. Timing through the SRAMs rests on their typical-only
+Each run's commit is in `runs/runs.csv`. Timing through the SRAMs rests on their typical-only
 views, so those figures, the power and the IR drop are estimates. Bench figures come from the
 sign-off command's bench runs on the RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +25.5 ps, hold +6.1 ps | `sid_lane_signoff_split` |
-| top timing at 1.0 GHz, sign-off | as above | setup +0.4 ps at SS; hold +26.1, +20.0 and +9.2 ps at SS, TT and FF | `sid_engine_signoff_flat` |
-| size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis; the top synthesis has 26,194 cells with the split merge rows | `sid_engine_synth`, `sid_engine_signoff_flat` |
-| SLVT share | at most 32% of cells | lane 0.9%, top 4.2% | `sid_lane_final`, `sid_engine_flat_eco` |
-| lane outline and utilization | about 1:2, 53% at the start; at most 11,926 um2 | 77.22 x 154.44 um (11,926 um2), 56.3% placed, 61.9% final | `sid_lane_signoff` |
-| top outline | about 1.2:1, channels at most 12 um; at most 216,630 um2 | 513.00 x 422.28 um (216,630 um2, 1.21:1), 10.908 um channels | `sid_engine_grt_strips` |
+| lane timing at 1.0 GHz, sign-off | setup and hold met at SS and FF, 5% OCV | setup +25.5 ps, hold +6.1 ps | `sid_lane_signoff_cmd` |
+| top timing at 1.0 GHz, sign-off | as above | setup +0.2 ps at SS; hold +19.0, +14.9 and +8.2 ps at SS, TT and FF | `sid_engine_signoff_cmd` |
+| size | about 190,000 cells with 32 SRAMs | 191,042 at first synthesis; the top synthesis has 26,202 cells | `sid_engine_synth`, `sid_engine_signoff_cmd` |
+| SLVT share | at most 32% of cells | lane 0.9%, top 3.9% | `sid_engine_cmd_checks` |
+| lane outline and utilization | about 1:2, 53% at the start; at most 11,926 um2 | 77.22 x 154.44 um (11,926 um2), 56.3% placed, 61.9% final | `sid_lane_signoff`, `sid_engine_cmd_checks` |
+| top outline | about 1.2:1, channels at most 12 um; at most 216,630 um2 | 513.00 x 422.28 um (216,630 um2, 1.21:1), 10.908 um channels | `sid_engine_grt_strips`, `sid_engine_signoff_cmd` |
 | latency | 12 cycles, 4 a further step | 11 and 4 | bench `test=directed` |
 | loop steps per 1,000 cycles | at least 1,980 | 2,000 (random flows: 1,402) | bench `test=workload`, `test=random` |
 | coverage | 90% of lines and branches | top 98.3% and 97.0%, lane 100% | `fn_top`, `fn_lane` in `runs/function.rst` |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 20, lane 29 and 19 | `fn_top`, `fn_lane` in `runs/function.rst` |
-| routing and GDS | no violation | both levels: no router violation, no judged DRC marker on 448 windows at the top, no LVS short or open | `sid_lane_signoff_split`, `sid_engine_signoff_flat` |
-| static IR drop | 0.5% in a lane, 2.5% at the top | both pass; top 2.27% on the worse rail | `sid_lane_signoff_split`, `sid_engine_signoff_flat` |
-| clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top clock-pin slew 33.0 ps, port skew 44.0 ps, register insertion 686.6 ps at SS (was 969 ps placed) | `sid_lane_signoff_split`, `sid_engine_signoff_flat`, `runs/sid_engine_cts.rst` |
-| power | from the workload, 3 mW per SRAM | lane 28.4 mW, top 247.8 mW | `sid_lane_signoff_split`, `sid_engine_signoff_flat` |
-| scan shift through every chain | every chain | both final levels pass, the top on 16 chains of 271 to 3,542 flops | `sid_lane_signoff`, `sid_engine_flat_eco` |
-| stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes; top fails with margins of 95, 35 and 30 ps: placement, tree and global route 78.9, 149.4 and 74.2 ps below +0.4 ps | `sid_lane_signoff`, `sid_engine_signoff_eco3` |
-| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 49.2% of nets, 24 of 200 paths; top 54.9% of nets, and none of the 200 worst paths is found at global route, since they run through cells of the ECO rounds (74 of 200 before them) | `sid_lane_signoff`, `sid_engine_split_eco3`, `sid_engine_rebuild2` |
-| flat timing across both levels | run on the final levels | lanes +41.6 ps setup at SS and +6.3 ps hold at FF; crossings +5.6 ps setup at SS and +30.7 ps hold at FF (-36.7 ps setup before the last stage); top -11.1 ps setup at SS and -4.5 ps hold at FF on port paths | `sid_engine_flat_eco`, `sid_engine_split_eco3` |
+| routing and GDS | no violation | both levels: no router violation, no judged DRC marker on 448 windows at the top, no LVS short or open | `sid_lane_signoff_cmd`, `sid_engine_signoff_cmd` |
+| static IR drop | 0.5% in a lane, 2.5% at the top | both pass; top 2.26% on the worse rail | `sid_lane_signoff_cmd`, `sid_engine_signoff_cmd` |
+| clock-pin slew and port skew | 60 ps at TT, 50 ps | both levels pass at sign-off; top clock-pin slew 36.5 ps, port skew 26.1 ps, register insertion 676.9 ps at SS | `sid_lane_signoff_cmd`, `sid_engine_signoff_cmd`, `sid_engine_cmd_checks` |
+| power | from the workload, 3 mW per SRAM | lane 28.4 mW, top 247.4 mW | `sid_lane_signoff_cmd`, `sid_engine_signoff_cmd` |
+| scan shift through every chain | every chain | both final levels pass, the top on 16 chains of 270 to 3,542 flops | `sid_engine_cmd_checks` |
+| stage margins | within 30 ps of sign-off WNS, never better | lane fails at tree and global route (61.8 and 82.2 ps below +25.5 ps), placement passes; top fails with margins of 95, 35 and 30 ps: placement, tree and global route 78.3, 86.4 and 93.7 ps below +0.2 ps | `sid_engine_cmd_checks` |
+| layer RC correlation | 90% of nets within 10%, path wire delay within 10% | lane 49.2% of nets, 24 of 200 paths; top 54.8% of nets, and 5 of the 200 worst paths are found at global route, since the others run through cells of the ECO rounds | `sid_engine_cmd_checks` |
+| flat timing across both levels | run on the final levels | setup met everywhere (lanes +41.6 ps, crossings +6.0 ps, top +10.8 ps at SS); hold lanes +6.3 ps and crossings +25.1 ps at FF, top header inputs -12.1 ps at SS and -12.3 ps at FF | `sid_engine_cmd` |
 
 ## RTL freeze
 
@@ -107,12 +92,9 @@ while `apb_presetn` is low reaches the bridge, whatever the delays of the two re
 
 Ports and cycle timing are unchanged by all four changes, and the bench, coverage and mutant
 checks pass at both levels (`runs/function.rst`). The third and fourth changes touched no file
-of the lane, and the lane's whole sign-off was run again on its unchanged GDS
-(`sid_lane_signoff_split`, and `sid_lane_signoff_cmd` on a lane rebuilt from an empty folder).
-The top's layout runs from `sid_engine_split` to `sid_engine_signoff_flat` were built from the
-third change, the earlier ones before the second, and `sid_engine_cmd` from the fourth. A later change to `rtl/` needs a reason from a report, a review or a
-failing test, named in its commit, and the bench, coverage and mutant checks run again at both
-levels.
+of the lane. The signed-off top (`sid_engine_cmd`) is built from the fourth change. A later
+change to `rtl/` needs a reason from a report, a review or a failing test, named in its
+commit, and the bench, coverage and mutant checks run again at both levels.
 
 ## Layout of the repository
 
