@@ -967,10 +967,10 @@ stage-margins-top`` in run ``sid_engine_cmd_checks``).
      - 93.7
      - fail
 
-The worst path of the tree and global route is the core reset ``rst_n`` into ``in_ready``
-through the port's buffers and the AND with ``ready_q``, which the repairs of those stages
-leave and the first ECO round after detailed route closes (+80.5 ps at the final). Every
-stage therefore reads below sign-off by more than its margin can cover. On the top before the
+The tree's worst path is ``u_merge.u_south.slot0_q[3]`` into ``u_lane_1`` and global
+route's the header input ``in_data[86]`` into ``u_ingress.spare_q[86]``. The repairs of those
+stages leave them, and the ECO rounds after detailed route close them. Every stage therefore
+reads below sign-off by more than its margin can cover. On the top before the
 table-command mend (``sid_engine_split``, judged against +0.4 ps in
 ``sid_engine_signoff_eco3``) the same margins left placement, the tree and global route 78.9,
 149.4 and 74.2 ps below, and on the earlier top of ``sid_engine_rebuild2``, judged against its

@@ -387,7 +387,8 @@ their margins, so none of them passes. The tree's worst paths there are header i
 the spare entry, which only the padding at global route and the ECO rounds take up. The top
 rebuilt on the mended table-command RTL (``sid_engine_cmd``, signed off at +0.2 ps in
 ``sid_engine_signoff_cmd``) reads +16.9, -51.2 and -63.5 ps at the three stages, 78.3, 86.4
-and 93.7 ps below with the margins, and the worst path of its tree and global route is the
-core reset into ``in_ready``, which the first ECO round closes. A margin that brought the
+and 93.7 ps below with the margins. Its worst paths are a south slot register into a lane
+at the tree and a header input into the spare entry at global route, which the ECO rounds
+close. A margin that brought the
 tree within 30 ps would have to be negative, so the margins stay as derived and the target
 stays open.

@@ -71,7 +71,7 @@ sid_engine_flat_eco,23a8f7b,sid_engine,final,0.0019,0.0000,0.0083,,,6879.4,54985
 sid_engine_signoff_flat,23a8f7b,sid_engine,signoff,0.0004,0.0000,0.0092,,0,6879.4,54985,"whole sign-off on the final of sid_engine_flat_eco (make signoff-top SIGNOFF_JOBS=8 in a checkout outside the project root, so lock was not compared; lane run of sid_lane_signoff_split): SIGNOFF PASS, 28 passed; setup +0.374 ps at SS, hold +26.1/+20.0/+9.2 ps at SS/TT/FF, port skew 44.0 ps, clock-pin slew 33.0 ps, IR VDD 1.79% VSS 2.27%, power 247.8 mW, DRC 448 windows 0 judged markers, LVS pass; 93 minutes beside the release build"
 sid_lane_rebuild_cmd,bd60e2e,sid_lane,final,,,,0,0,3880.6,,"the lane from an empty build folder on a new machine (make lane-abstract lane-views, 8 threads): synthesis 20,749 cells, detailed route 23 violations after 26 minutes, two ECO rounds, final, GDS and views in 80 minutes; figures as in sid_lane_signoff_split (runs/sid_engine_cmd.rst)"
 sid_lane_signoff_cmd,b1494c9,sid_lane,signoff,0.025,,0.006,,0,3880.6,,"whole sign-off of sid_lane_rebuild_cmd (make signoff-lane SIGNOFF_JOBS=4, lock compared): SIGNOFF PASS, 28 passed; setup +25.451 ps, hold +6.097 ps, power 28.449 mW, the figures of sid_lane_signoff_split to the last digit; 25 minutes beside the top's first stages"
-sid_engine_cmd,b1494c9,sid_engine,final,-0.0011,-0.0011,0.0037,0,0,6829.0,54244,"the top from synthesis on the table-command mend (RTL of 4877b40, 10 threads): 26,210 cells synthesized; placement +16.9 ps, tree -51.2 ps, global route -63.5 ps (tns -376.0 ps), hold +13.4/-6.3 ps at SS/FF; detailed route 0 violations after 8 passes in 38 minutes; routed and extracted -72.9 ps setup (core reset into in_ready), hold -18.4/-21.0 ps at SS/FF; first ECO round sized 238 cells and padded 1,253 hold pins, its router stopped twice with DRT-1231 and was run again; second round -12.5 ps, third round and flat stage (35 SLVT swaps) to a final of -1.1 ps setup at SS on in_data[159] into head_data[159], hold +17.2/+3.7 ps at SS/FF, SLVT 3.9%; synthesis to views 3 h 41 min (runs/sid_engine_cmd.rst)"
+sid_engine_cmd,b1494c9,sid_engine,final,-0.0011,-0.0011,0.0037,0,0,6829.0,54244,"the top from synthesis on the table-command mend (RTL of 4877b40, 10 threads): 26,210 cells synthesized; placement +16.9 ps, tree -51.2 ps, global route -63.5 ps (tns -376.0 ps), hold +13.4/-6.3 ps at SS/FF; detailed route 0 violations after 8 passes in 38 minutes; routed and extracted -72.9 ps setup (u_merge.u_north.grant_copy_q[1] into slot1_q[97]), hold -18.4/-21.0 ps at SS/FF; first ECO round sized 238 cells and padded 1,253 hold pins, its router stopped twice with DRT-1231 and was run again; second round -12.5 ps, third round and flat stage (35 SLVT swaps) to a final of -1.1 ps setup at SS on in_data[159] into head_data[159], hold +17.2/+3.7 ps at SS/FF, SLVT 3.9%; synthesis to views 3 h 41 min (runs/sid_engine_cmd.rst)"
 sid_engine_cmd_timing,1460b8d,sid_engine,signoff,0.0002,,0.0082,,,6829.0,54244,"signoff run --only timing,crossings -j 8 on the final of sid_engine_cmd: SIGNOFF PARTIAL, 9 of 9 passed; setup +0.235 ps at SS (in_data[159] into head_data[159]), hold +8.2 ps, port skew 26.1 ps at SS, clock-pin slew 36.5 ps at TT; 8 minutes"
 sid_engine_signoff_cmd,820f2c6,sid_engine,signoff,0.0002,0.0000,0.0082,,0,6829.0,54244,"whole sign-off on the final of sid_engine_cmd, the top rebuilt on the mended table-command RTL, from the project's root after the lane's sign-off of sid_lane_signoff_cmd (make signoff-top SIGNOFF_JOBS=13, lock compared): SIGNOFF PASS, 29 passed; setup +0.235 ps at SS (in_data[159] into head_data[159]), hold +19.0, +14.9 and +8.2 ps at SS, TT and FF; port skew 26.1 ps, clock-pin slew 36.5 ps at TT; IR VDD 1.79%, VSS 2.26%; power 247.4 mW; DRC on 448 windows and LVS pass; 34 minutes"
 sid_engine_cmd_checks,820f2c6,sid_engine,checks,,,,,,,,"the project's own checks on the finals of sid_lane_rebuild_cmd and sid_engine_cmd and their sign-off runs (scripts/steps.sh with the own-check targets of make signoff, flat timing as in sid_engine_cmd_timing): scan shift PASS at both levels (lane 8 chains of 708 flops, top 16 chains of 270 to 3,542), four-state reset simulation PASS, don't-use PASS, Vt mix PASS (SLVT 0.90% and 3.87%), utilization PASS (lane 56.3% placed); RC correlation FAIL (lane 49.2% of nets, 24 of 200 paths, 0.804; top 54.8% of nets, 5 of 200 paths found at global route, 0.582), stage margins FAIL (lane tree and global route 61.8 and 82.2 ps below +25.5 ps; top placement, tree and global route 78.3, 86.4 and 93.7 ps below +0.2 ps); clock report: top mean insertion 676.9 ps at SS, skew 90.7 ps; lane 323.5 ps, skew 103.4 ps"

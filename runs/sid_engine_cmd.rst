@@ -49,10 +49,12 @@ final, hold at SS and FF                     +24.8 and +8.3 ps       +17.2 and +
 final, cells and SLVT share                  54,985, 4.2%            54,244, 3.9%
 ===========================================  ======================  ======================
 
-The worst setup path at global route and after detailed route is the core reset into
-``in_ready`` (``rst_n`` through the port's buffers and the AND with ``ready_q``), which
-``sid_engine_split`` also had at global route (-43.8 ps) and which the ECO rounds close
-(+80.5 ps at the final).
+The worst setup path of the tree is ``u_merge.u_south.slot0_q[3]`` into ``u_lane_1``
+(-51.2 ps), of global route the header input ``in_data[86]`` into ``u_ingress.spare_q[86]``
+(-63.5 ps), and of the routed and extracted top ``u_merge.u_north.grant_copy_q[1]`` into
+``u_merge.u_north.slot1_q[97]`` (-72.9 ps). Each stage report prints first the path group of
+the set_max_delay paths, whose worst is the core reset into ``in_ready``: +21.0 ps at the tree,
+-33.6 ps at global route, +80.2 ps after detailed route and +80.5 ps at the final.
 
 The first ECO round resized 238 cells (188 to SLVT) and took the round's own setup reading
 from -72.9 to +10.3 ps, padded 1,253 of the 1,435 named hold pins with 2,095 delay cells,
