@@ -56,3 +56,36 @@ started from an empty folder: the lane came out with the figures of its signed-o
 its sign-off passed with the lock compared. The release is ``make signoff`` from a fresh clone
 of the commit that holds the mended top's closure, in an empty folder, and has not been
 started again.
+
+Second start
+------------
+
+* Started at 01:49 from a clone of commit 8e32243, whose stage inputs are those of the signed-off
+  build (``runs/sid_engine_cmd.rst``), with ``build/`` linked to an empty folder, and
+  ``make signoff`` with the default thread counts. The .ci/run of the same commit ran beside
+  it for its first 25 minutes (13 passed, 0 failed).
+* The lane's stages to its views took 59 minutes. Every lane database from synthesis to
+  ``6_final.odb``, and the LEF and the Liberty at SS, TT and FF, are byte for byte those of
+  the signed-off build. The SPEF differs only in its date line. The lane's sign-off passed
+  with the lock compared, with the figures of ``sid_lane_signoff_cmd``:
+
+  .. code-block:: text
+
+     setup_slack_ns=0.025451 hold_slack_ns=0.006097 power_mw=28.449 synth_cells=20749
+     SIGNOFF PASS sid_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* The top's synthesis and floorplan came out byte for byte. Its placement did not. Written
+  as DEF, the two placements differ in the orientation of four cells, two pairs two rows
+  apart near x 503.4 to 504.5 um and y 118.5 to 119.3 um (``u_merge.u_north.slot0_q[56]`` and
+  ``[58]``, ``_24292_`` and ``_24305_``), each pair with its flips exchanged, which ``optimize_mirroring`` at the end of
+  ``flow/lib/place.tcl`` decides. The stage reports of placement, the tree and global route
+  are identical line for line to those of the signed-off build (global route: setup -63.5 ps,
+  tns -376.0 ps, 52,043 cells), but the databases differ from placement on. The release's
+  top is therefore its own layout and must pass its own sign-off. Its setup margin at
+  sign-off on the signed-off build is +0.235 ps.
+
+* The top's detailed route started at 03:25 and stood at 20 violations in its seventh pass at
+  04:00 (peak about 21.9 GB), when the run was stopped before it ended. The folder holds
+  every lane stage, the lane's sign-off and the top's stages to global route. ``make
+  signoff`` from a fresh clone with ``build/`` linked to the same folder resumes at the top's
+  detailed route, if the folder is still there.

@@ -75,3 +75,4 @@ sid_engine_cmd,b1494c9,sid_engine,final,-0.0011,-0.0011,0.0037,0,0,6829.0,54244,
 sid_engine_cmd_timing,1460b8d,sid_engine,signoff,0.0002,,0.0082,,,6829.0,54244,"signoff run --only timing,crossings -j 8 on the final of sid_engine_cmd: SIGNOFF PARTIAL, 9 of 9 passed; setup +0.235 ps at SS (in_data[159] into head_data[159]), hold +8.2 ps, port skew 26.1 ps at SS, clock-pin slew 36.5 ps at TT; 8 minutes"
 sid_engine_signoff_cmd,820f2c6,sid_engine,signoff,0.0002,0.0000,0.0082,,0,6829.0,54244,"whole sign-off on the final of sid_engine_cmd, the top rebuilt on the mended table-command RTL, from the project's root after the lane's sign-off of sid_lane_signoff_cmd (make signoff-top SIGNOFF_JOBS=13, lock compared): SIGNOFF PASS, 29 passed; setup +0.235 ps at SS (in_data[159] into head_data[159]), hold +19.0, +14.9 and +8.2 ps at SS, TT and FF; port skew 26.1 ps, clock-pin slew 36.5 ps at TT; IR VDD 1.79%, VSS 2.26%; power 247.4 mW; DRC on 448 windows and LVS pass; 34 minutes"
 sid_engine_cmd_checks,820f2c6,sid_engine,checks,,,,,,,,"the project's own checks on the finals of sid_lane_rebuild_cmd and sid_engine_cmd and their sign-off runs (scripts/steps.sh with the own-check targets of make signoff, flat timing as in sid_engine_cmd_timing): scan shift PASS at both levels (lane 8 chains of 708 flops, top 16 chains of 270 to 3,542), four-state reset simulation PASS, don't-use PASS, Vt mix PASS (SLVT 0.90% and 3.87%), utilization PASS (lane 56.3% placed); RC correlation FAIL (lane 49.2% of nets, 24 of 200 paths, 0.804; top 54.8% of nets, 5 of 200 paths found at global route, 0.582), stage margins FAIL (lane tree and global route 61.8 and 82.2 ps below +25.5 ps; top placement, tree and global route 78.3, 86.4 and 93.7 ps below +0.2 ps); clock report: top mean insertion 676.9 ps at SS, skew 90.7 ps; lane 323.5 ps, skew 103.4 ps"
+release_cmd_start,8e32243,both,release,,,,,,,,"make signoff from a fresh clone in an empty folder, started 01:49 and stopped at 04:00 in the top's detailed route (20 violations in its seventh pass): lane stages and views byte for byte as signed off (59 minutes), lane sign-off SIGNOFF PASS with the figures of sid_lane_signoff_cmd; top synthesis and floorplan byte for byte, placement differs in the orientation of four cells (optimize_mirroring), placement, tree and global route reports identical to sid_engine_cmd (runs/release.rst)"
