@@ -532,7 +532,8 @@ A command that fails before it reaches the lanes has no effect on the tables. A 
 a core reset interrupts may have reached some lanes and not others, so software must write the
 word again. A successful read leaves the part in RDATA. Every other access while the core is in
 reset, to any address, also completes with PSLVERR and has no effect, one cycle after its
-setup phase.
+setup phase, except in the windows that Resets gives after ``rst_n`` falls and after
+``apb_presetn`` rises.
 
 Tables and lookups
 ~~~~~~~~~~~~~~~~~~
@@ -571,7 +572,7 @@ Both resets are asserted asynchronously and released synchronously inside the en
      - discarded without results, at most 64
      - not affected
    * - APB
-     - every access completes with PSLVERR and no effect on the tables
+     - every access completes with PSLVERR and no effect on the tables, except in the windows below
      - no access is taken; ``apb_pready`` is low
    * - a table command in flight
      - completes with PSLVERR (some lanes may hold the new word), or normally if every lane concerned had done it before the reset
